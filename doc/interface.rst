@@ -1,0 +1,458 @@
+.. ============================================================================
+.. interface.rst : ports, registers and codeword format of cwr
+.. ============================================================================
+
+=========================================
+Crummock-CWR interface specification
+=========================================
+
+1 Overview
+==========
+
+``cwr`` takes MAC frames from the four service-group ports of the QoS
+scheduler, allocates each frame to one of six downstream OFDM channels, packs
+the frames of each service group into codewords and streams the codewords to
+the six LDPC encoders. Service group *g* enters at scheduler port *g*
+(``sg_axis_*``). Channels 0 to 2 are always downstream. Channels 3 to 5 lie in
+the FDX band and carry a frame only where the active resource block assignment
+(RBA) marks them downstream for the frame's service group and transmission
+group.
+
+Everything here is seen at the ports of ``cwr``. Times are in cycles of
+``clk`` unless ``cfg_clk`` is named. A signal is sampled at the rising edge of
+its clock. Every rule that the testbench needs is given once, in this
+document.
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The clocks and resets are listed below.
+
+============== ===== ===========================================================
+Port           Dir   Description
+============== ===== ===========================================================
+``clk``        in    Core clock, 1.024 GHz (976.5625 ps)
+``rst_n``      in    Core reset, active low, asserted asynchronously
+``cfg_clk``    in    Register clock, 100 MHz, asynchronous to ``clk``
+``cfg_rst_n``  in    Register reset, active low, asserted asynchronously
+============== ===== ===========================================================
+
+2.2 Scheduler ports
+-------------------
+
+Each scheduler port is an AXI4-Stream slave in the ``clk`` domain. *N* is 0
+to 3 and equals the service group.
+
+===================== ===== ===== ===================================================
+Port                  Dir   Width Description
+===================== ===== ===== ===================================================
+``sN_axis_tdata``     in    32    Frame bytes, byte *i* of a beat on bits 8i+7 to 8i
+``sN_axis_tvalid``    in    1     Beat valid
+``sN_axis_tlast``     in    1     Last beat of the frame
+``sN_axis_tuser``     in    17    Frame header, read on the first beat only
+``sN_axis_tready``    out   1     Beat accepted when ``tvalid`` and ``tready`` are high
+===================== ===== ===== ===================================================
+
+The header fields in ``tuser`` are listed below.
+
+======== ====================== ===============================================
+Bits     Field                  Range
+======== ====================== ===============================================
+10:0     ``length``             frame length in bytes, 5 to 2047
+14:11    ``profile``            downstream profile, 0 to 15
+16:15    ``tgroup``             FDX transmission group, 0 to 3
+======== ====================== ===============================================
+
+2.3 Codeword ports
+------------------
+
+Each codeword port drives one LDPC encoder. *C* is 0 to 5 and equals the
+channel.
+
+================= ===== ===== ======================================================
+Port              Dir   Width Description
+================= ===== ===== ======================================================
+``cwC_data``      out   64    Codeword word (NCP word or data word)
+``cwC_valid``     out   1     Word valid
+``cwC_sg``        out   2     Service group of the word
+``cwC_sop``       out   1     The word is the NCP word, first word of a codeword
+``cwC_eop``       out   1     The word is the last data word of a codeword
+``cwC_ready``     in    1     Encoder takes the word when ``valid`` and ``ready`` are high
+================= ===== ===== ======================================================
+
+``cwC_data``, ``cwC_sg``, ``cwC_sop`` and ``cwC_eop`` are held while
+``cwC_valid`` is high and ``cwC_ready`` is low.
+
+2.4 Symbol strobe
+-----------------
+
+``sym_strobe`` (input, ``clk``) is high for one cycle at the start of each OFDM
+symbol. Two strobes are at least 4,096 cycles apart.
+
+2.5 Register port
+-----------------
+
+The register port is in the ``cfg_clk`` domain.
+
+=============== ===== ===== =====================================================
+Port            Dir   Width Description
+=============== ===== ===== =====================================================
+``cfg_req``     in    1     Access request, held until ``cfg_ack``
+``cfg_we``      in    1     1 for a write
+``cfg_addr``    in    12    Word address
+``cfg_wdata``   in    32    Write data
+``cfg_ack``     out   1     High for one ``cfg_clk`` cycle when the access ends
+``cfg_rdata``   out   32    Read data, valid while ``cfg_ack`` is high
+=============== ===== ===== =====================================================
+
+2.6 Test ports
+--------------
+
+The test ports are listed below. *T* is the number of scan chains, 112.
+
+=============== ===== ===== =====================================================
+Port            Dir   Width Description
+=============== ===== ===== =====================================================
+``scan_en``     in    1     Scan shift enable, 0 in functional operation
+``test_mode``   in    1     Test mode, 0 in functional operation
+``scan_in``     in    T     Scan chain inputs
+``scan_out``    out   T     Scan chain outputs
+=============== ===== ===== =====================================================
+
+3 Frames
+========
+
+3.1 Transfer
+------------
+
+A frame is a sequence of beats ending with ``tlast``. Its header is taken from
+``tuser`` on the first beat. A frame of *L* bytes has ``ceil(L/4)`` beats. Byte
+*i* of the frame is byte ``i mod 4`` of beat ``i div 4``. The unused bytes of
+the last beat are ignored.
+
+The scheduler must keep ``tvalid`` high from a frame's first beat to its last.
+A pause inside a frame is tolerated and the frame is delivered unchanged, but
+the codewords of that channel may then miss the fetch offset of section 6.3,
+and the pause is counted in ``GAP_COUNT``.
+
+``tready`` can be high while ``tvalid`` is low. Frames of one port are never
+reordered among themselves on one channel.
+
+3.2 Length errors
+-----------------
+
+A frame is delivered with exactly ``length`` bytes in all of the cases below.
+
+========================================== ===========================================================
+Case                                       Outcome
+========================================== ===========================================================
+``length`` below 5                         All beats up to ``tlast`` are accepted and discarded.
+                                           ``DROP_COUNT`` is incremented.
+``tlast`` before ``ceil(length/4)`` beats  The frame is completed with zero bytes up to ``length``.
+                                           ``LENGTH_ERROR_COUNT`` is incremented.
+No ``tlast`` on beat ``ceil(length/4)``    The frame ends after ``length`` bytes. Further beats up to
+                                           and including ``tlast`` are accepted and discarded.
+                                           ``LENGTH_ERROR_COUNT`` is incremented.
+========================================== ===========================================================
+
+4 Allocation
+============
+
+4.1 Eligibility
+---------------
+
+A frame of service group *g* and transmission group *t* is eligible for
+channel *c* when both of the following hold.
+
+* Channel *c* is 0, 1 or 2, or bit ``3t + (c - 3)`` of the active
+  ``RBA[g]`` register is 1.
+* The capacity counter of *g* and *c* admits the frame's charge (section 4.2).
+
+Which eligible channel a frame takes, and which of several ports takes a
+channel first, is free. Each channel serves the ports that request it in
+round-robin order, so a port that keeps requesting a channel waits for at most
+three grants of that channel to other ports. A port whose frame is eligible for
+no channel waits, with ``tready`` low once its lookahead buffer is full.
+
+4.2 Capacity
+------------
+
+Capacity is counted in profile-independent units. The charge of a frame on
+channel *c* is ``length * COST[c][profile]`` units, where ``COST`` is an 8-bit
+cost per byte (16 after reset). ``RELOAD[g][c]`` is in the same units, so a
+symbol carries ``RELOAD[g][c] / COST[c][p]`` bytes of profile *p*.
+
+There is one signed counter ``CAP[g][c]`` for each service group and channel.
+A frame is admitted on channel *c* when either of the following holds.
+
+* ``CAP[g][c]`` is at least the charge.
+* ``CAP[g][c]`` equals ``RELOAD[g][c]``, and ``RELOAD[g][c]`` is not zero. The
+  symbol's capacity on that channel is then still whole, and a frame larger
+  than the whole symbol is taken. The counter goes negative, and the excess is
+  carried into the next reloads.
+
+At a grant the counter is decreased by the charge. At each strobe every counter
+is loaded with ``RELOAD[g][c] + min(CAP[g][c], 0)``, less the charge of a
+frame granted in the same cycle. After a core reset every counter is 0, so no
+frame is granted before the first strobe.
+
+4.3 Symbols
+-----------
+
+A symbol count of 4 bits is 0 after a core reset and is incremented at each
+strobe. Every frame belongs to the symbol in which it is granted, and every
+codeword carries the symbol of its frames in its NCP word (section 6.1).
+
+The strobe, registered at its pin, takes effect for every request formed from
+the cycle after it. A frame granted from then on is checked against the new RBA
+bank and the reloaded counters, and is charged to the new symbol. A frame
+whose first beat is accepted at the scheduler port at or after the strobe
+cycle plus 2 belongs to the new symbol. A frame whose first beat was accepted
+earlier may belong to either symbol, since the lookahead buffer can hold it
+ungranted.
+
+On each channel a symbol marker follows the last frame granted in the old
+symbol. The marker closes every open codeword on that channel.
+
+4.4 Resource block assignment
+-----------------------------
+
+``RBA[g]`` has an active bank and a shadow bank. Writes go to the shadow bank.
+At each strobe the active bank is loaded from the shadow bank, and the shadow
+bank keeps its value. A shadow write that completes in the cycle of the strobe
+takes effect at the following strobe. Both banks read back.
+
+5 Codewords
+===========
+
+5.1 Packing
+-----------
+
+Each channel packs the frames of each service group into codewords of its own.
+Frames follow one another byte by byte with no gap. A codeword's payload is
+limited to ``CW_BYTES`` of the table entry of its first frame's service group,
+profile and transmission group (section 7.3), read when that frame entered the
+channel.
+
+A codeword is closed in each case below.
+
+============================================ ==================================
+Event                                        Codeword closed
+============================================ ==================================
+Payload reaches ``CW_BYTES``                 full; the frame continues in the
+                                             next codeword of the same group
+Next frame of the group has another          shortened, before that frame
+``profile`` or ``tgroup``
+Symbol marker                                every open codeword of the channel,
+                                             shortened unless already full
+============================================ ==================================
+
+All frames in a codeword have the same profile, transmission group and symbol.
+A codeword holds at least one byte.
+
+5.2 Words
+---------
+
+A codeword is sent as its NCP word (``cwC_sop`` high) followed by
+``ceil(P/8)`` data words, where *P* is its payload in bytes. The last data
+word has ``cwC_eop`` high. Payload byte *i* is on bits ``8(i mod 8) + 7`` to
+``8(i mod 8)`` of data word ``i div 8``. Unused bytes of the last data word are
+zero. A one-word codeword has ``cwC_eop`` high on its only data word.
+
+5.3 NCP word
+------------
+
+The NCP word describes the codeword that follows it.
+
+======== ================ ========================================================
+Bits     Field            Description
+======== ================ ========================================================
+10:0     ``length``       payload bytes *P*, 1 to 1784
+21:11    ``start``        payload offset of the first byte of the first frame that
+                          starts in this codeword, 2047 if none starts in it
+25:22    ``profile``      profile of its frames
+27:26    ``tgroup``       transmission group of its frames
+31:28    ``symbol``       symbol count of its frames
+32       ``shortened``    1 when *P* is below ``CW_BYTES``
+39:33    reserved         0
+63:40    ``crc``          CRC-24 of bits 39:0
+======== ================ ========================================================
+
+The CRC-24 uses the polynomial 0x5D6DCB (x^24 + x^22 + x^20 + x^19 + x^18 +
+x^16 + x^14 + x^13 + x^11 + x^10 + x^8 + x^7 + x^6 + x^3 + x + 1). The register
+starts at 0xFFFFFF, bits 39 down to 0 are shifted in most significant first,
+and the result is neither reflected nor inverted.
+
+6 Codeword ports
+================
+
+6.1 Order
+---------
+
+Codewords of one service group leave a channel whole, in the order in which
+they were closed. Words of different service groups are interleaved word by
+word, each under its ``cwC_sg`` tag.
+
+A channel chooses the next word as follows.
+
+1. Codewords of the oldest symbol go first.
+2. Among those, the group whose buffer has the least free space goes first.
+3. Among groups with equal free space the order is free.
+
+6.2 Rate
+--------
+
+Each channel takes one beat per cycle from the crossbar, so each scheduler port
+can move one beat per cycle when its frames spread over free channels. With
+all four ports holding ``tvalid`` high, frames back to back, ``cwC_ready``
+high and enough capacity, the block accepts four beats per cycle. A channel
+sends up to one word per cycle. ``cwC_ready`` low stops the channel, which
+then stops taking beats once its ingress FIFO is full.
+
+6.3 Fetch offset
+----------------
+
+With ``cwC_ready`` high and the scheduler keeping ``tvalid`` high within each
+frame, every codeword of a symbol has left its codeword port (its ``cwC_eop``
+word taken) no later than 2,600 cycles after the strobe that ends the symbol.
+The PHY can fetch a symbol's codewords from that offset. The offset is derived
+below.
+
+========================================================== ========
+Term                                                       Cycles
+========================================================== ========
+Strobe pin to the last grant of the old symbol             3
+Longest frame, 2047 bytes in 512 beats                     512
+Ingress to codeword buffer write                           13
+Marker behind the last frame, and codeword close           4
+Worst egress wait: four full buffers of 256 data words,    2,048
+each data word at most one NCP word
+Egress pipeline                                            8
+Total, rounded up                                          2,600
+========================================================== ========
+
+The worst wait holds because a channel serves the oldest symbol first. Data
+of the new symbol can't hold back a closed codeword of the old one.
+
+7 Registers
+===========
+
+7.1 Access
+----------
+
+An access starts when ``cfg_req`` is sampled high and ends with ``cfg_ack``
+high for one ``cfg_clk`` cycle. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+are held from the start of the access until ``cfg_ack``. The next access can
+start in the cycle after ``cfg_ack``. A read returns its data on
+``cfg_rdata`` in the ``cfg_ack`` cycle. A read of an unused address returns 0,
+and a write to it or to a read-only register is ignored. An access takes 12
+``cfg_clk`` cycles or less, plus the table link's time for a table access.
+
+7.2 Register map
+----------------
+
+The registers are listed below. Fields not named read as 0.
+
+================ ========================== ===== ===== ==========================================================================================
+Address          Name                       Bits  Reset Description
+================ ========================== ===== ===== ==========================================================================================
+0x000            ``ID``                     31:0        0x43575201, read only
+0x001            ``SYMBOL``                 3:0   0     symbol count, read only
+0x010 + g        ``RBA_SHADOW[g]``          11:0  0     bit 3t + k: channel 3 + k downstream for transmission group t
+0x014 + g        ``RBA_ACTIVE[g]``          11:0  0     active bank, read only
+0x020 + 8g + c   ``RELOAD[g][c]``           19:0  0     capacity per symbol, in units
+0x040 + 8g + c   ``CAP[g][c]``              23:0  0     counter, two's complement, read only
+0x080 + 16c + p  ``COST[c][p]``             7:0   16    cost per byte of profile p on channel c
+0x100            ``TABLE_INDEX``            10:0  0     [10:8] channel (7 all, for writes only; 6 none), [7:0] entry {sg, profile, tgroup}
+0x101            ``TABLE_WDATA_LO``         31:0  0     entry bits 31:0 for the next write
+0x102            ``TABLE_WDATA_HI``         31:0  0     entry bits 63:32; a write here writes the entry
+0x104            ``TABLE_RDATA_LO``         31:0  0     a read here reads the entry and returns bits 31:0
+0x105            ``TABLE_RDATA_HI``         31:0  0     bits 63:32 of the last entry read
+0x200 + 4g       ``FRAME_COUNT[g]``         31:0  0     frames accepted, read only
+0x201 + 4g       ``LENGTH_ERROR_COUNT[g]``  15:0  0     frames with a length error, read only
+0x202 + 4g       ``DROP_COUNT[g]``          15:0  0     frames discarded, read only
+0x203 + 4g       ``GAP_COUNT[g]``           15:0  0     frames with a pause, read only
+0x220 + c        ``CODEWORD_COUNT[c]``      31:0  0     codewords sent on channel c, read only
+================ ========================== ===== ===== ==========================================================================================
+
+Counters wrap. Every register of this map is in the core domain and is reset
+by the core reset.
+
+7.3 Capacity table
+------------------
+
+Each channel holds a table of 256 entries of 64 bits, indexed by
+``{sg, profile, tgroup}``. An entry's fields are listed below. Bits 63:11 are
+stored and read back but have no effect.
+
+======== ================ =======================================================
+Bits     Field            Description
+======== ================ =======================================================
+10:0     ``CW_BYTES``     codeword payload size in bytes; values below 8 act as 8,
+                          and values above 1784 (223 words) act as 1784
+======== ================ =======================================================
+
+A table write is ``TABLE_INDEX``, ``TABLE_WDATA_LO``, then ``TABLE_WDATA_HI``.
+The access to ``TABLE_WDATA_HI`` ends when the entry is written in the
+channel, or in all six for channel 7. A table read is ``TABLE_INDEX``, then a
+read of ``TABLE_RDATA_LO``, which ends when the entry has been read, and then,
+if wanted, ``TABLE_RDATA_HI``. The table is not reset.
+
+A channel looks its table up when a frame's first beat enters it, and serves
+the table link only in cycles without a lookup. A frame that enters a channel
+while a write of its entry is in flight uses either the old or the new value.
+A frame that enters after the write's ``cfg_ack`` uses the new value.
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+``rst_n`` low resets every core register, counter, buffer pointer and
+ingress FIFO, and empties every codeword buffer. Frames and codewords in
+flight are lost. A core reset is stretched inside to at least 16 cycles, and
+the top and all six channels leave it on the same edge.
+
+``sN_axis_tready`` goes low as soon as ``rst_n`` is asserted, stays low while
+the core is in reset, and rises one cycle after the core leaves reset, 4 to 24
+cycles after ``rst_n`` rises. ``cwC_valid`` is low while the core
+is in reset. The first beat after a reset can be accepted in the first cycle
+that ``tready`` is high again. A frame cut by the reset is not resumed: its
+remaining beats, if the scheduler still sends them, start a new frame and are
+parsed as one.
+
+A register access in flight when the core reset begins is held. ``cfg_ack``
+stays low while the core is in reset, and the access is performed after the
+core leaves reset, on the reset registers, again if it had been performed
+before the reset.
+
+8.2 Register reset
+------------------
+
+``cfg_rst_n`` low resets the register port alone. The core, its registers and
+its traffic go on. ``cfg_ack`` goes low as soon as
+``cfg_rst_n`` is asserted and stays low until the register port has left
+reset. An access in flight is
+abandoned and never acknowledged. A write in flight may or may not have been
+performed. An access can start in the first cycle after ``cfg_rst_n`` goes high
+and is then acknowledged normally.
+
+8.3 Handshakes during a reset
+-----------------------------
+
+No handshake completes on a port while the logic behind it is in reset:
+``sN_axis_tready`` and ``cwC_valid`` are low during a core reset, and
+``cfg_ack`` is low during either reset.
+
+9 Test
+======
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. In scan shift
+both are 1, both clocks run at 100 MHz from their own ports, and each chain
+shifts from its ``scan_in`` bit to the ``scan_out`` bit of the same index.
+Every chain holds at most 250 flip-flops of one clock domain. The scan outputs
+are 0 in functional operation until chains are stitched.

@@ -1,0 +1,45 @@
+// ============================================================================
+// cwr_pkg.sv : shared sizes of the codeword router
+// ============================================================================
+
+package cwr_pkg;
+
+  // Block shape
+  localparam int GROUPS = 4;
+  localparam int CHANNELS = 6;
+  localparam int FDX_CHANNELS = 3;
+  localparam int TGROUPS = 4;
+  localparam int PROFILES = 16;
+
+  // Frame header fields
+  localparam int LENGTH_WIDTH = 11;
+  localparam int PROFILE_WIDTH = 4;
+  localparam int TGROUP_WIDTH = 2;
+  localparam int SG_WIDTH = 2;
+  localparam int SYMBOL_WIDTH = 4;
+  localparam int TUSER_WIDTH = LENGTH_WIDTH + PROFILE_WIDTH + TGROUP_WIDTH;
+  localparam int MIN_LENGTH = 5;
+
+  // Capacity accounting
+  localparam int COST_WIDTH = 8;
+  localparam int CHARGE_WIDTH = LENGTH_WIDTH + COST_WIDTH;
+  localparam int RELOAD_WIDTH = 20;
+  localparam int CAP_WIDTH = 24;
+
+  // Partition sizing
+  localparam int INGRESS_DEPTH = 24;
+  localparam int BUFFER_WORDS = 256;
+  localparam int MAX_CW_BYTES = 1784;
+  localparam int MIN_CW_BYTES = 8;
+
+  // Scan chains
+  localparam int PACKER_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + CHANNELS * PACKER_SCAN_CHAINS;
+
+  // Register port
+  localparam int CFG_ADDR_WIDTH = 12;
+  localparam int CFG_DATA_WIDTH = 32;
+  localparam logic [31:0] BLOCK_ID = 32'h4357_5201;
+
+endpackage

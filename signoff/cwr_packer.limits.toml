@@ -1,0 +1,30 @@
+# cwr_packer: the specification's limits for the packer partition
+
+kind = "block"
+kit  = "asap7"
+
+# ceiling: twice the planned 20,000 cells
+cells = 40000
+
+[limits]
+# 2% per rail in all, shared with the top level
+ir_drop_pct = 0.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.5 }
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.9765625
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
