@@ -1,0 +1,110 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ============================================================================
+
+============================
+Crummock-CWR design review
+============================
+
+1 Method
+========
+
+The plan was reviewed against the requirements alone by readers who had no
+part in it. Each finding below was worked as a concrete case, recomputed and
+fixed in the plan before RTL was written. A second reading of the plan gave
+cases S1 to S5, and a reading of the packer's write schedule gave case P1.
+The last column names the run or check that shows the fix.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix                                            Covered by
+==== ======== ============================================ ============================================== ===========================================
+R1   high     Egress that reads one buffer at 0.5 words    Egress reads up to two buffers per read cycle, bench runs ``workload`` (figure 4.0) and
+              per cycle and sends whole codewords holds a  interleaves groups word by word under the      ``contention`` (all four groups on one
+              223-word codeword of one group ahead of      per-word tag. The worst wait is derived in     channel)
+              another group with 33 words of room for up   the interface specification, section 6.3.
+              to 1,338 cycles, so 4.0 is out of reach.
+R2   high     Codewords closed early and filled with pad   A codeword closed early is shortened and its   bench run ``shortened``, word by word
+              words turn a 70-byte frame into 9 data and   length is in the NCP word. No pad word is      against the model
+              214 pad words, and input falls to 0.08       sent.
+              beats per cycle.
+R3   high     One capacity counter per channel lets one    24 counters, one per group and channel,        bench run ``capacity``
+              group use up or overbook another group's     reloaded per group at the strobe.
+              symbol.
+R4   medium   The last 1 to 7 bytes of a frame wait in the The partial word reaches the buffer within two latency script, frame lengths of every
+              aligner for the group's next frame, up to a  cycles (see S5).                               residue modulo 8
+              symbol later.
+R5   medium   A fetch offset of strobe plus longest frame  Offset derived with the worst egress wait,     bench assertion in ``workload`` and
+              plus 13 cycles fails once a partition waits  2,600 cycles.                                  ``egress_order``
+              behind its egress.
+R6   high     A grant in the strobe cycle is checked       The strobe reaches the request stage one       bench run ``strobes``
+              against the old RBA bank and charged to an   cycle before the grant stage, grants carry
+              unclear symbol, so a frame can leave on a    their symbol, the marker follows the last
+              subband that the new bank makes upstream.    old-symbol grant.
+R7   high     A pause of one or two cycles at each frame   Table lookup as the first beat enters the      bench run ``backtoback``; latency script at
+              start makes the FIFO gain entries on every   FIFO, table link only in cycles without a      depths 16 and 32
+              short frame, so throughput depends on depth. lookup, minimum frame of two beats, no stall
+                                                           at a close.
+R8   high     A core reset shorter than the reset pipeline Every core reset is stretched over the reset   bench run ``resets`` with the credit
+              releases the top two cycles before the       pipeline and the credit round trip, and all    assertion in the RTL
+              partitions, and a credit in flight lifts a   core logic leaves reset on one edge.
+              counter above the FIFO depth.
+R9   medium   ``tready`` is still high at the first edge   ``tready`` and ``cfg_ack`` fall one cycle      bench run ``resets``
+              of a reset, so a beat is accepted while the  before their logic enters reset and rise one
+              logic behind the port is reset.              cycle after it leaves.
+R10  high     Partitions half an M6 pitch off the top's    Every partition origin on a multiple of 2.304  layer report and floorplan check
+              tracks leave shapes on reserved tracks.      um.
+R11  high     Five SRAMs in one row cover the codeword pin Partition size derived from the first          floorplan check and doc/plan.rst section 6
+              edge and leave 0.142 um2 a cell.             synthesis with scan flops, padding and hold
+                                                           buffers counted.
+R12  medium   Bumps 50 um apart give about 1.83% of drop   Bumps at most 40 um apart on each rail, source signoff ir at both levels
+              at the top, over its 1.5% share.             points over each pad.
+R13  medium   The notch is not exactly a quarter of the    Box and notch chosen on the grid so that the   floorplan check
+              box, and the exact width is off the grid.    notch is exactly a quarter.
+==== ======== ============================================ ============================================== ===========================================
+
+3 Second reading
+================
+
+The cases below were found by reading the plan. Each was worked through the
+plan as written and held for it.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix                                            Covered by
+==== ======== ============================================ ============================================== ===========================================
+S1   high     A 2,000-byte frame against a reload of       A frame is admitted when the counter is whole, bench run ``capacity``
+              1,500 per symbol never passes the capacity   and the excess is carried into the next
+              compare and blocks its port for ever.        reloads.
+S2   high     Capacity in plain bytes overbooks a profile  Charge is length times a cost per channel and  bench run ``capacity``
+              that carries half the bytes per symbol, or   profile, in profile-independent units.
+              wastes half of another.
+S3   medium   A pause of 3,000 cycles inside a frame holds The scheduler keeps ``tvalid`` high within a   bench run ``gap``
+              the channel's marker, and the other groups'  frame. A pause is tolerated, counted in
+              codewords miss the fetch offset.             ``GAP_COUNT``, and voids the offset.
+S4   high     Serving the fullest buffer first starves a   The oldest symbol goes first, and least free   bench run ``egress_order``
+              closed one-word codeword while another group space only within a symbol.
+              keeps closing codewords at full rate.
+S5   medium   Writing a partial word at once and again     The partial word stays in a register and is    bench run ``partial``; latency script
+              when it fills needs 9 writes in 8 write      written when it fills, at a close, or in a
+              cycles for 64-byte frames back to back.      free write cycle.
+==== ======== ============================================ ============================================== ===========================================
+
+4 Write schedule
+================
+
+The case below was found by reasoning about the buffer's write cycles. It is
+open.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix or reason for none                         Covered by
+==== ======== ============================================ ============================================== ===========================================
+P1   low      Frames of 9 to 12 bytes of one group on one  None yet. Such traffic is far from the         not yet covered
+              channel, each closing a codeword by a        DOCSIS frame mix, and the allocator spreads a
+              profile change, need two buffer writes in    port over several channels, so the port rate
+              1.5 write cycles, so that channel takes 0.75 is kept. Writing in read cycles that the
+              beats per cycle.                             egress leaves idle would remove it.
+==== ======== ============================================ ============================================== ===========================================
