@@ -151,7 +151,8 @@ Case                                       Outcome
 ========================================== ===========================================================
 ``length`` below 5                         All beats up to ``tlast`` are accepted and discarded.
                                            ``DROP_COUNT`` is incremented.
-``tlast`` before ``ceil(length/4)`` beats  The frame is completed with zero bytes up to ``length``.
+``tlast`` before ``ceil(length/4)`` beats  The received beats are kept whole, and zero bytes follow
+                                           up to ``length``.
                                            ``LENGTH_ERROR_COUNT`` is incremented.
 No ``tlast`` on beat ``ceil(length/4)``    The frame ends after ``length`` bytes. Further beats up to
                                            and including ``tlast`` are accepted and discarded.
@@ -196,8 +197,8 @@ A frame is admitted on channel *c* when either of the following holds.
 
 At a grant the counter is decreased by the charge. At each strobe every counter
 is loaded with ``RELOAD[g][c] + min(CAP[g][c], 0)``, less the charge of a
-frame granted in the same cycle. After a core reset every counter is 0, so no
-frame is granted before the first strobe.
+frame granted in the same cycle. After a core reset every counter is 0, so no frame with a charge above 0 is
+granted before the first strobe.
 
 4.3 Symbols
 -----------
@@ -224,6 +225,10 @@ symbol. The marker closes every open codeword on that channel.
 At each strobe the active bank is loaded from the shadow bank, and the shadow
 bank keeps its value. A shadow write that completes in the cycle of the strobe
 takes effect at the following strobe. Both banks read back.
+
+If a channel's marker is still waiting when the next strobe comes, which
+needs ``cwC_ready`` low for most of a symbol, one marker closes both symbols
+and the frames of that channel skip a symbol count.
 
 5 Codewords
 ===========
@@ -371,7 +376,7 @@ Address          Name                       Bits  Reset Description
 0x102            ``TABLE_WDATA_HI``         31:0  0     entry bits 63:32; a write here writes the entry
 0x104            ``TABLE_RDATA_LO``         31:0  0     a read here reads the entry and returns bits 31:0
 0x105            ``TABLE_RDATA_HI``         31:0  0     bits 63:32 of the last entry read
-0x200 + 4g       ``FRAME_COUNT[g]``         31:0  0     frames accepted, read only
+0x200 + 4g       ``FRAME_COUNT[g]``         31:0  0     frames accepted, discarded ones included, read only
 0x201 + 4g       ``LENGTH_ERROR_COUNT[g]``  15:0  0     frames with a length error, read only
 0x202 + 4g       ``DROP_COUNT[g]``          15:0  0     frames discarded, read only
 0x203 + 4g       ``GAP_COUNT[g]``           15:0  0     frames with a pause, read only
@@ -399,7 +404,9 @@ A table write is ``TABLE_INDEX``, ``TABLE_WDATA_LO``, then ``TABLE_WDATA_HI``.
 The access to ``TABLE_WDATA_HI`` ends when the entry is written in the
 channel, or in all six for channel 7. A table read is ``TABLE_INDEX``, then a
 read of ``TABLE_RDATA_LO``, which ends when the entry has been read, and then,
-if wanted, ``TABLE_RDATA_HI``. The table is not reset.
+if wanted, ``TABLE_RDATA_HI``. The table is not reset. A write to ``TABLE_WDATA_HI`` with
+channel 6, and a read of ``TABLE_RDATA_LO`` with channel 6 or 7, end at once
+with no table access, and the read returns 0.
 
 A channel looks its table up when a frame's first beat enters it, and serves
 the table link only in cycles without a lookup. A frame that enters a channel

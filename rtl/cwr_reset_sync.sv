@@ -1,0 +1,130 @@
+// ============================================================================
+// cwr_reset_sync.sv : reset synchronizers, stretch and port enables
+// ============================================================================
+
+module cwr_reset_sync
+  import cwr_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                cfg_clk,
+  input  logic                cfg_rst_n,
+  input  logic                test_mode,
+
+  output logic                core_rst_n,
+  output logic [CHANNELS-1:0] packer_rst_n,
+  output logic                core_port_enable,
+  output logic                cfg_logic_rst_n,
+  output logic                cfg_port_enable
+);
+
+  // Release count after the synchronizer; with the pipeline behind it the
+  // shortest core reset lasts 16 cycles.
+  localparam int STRETCH_CYCLES = 12;
+  localparam int STRETCH_WIDTH = $clog2(STRETCH_CYCLES + 1);
+
+  // ==========================================================================
+  // Core domain
+  // ==========================================================================
+
+  logic                     core_sync1;
+  logic                     core_sync2;
+  logic [STRETCH_WIDTH-1:0] stretch_count;
+  logic                     stretch_done;
+  logic                     released;
+  logic                     top_pipe;
+  logic [CHANNELS-1:0]      packer_pipe;
+  logic                     top_stage;
+  logic                     core_enable;
+
+  assign stretch_done = stretch_count == STRETCH_WIDTH'(STRETCH_CYCLES);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_sync1 <= 1'b0;
+      core_sync2 <= 1'b0;
+      stretch_count <= '0;
+      released <= 1'b0;
+      top_pipe <= 1'b0;
+      packer_pipe <= '0;
+    end else begin
+      core_sync1 <= 1'b1;
+      core_sync2 <= core_sync1;
+      if (core_sync2 && !stretch_done) begin
+        stretch_count <= stretch_count + STRETCH_WIDTH'(1);
+      end
+      released <= stretch_done;
+      top_pipe <= released;
+      packer_pipe <= {CHANNELS{released}};
+    end
+  end
+
+  // Second stage of the top's own reset, matching the register that each
+  // partition puts behind its reset input.
+  always_ff @(posedge clk) begin
+    top_stage <= top_pipe;
+  end
+
+  // Scheduler ports close at once on the raw reset and open one cycle after
+  // the logic behind them leaves reset. The enable also reads the cleared
+  // pipeline stage, so a reset pulse shorter than a cycle can't reopen it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_enable <= 1'b0;
+    end else begin
+      core_enable <= top_pipe & top_stage;
+    end
+  end
+
+  assign core_rst_n = test_mode ? rst_n : top_stage;
+  assign packer_rst_n = test_mode ? {CHANNELS{rst_n}} : packer_pipe;
+  assign core_port_enable = core_enable;
+
+  // ==========================================================================
+  // Register clock domain
+  // ==========================================================================
+
+  logic cfg_sync1;
+  logic cfg_sync2;
+  logic core_enable_sync1;
+  logic core_enable_in_cfg;
+  logic either_rst_n;
+  logic cfg_enable;
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_sync1 <= 1'b0;
+      cfg_sync2 <= 1'b0;
+    end else begin
+      cfg_sync1 <= 1'b1;
+      cfg_sync2 <= cfg_sync1;
+    end
+  end
+
+  // Core enable into the register clock, cleared at once by the core reset
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_enable_sync1 <= 1'b0;
+      core_enable_in_cfg <= 1'b0;
+    end else begin
+      core_enable_sync1 <= core_enable;
+      core_enable_in_cfg <= core_enable_sync1;
+    end
+  end
+
+  // The acknowledge closes on either raw reset and opens once both domains
+  // are out of reset.
+  assign either_rst_n = rst_n & cfg_rst_n;
+
+  always_ff @(posedge cfg_clk or negedge either_rst_n) begin
+    if (!either_rst_n) begin
+      cfg_enable <= 1'b0;
+    end else begin
+      cfg_enable <= cfg_sync2 & core_enable_in_cfg;
+    end
+  end
+
+  assign cfg_logic_rst_n = test_mode ? cfg_rst_n : cfg_sync2;
+  assign cfg_port_enable = cfg_enable;
+
+endmodule
