@@ -42,4 +42,21 @@ package cwr_pkg;
   localparam int CFG_DATA_WIDTH = 32;
   localparam logic [31:0] BLOCK_ID = 32'h4357_5201;
 
+  // ==========================================================================
+  // Packer partition
+  // ==========================================================================
+
+  // Closed codewords per group, a power of two. A group's read-out trails its
+  // writes by one codeword, and eight covers the short ones closed meanwhile.
+  localparam int DESCRIPTOR_DEPTH   = 8;
+
+  // Finished words per group: two from one beat, one behind a partial word
+  localparam int WRITE_QUEUE_DEPTH  = 3;
+
+  // Words between buffer read and port: two per read cycle, one in flight
+  localparam int EGRESS_QUEUE_DEPTH = 5;
+
+  // Buffer words kept free: two beats in flight, two new words each
+  localparam int BUFFER_MARGIN      = 4;
+
 endpackage

@@ -1,0 +1,352 @@
+// ============================================================================
+// cwr_packer_cw.sv : codeword builder of the four service groups
+// ============================================================================
+
+module cwr_packer_cw (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Transfer from the ingress FIFO
+  input  logic        transfer_valid,
+  input  logic        transfer_marker,
+  input  logic        transfer_sop,
+  input  logic [31:0] transfer_data,
+  input  logic [1:0]  transfer_bytes,
+  input  logic [1:0]  transfer_sg,
+  input  logic [3:0]  transfer_profile,
+  input  logic [1:0]  transfer_tgroup,
+  input  logic [3:0]  transfer_symbol,
+  input  logic [10:0] transfer_limit,
+  output logic        transfer_ready,
+
+  // Pipeline hold from word assembly
+  input  logic        hold,
+
+  // Placement command to the aligner
+  output logic        command_valid,
+  output logic [1:0]  command_group,
+  output logic [31:0] command_data,
+  output logic [2:0]  command_offset,
+  output logic [2:0]  command_first,
+  output logic [1:0]  command_second,
+  output logic        command_full,
+  output logic        command_complete,
+  output logic        command_overflow,
+  output logic [7:0]  command_address,
+  output logic [3:0]  command_flush,
+
+  // Buffer occupancy
+  input  logic [3:0][8:0] read_pointer,
+  output logic [3:0][8:0] allocation_end,
+
+  // Closed codewords, one queue per group
+  output logic [3:0]        descriptor_valid,
+  output logic [3:0][10:0]  descriptor_length,
+  output logic [3:0][7:0]   descriptor_pointer,
+  output logic [3:0][10:0]  descriptor_start,
+  output logic [3:0][3:0]   descriptor_profile,
+  output logic [3:0][1:0]   descriptor_tgroup,
+  output logic [3:0][3:0]   descriptor_symbol,
+  output logic [3:0]        descriptor_shortened,
+  input  logic [3:0]        descriptor_pop
+);
+
+  import cwr_pkg::*;
+
+  localparam int DESCRIPTOR_WIDTH = 41;
+  localparam int DEPTH = DESCRIPTOR_DEPTH;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int FILL_WIDTH = $clog2(DEPTH + 1);
+  localparam logic [10:0] NO_START = 11'd2047;
+
+  // ==========================================================================
+  // Open codeword of each group
+  // ==========================================================================
+
+  logic [3:0]       open;
+  logic [3:0][10:0] count;
+  logic [3:0][10:0] room;
+  logic [3:0][10:0] limit;
+  logic [3:0][10:0] start;
+  logic [3:0][7:0]  base;
+  logic [3:0][8:0]  word_address;
+  logic [3:0][3:0]  profile;
+  logic [3:0][1:0]  tgroup;
+  logic [3:0][3:0]  symbol;
+  logic [10:0]      frame_limit;
+
+  // ==========================================================================
+  // Placement of the transfer
+  // ==========================================================================
+
+  logic [1:0]  group;
+  logic        beat;
+  logic        marker;
+  logic [2:0]  bytes;
+  logic [10:0] limit_now;
+  logic        header_change;
+  logic        opening;
+  logic [2:0]  offset_now;
+  logic        full_close;
+  logic [2:0]  first_part;
+  logic [2:0]  second_part;
+  logic [2:0]  offset_start;
+  logic [8:0]  address_start;
+  logic [3:0]  first_end;
+  logic [8:0]  address_after;
+  logic [8:0]  address_next;
+  logic [10:0] start_now;
+  logic [10:0] length_full;
+
+  assign group = transfer_sg;
+  assign beat = transfer_valid & ~transfer_marker;
+  assign marker = transfer_valid & transfer_marker;
+  assign bytes = {1'b0, transfer_bytes} + 3'd1;
+  assign limit_now = transfer_sop ? transfer_limit : frame_limit;
+
+  // Profile, tgroup or symbol change closes the open codeword first
+  assign header_change = transfer_sop & open[group]
+    & ({profile[group], tgroup[group], symbol[group]} != {transfer_profile, transfer_tgroup, transfer_symbol});
+  assign opening = ~open[group] | header_change;
+  assign offset_now = count[group][2:0];
+
+  // A size of at least 8 bytes never fills on the beat that opens it
+  assign full_close = ~opening & (room[group][10:3] == '0) & (room[group][2:0] <= bytes);
+  assign first_part = full_close ? room[group][2:0] : bytes;
+  assign second_part = bytes - first_part;
+
+  assign offset_start = opening ? 3'd0 : offset_now;
+  assign address_start = word_address[group] + 9'(header_change & (offset_now != '0));
+  assign first_end = {1'b0, offset_start} + {1'b0, first_part};
+  assign address_after = address_start + 9'(first_end[3]);
+  assign address_next = address_after + 9'(full_close & (first_end[2:0] != '0));
+
+  assign start_now = (transfer_sop & ~opening & (start[group] == NO_START)) ? count[group] : start[group];
+  assign length_full = limit[group];
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+
+  logic [3:0] descriptor_full;
+  logic [3:0] nearly_full;
+  logic       stall;
+  logic       accept;
+
+  assign stall = beat ? (descriptor_full[group] | nearly_full[group]) : |(descriptor_full & open);
+  assign transfer_ready = ~hold & ~stall;
+  assign accept = transfer_valid & transfer_ready;
+
+  // ==========================================================================
+  // Closes
+  // ==========================================================================
+
+  logic [3:0] close;
+  logic [3:0] flush;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (marker) begin
+        close[g] = accept & open[g];
+        flush[g] = accept & open[g] & (count[g][2:0] != '0);
+      end else begin
+        close[g] = accept & (group == 2'(g)) & (header_change | full_close);
+        flush[g] = accept & (group == 2'(g)) & header_change & (offset_now != '0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Group state
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= '0;
+      count <= '0;
+      word_address <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (marker & accept) begin
+          open[g] <= 1'b0;
+          count[g] <= '0;
+          word_address[g] <= word_address[g] + 9'(count[g][2:0] != '0);
+        end else if (beat & accept & (group == 2'(g))) begin
+          word_address[g] <= address_next;
+          if (full_close) begin
+            open[g] <= second_part != '0;
+            count[g] <= 11'(second_part);
+          end else begin
+            open[g] <= 1'b1;
+            if (opening) begin
+              count[g] <= 11'(bytes);
+            end else begin
+              count[g] <= count[g] + 11'(bytes);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Header, size and start of the open codeword
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (beat & accept & (group == 2'(g))) begin
+        if (full_close) begin
+          room[g] <= limit_now - 11'(second_part);
+          limit[g] <= limit_now;
+          start[g] <= NO_START;
+          base[g] <= address_next[7:0];
+        end else if (opening) begin
+          room[g] <= limit_now - 11'(bytes);
+          limit[g] <= limit_now;
+          start[g] <= transfer_sop ? 11'd0 : NO_START;
+          base[g] <= address_start[7:0];
+        end else begin
+          room[g] <= room[g] - 11'(bytes);
+          start[g] <= start_now;
+        end
+        if (transfer_sop) begin
+          profile[g] <= transfer_profile;
+          tgroup[g] <= transfer_tgroup;
+          symbol[g] <= transfer_symbol;
+        end
+      end
+    end
+    if (beat & accept & transfer_sop) begin
+      frame_limit <= transfer_limit;
+    end
+  end
+
+  // ==========================================================================
+  // Placement command
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command_flush <= '0;
+    end else if (!hold) begin
+      command_valid <= beat & accept;
+      command_flush <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      command_group <= group;
+      command_data <= transfer_data;
+      command_offset <= offset_start;
+      command_first <= first_part;
+      command_second <= second_part[1:0];
+      command_full <= full_close;
+      command_complete <= first_end >= 4'd8;
+      command_overflow <= first_end > 4'd8;
+      command_address <= address_next[7:0];
+    end
+  end
+
+  // ==========================================================================
+  // Buffer occupancy
+  // ==========================================================================
+
+  logic [3:0][8:0] occupancy;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      allocation_end[g] = word_address[g] + 9'(count[g][2:0] != '0);
+      occupancy[g] = allocation_end[g] - read_pointer[g];
+    end
+  end
+
+  // Registered, so the margin covers one beat more
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nearly_full <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        nearly_full[g] <= occupancy[g] >= 9'(BUFFER_WORDS - BUFFER_MARGIN);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor queues
+  // ==========================================================================
+
+  logic [3:0][DESCRIPTOR_WIDTH-1:0] closing;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (beat & (group == 2'(g)) & full_close) begin
+        closing[g] = {length_full, base[g], start_now, profile[g], tgroup[g], symbol[g], 1'b0};
+      end else begin
+        closing[g] = {count[g], base[g], start[g], profile[g], tgroup[g], symbol[g], 1'b1};
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_queue
+    logic [DESCRIPTOR_WIDTH-1:0] entries [DEPTH];
+    logic [POINTER_WIDTH-1:0]    write_pointer;
+    logic [POINTER_WIDTH-1:0]    read_pointer_queue;
+    logic [FILL_WIDTH-1:0]       fill;
+    logic                        pop;
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+      logic                        entry_clk;
+      logic [DESCRIPTOR_WIDTH-1:0] entry;
+
+      cwr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (close[g] & (write_pointer == POINTER_WIDTH'(index))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= closing[g];
+      end
+
+      assign entries[index] = entry;
+    end
+
+    assign pop = descriptor_pop[g];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer_queue <= '0;
+        fill <= '0;
+      end else begin
+        write_pointer <= write_pointer + POINTER_WIDTH'(close[g]);
+        read_pointer_queue <= read_pointer_queue + POINTER_WIDTH'(pop);
+        fill <= fill + FILL_WIDTH'(close[g]) - FILL_WIDTH'(pop);
+      end
+    end
+
+    assign descriptor_full[g] = fill == FILL_WIDTH'(DEPTH);
+    assign descriptor_valid[g] = fill != '0;
+    assign {descriptor_length[g], descriptor_pointer[g], descriptor_start[g], descriptor_profile[g],
+            descriptor_tgroup[g], descriptor_symbol[g], descriptor_shortened[g]} = entries[read_pointer_queue];
+
+    descriptor_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    ~close[g] | (fill < FILL_WIDTH'(DEPTH)));
+
+    descriptor_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+    ~pop | (fill != '0));
+  end
+
+  // ==========================================================================
+  // Hazards
+  // ==========================================================================
+
+  // Words are allocated only within the free part of the buffer
+  for (genvar g = 0; g < GROUPS; g++) begin : g_check
+    buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      occupancy[g] <= 9'(BUFFER_WORDS));
+  end
+
+endmodule

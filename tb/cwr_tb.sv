@@ -1,0 +1,1332 @@
+// ============================================================================
+// cwr_tb.sv : self-checking top-level testbench of cwr
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module cwr_tb;
+
+  import cwr_model_pkg::*;
+  import cwr_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = 112;
+  localparam int CFG_TIMEOUT = 4000;
+
+  // Inputs driven from tasks change this long after the clock edge
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  clk_period_ns = 0.9765625;
+  real  cfg_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("clk period %0.7f ns", clk_period_ns);
+    end
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(cfg_period_ns / 4.0);
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic                        rst_n = 1'b1;
+  logic                        cfg_rst_n = 1'b1;
+
+  logic [GROUPS-1:0][31:0]     s_tdata;
+  logic [GROUPS-1:0]           s_tvalid;
+  logic [GROUPS-1:0]           s_tlast;
+  logic [GROUPS-1:0][16:0]     s_tuser;
+  logic [GROUPS-1:0]           s_tready;
+
+  logic [CHANNELS-1:0][63:0]   cw_data;
+  logic [CHANNELS-1:0]         cw_valid;
+  logic [CHANNELS-1:0][1:0]    cw_sg;
+  logic [CHANNELS-1:0]         cw_sop;
+  logic [CHANNELS-1:0]         cw_eop;
+  logic [CHANNELS-1:0]         cw_ready;
+
+  logic                        sym_strobe;
+  logic                        cfg_req;
+  logic                        cfg_we;
+  logic [11:0]                 cfg_addr;
+  logic [31:0]                 cfg_wdata;
+  logic                        cfg_ack;
+  logic [31:0]                 cfg_rdata;
+  logic [SCAN_CHAINS-1:0]      scan_in;
+  logic [SCAN_CHAINS-1:0]      scan_out;
+
+  cwr dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .s0_axis_tdata  (s_tdata[0]),
+    .s0_axis_tvalid (s_tvalid[0]),
+    .s0_axis_tlast  (s_tlast[0]),
+    .s0_axis_tuser  (s_tuser[0]),
+    .s0_axis_tready (s_tready[0]),
+    .s1_axis_tdata  (s_tdata[1]),
+    .s1_axis_tvalid (s_tvalid[1]),
+    .s1_axis_tlast  (s_tlast[1]),
+    .s1_axis_tuser  (s_tuser[1]),
+    .s1_axis_tready (s_tready[1]),
+    .s2_axis_tdata  (s_tdata[2]),
+    .s2_axis_tvalid (s_tvalid[2]),
+    .s2_axis_tlast  (s_tlast[2]),
+    .s2_axis_tuser  (s_tuser[2]),
+    .s2_axis_tready (s_tready[2]),
+    .s3_axis_tdata  (s_tdata[3]),
+    .s3_axis_tvalid (s_tvalid[3]),
+    .s3_axis_tlast  (s_tlast[3]),
+    .s3_axis_tuser  (s_tuser[3]),
+    .s3_axis_tready (s_tready[3]),
+    .cw0_data       (cw_data[0]),
+    .cw0_valid      (cw_valid[0]),
+    .cw0_sg         (cw_sg[0]),
+    .cw0_sop        (cw_sop[0]),
+    .cw0_eop        (cw_eop[0]),
+    .cw0_ready      (cw_ready[0]),
+    .cw1_data       (cw_data[1]),
+    .cw1_valid      (cw_valid[1]),
+    .cw1_sg         (cw_sg[1]),
+    .cw1_sop        (cw_sop[1]),
+    .cw1_eop        (cw_eop[1]),
+    .cw1_ready      (cw_ready[1]),
+    .cw2_data       (cw_data[2]),
+    .cw2_valid      (cw_valid[2]),
+    .cw2_sg         (cw_sg[2]),
+    .cw2_sop        (cw_sop[2]),
+    .cw2_eop        (cw_eop[2]),
+    .cw2_ready      (cw_ready[2]),
+    .cw3_data       (cw_data[3]),
+    .cw3_valid      (cw_valid[3]),
+    .cw3_sg         (cw_sg[3]),
+    .cw3_sop        (cw_sop[3]),
+    .cw3_eop        (cw_eop[3]),
+    .cw3_ready      (cw_ready[3]),
+    .cw4_data       (cw_data[4]),
+    .cw4_valid      (cw_valid[4]),
+    .cw4_sg         (cw_sg[4]),
+    .cw4_sop        (cw_sop[4]),
+    .cw4_eop        (cw_eop[4]),
+    .cw4_ready      (cw_ready[4]),
+    .cw5_data       (cw_data[5]),
+    .cw5_valid      (cw_valid[5]),
+    .cw5_sg         (cw_sg[5]),
+    .cw5_sop        (cw_sop[5]),
+    .cw5_eop        (cw_eop[5]),
+    .cw5_ready      (cw_ready[5]),
+    .sym_strobe     (sym_strobe),
+    .cfg_req        (cfg_req),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  cwr_model  model;
+  cwr_source source [GROUPS];
+  string     test_name;
+  int        next_id;
+  longint    cycle;
+  longint    cfg_cycle;
+  bit        started;
+
+  initial begin
+    next_id = 1;
+    cycle = 0;
+    cfg_cycle = 0;
+    started = 0;
+    scan_in = '0;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge cfg_clk) cfg_cycle <= cfg_cycle + 1;
+
+  function automatic void fail(string message);
+    model.error(message);
+  endfunction
+
+  // ==========================================================================
+  // Scheduler ports
+  // ==========================================================================
+
+  cwr_frame current [GROUPS];
+  int       beat_index [GROUPS];
+  int       wait_left [GROUPS];
+  longint   beats_accepted [GROUPS];
+  int       frames_complete [GROUPS];
+  int       length_errors [GROUPS];
+  int       drops [GROUPS];
+  int       gaps [GROUPS];
+
+  initial begin
+    s_tvalid = '0;
+    s_tdata  = '0;
+    s_tlast  = '0;
+    s_tuser  = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      current[g] = null;
+      beat_index[g] = 0;
+      wait_left[g] = 0;
+      beats_accepted[g] = 0;
+      frames_complete[g] = 0;
+      length_errors[g] = 0;
+      drops[g] = 0;
+      gaps[g] = 0;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_port
+    always @(posedge clk) begin
+      cwr_frame frame;
+
+      // Beat taken at this edge
+      if (started && s_tvalid[g] && s_tready[g]) begin
+        frame = current[g];
+        if (beat_index[g] == 0) begin
+          settle_reset();
+          model.frame_started(frame, cycle);
+        end
+        beats_accepted[g]++;
+        if (beat_index[g] == frame.beat_data.size() - 1) begin
+          frame.complete = 1;
+          frame.end_cycle = cycle;
+          frames_complete[g]++;
+          if (frame.length_error) length_errors[g]++;
+          if (frame.dropped) drops[g]++;
+          if (frame.has_gap) gaps[g]++;
+          current[g] = null;
+        end else begin
+          beat_index[g]++;
+          wait_left[g] = frame.beat_gap[beat_index[g]];
+        end
+      end
+
+      // A core reset cuts the frame in progress
+      if (!rst_n && current[g] != null && beat_index[g] > 0) begin
+        current[g].cut = 1;
+        current[g] = null;
+      end
+
+      if (current[g] == null && started) begin
+        current[g] = source[g].next(next_id);
+        beat_index[g] = 0;
+        wait_left[g] = (current[g] != null) ? current[g].idle_before : 0;
+      end
+
+      // Drive the next beat; tuser carries noise after the first beat
+      if (current[g] != null && wait_left[g] == 0) begin
+        s_tvalid[g] <= 1'b1;
+        s_tdata[g]  <= current[g].beat_data[beat_index[g]];
+        s_tlast[g]  <= current[g].beat_last[beat_index[g]];
+        s_tuser[g]  <= (beat_index[g] == 0) ? current[g].header() : 17'($urandom);
+      end else begin
+        if (current[g] != null) wait_left[g]--;
+        s_tvalid[g] <= 1'b0;
+        s_tdata[g]  <= 32'($urandom);
+        s_tlast[g]  <= 1'($urandom);
+        s_tuser[g]  <= 17'($urandom);
+      end
+    end
+  end
+
+  // Counters for the frames since the last core reset
+  function automatic void clear_port_counts();
+    for (int g = 0; g < GROUPS; g++) begin
+      frames_complete[g] = 0;
+      length_errors[g] = 0;
+      drops[g] = 0;
+      gaps[g] = 0;
+    end
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (current[g] != null || source[g].pending()) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic longint total_beats();
+    longint total;
+    total = 0;
+    for (int g = 0; g < GROUPS; g++) total += beats_accepted[g];
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Codeword ports
+  // ==========================================================================
+
+  int     ready_pct [CHANNELS];
+  longint ready_low_until [CHANNELS];
+  bit     held_pending [CHANNELS];
+  logic [68:0] held_word [CHANNELS];
+
+  initial begin
+    cw_ready = '1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_pct[c] = 100;
+      ready_low_until[c] = 0;
+      held_pending[c] = 0;
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    always @(posedge clk) begin
+      if (started) begin
+
+        // Word taken at this edge
+        if (cw_valid[c] && cw_ready[c]) begin
+          model.observe_word(c, int'(cw_sg[c]), cw_sop[c], cw_eop[c], cw_data[c], cycle);
+        end
+
+        // Word held under back-pressure
+        if (held_pending[c] && rst_n && cw_valid[c]
+            && {cw_sg[c], cw_sop[c], cw_eop[c], cw_data[c]} !== held_word[c]) begin
+          fail($sformatf("cycle %0d channel %0d: word changed while valid was high and ready low",
+                         cycle, c));
+        end
+        held_pending[c] = cw_valid[c] && !cw_ready[c] && rst_n;
+        held_word[c] = {cw_sg[c], cw_sop[c], cw_eop[c], cw_data[c]};
+      end
+
+      // Encoder ready
+      if (cycle < ready_low_until[c]) cw_ready[c] <= 1'b0;
+      else if (ready_pct[c] >= 100) cw_ready[c] <= 1'b1;
+      else cw_ready[c] <= ($urandom_range(99) < ready_pct[c]);
+    end
+  end
+
+  function automatic bit channels_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (cw_valid[c] || model.streams[c][0].open_cw != null || model.streams[c][1].open_cw != null
+          || model.streams[c][2].open_cw != null || model.streams[c][3].open_cw != null) return 0;
+    end
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Symbol strobe
+  // ==========================================================================
+
+  bit     strobe_auto;
+  int     strobe_period;
+  bit     strobe_request;
+  longint strobe_driven;
+  longint last_strobe_seen;
+
+  initial begin
+    sym_strobe = 1'b0;
+    strobe_auto = 0;
+    strobe_period = 4096;
+    strobe_request = 0;
+    strobe_driven = -100000;
+    last_strobe_seen = -100000;
+  end
+
+  always @(posedge clk) begin
+    if (started && sym_strobe) begin
+      settle_reset();
+      model.strobe(cycle);
+      last_strobe_seen = cycle;
+    end
+    sym_strobe <= 1'b0;
+    if (strobe_request || (strobe_auto && rst_n && cycle - strobe_driven >= strobe_period)) begin
+      sym_strobe <= 1'b1;
+      strobe_driven = cycle;
+      strobe_request = 0;
+    end
+  end
+
+  // A strobe at once, or as soon as the last one is 4,096 cycles old
+  task automatic strobe_now();
+    while (cycle - last_strobe_seen < 4100) @(posedge clk);
+    strobe_request = 1;
+    while (strobe_request) @(posedge clk);
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Resets and handshakes during them
+  // ==========================================================================
+
+  int      reset_edges;
+  bit      reset_recovering;
+  longint  reset_rise_edge;
+  bit      ready_risen [GROUPS];
+  bit      beat_since_reset;
+  realtime core_reset_start;
+  bit      core_reset_window;
+  bit      cfg_abort;
+  bit      debug;
+
+  initial begin
+    reset_edges = 0;
+    reset_recovering = 0;
+    reset_rise_edge = -1;
+    beat_since_reset = 0;
+    core_reset_window = 0;
+    cfg_abort = 0;
+    debug = $test$plusargs("debug");
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_start = $realtime;
+    core_reset_window = 1;
+  end
+
+  // The old epoch ends with the first event that needs the core out of reset
+  function automatic void settle_reset();
+    if (model.reset_pending) begin
+      model.reset_pending = 0;
+      model.check_epoch(1);
+      model.new_epoch();
+      clear_port_counts();
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (debug && started && (!rst_n || reset_recovering)) begin
+      $display("debug cycle %0d rst_n %0d tready %b valid %b ready %b sop %b eop %b", cycle, rst_n,
+               s_tready, cw_valid, cw_ready, cw_sop, cw_eop);
+    end
+  end
+
+  // The core may take two edges to enter reset (synchronizer and the partitions'
+  // pipeline register), so cwC_valid is checked from the third edge on.
+  always @(posedge clk) begin
+    if (started) begin
+      if (!rst_n) begin
+        if (!reset_recovering) reset_edges = 0;
+        reset_recovering = 1;
+        reset_rise_edge = -1;
+        beat_since_reset = 0;
+        model.reset_pending = 1;
+        for (int g = 0; g < GROUPS; g++) begin
+          if (s_tready[g]) fail($sformatf("cycle %0d: s%0d_axis_tready high while rst_n is low", cycle, g));
+          ready_risen[g] = 0;
+        end
+      end else if (reset_recovering && reset_rise_edge < 0) begin
+        reset_rise_edge = cycle;
+      end
+
+      if (reset_recovering) begin
+        reset_edges++;
+        if (reset_edges >= 3 && !beat_since_reset) begin
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (cw_valid[c]) fail($sformatf("cycle %0d: cw%0d_valid high during a core reset", cycle, c));
+          end
+        end
+      end
+
+      if (rst_n && reset_recovering) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (s_tready[g] && !ready_risen[g]) begin
+            ready_risen[g] = 1;
+            if (cycle - reset_rise_edge < 4 || cycle - reset_rise_edge > 24) begin
+              fail($sformatf("cycle %0d: s%0d_axis_tready rose %0d cycles after rst_n, expected 4 to 24",
+                             cycle, g, cycle - reset_rise_edge));
+            end
+          end
+          if (s_tvalid[g] && s_tready[g]) beat_since_reset = 1;
+        end
+        if (ready_risen[0] && ready_risen[1] && ready_risen[2] && ready_risen[3]) begin
+          core_reset_window = 0;
+        end
+        if (cycle - reset_rise_edge > 24) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            if (!ready_risen[g]) fail($sformatf("cycle %0d: s%0d_axis_tready still low 24 cycles after rst_n rose", cycle, g));
+          end
+          core_reset_window = 0;
+        end
+        if (cycle - reset_rise_edge > 40) reset_recovering = 0;
+      end
+    end
+  end
+
+  // Register port: one-cycle acknowledge, none during either reset, none unasked
+  bit cfg_outstanding;
+  bit cfg_ack_last;
+
+  initial begin
+    cfg_outstanding = 0;
+    cfg_ack_last = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (started) begin
+      if (cfg_ack) begin
+        if (!cfg_rst_n) fail($sformatf("time %0t: cfg_ack high while cfg_rst_n is low", $realtime));
+        if (core_reset_window && $realtime > core_reset_start + cfg_period_ns) begin
+          fail($sformatf("time %0t: cfg_ack high while the core is in reset", $realtime));
+        end
+        if (cfg_ack_last) fail($sformatf("time %0t: cfg_ack high for two cycles", $realtime));
+        if (!cfg_outstanding) fail($sformatf("time %0t: cfg_ack without an access", $realtime));
+      end
+      cfg_ack_last = cfg_ack;
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  initial begin
+    cfg_req   = 1'b0;
+    cfg_we    = 1'b0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+  end
+
+  task automatic cfg_access(input bit write, input int addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit acked);
+    longint start;
+    bit     table_access;
+    bit     crossed_reset;
+    int     waited;
+
+    @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    cfg_req   = 1'b1;
+    cfg_we    = write;
+    cfg_addr  = 12'(addr);
+    cfg_wdata = wdata;
+    cfg_outstanding = 1;
+    table_access = (write && addr == ADDR_TABLE_WHI) || (!write && addr == ADDR_TABLE_RLO);
+    crossed_reset = 0;
+    acked = 0;
+    rdata = '0;
+    waited = 0;
+    @(posedge cfg_clk);
+    start = cfg_cycle;
+    while (!cfg_ack) begin
+      if (!rst_n || core_reset_window) crossed_reset = 1;
+      if (cfg_abort) begin
+        #(DRIVE_DELAY);
+        cfg_req = 1'b0;
+        cfg_outstanding = 0;
+        return;
+      end
+      waited++;
+      if (waited > CFG_TIMEOUT) begin
+        fail($sformatf("register access to %03h not acknowledged after %0d cycles", addr, waited));
+        cfg_req = 1'b0;
+        cfg_outstanding = 0;
+        return;
+      end
+      @(posedge cfg_clk);
+    end
+    acked = 1;
+    rdata = cfg_rdata;
+    settle_reset();
+    if (!table_access && !crossed_reset && cfg_cycle - start > 12) begin
+      fail($sformatf("register access to %03h took %0d cfg_clk cycles", addr, cfg_cycle - start));
+    end
+    #(DRIVE_DELAY);
+    cfg_req = 1'b0;
+    cfg_outstanding = 0;
+    if (write) model.reg_write(addr, wdata);
+  endtask
+
+  task automatic cfg_write(int addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit        acked;
+    cfg_access(1, addr, data, rdata, acked);
+  endtask
+
+  task automatic cfg_read(int addr, output bit [31:0] data);
+    bit acked;
+    cfg_access(0, addr, '0, data, acked);
+  endtask
+
+  // Read and compare with the model where it can tell
+  task automatic cfg_check(int addr);
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit        known;
+    cfg_read(addr, data);
+    expected = model.reg_read(addr, known);
+    if (known && data !== expected) begin
+      fail($sformatf("register %03h read %08h, expected %08h", addr, data, expected));
+    end
+  endtask
+
+  task automatic cfg_expect(int addr, bit [31:0] expected);
+    bit [31:0] data;
+    cfg_read(addr, data);
+    if (data !== expected) fail($sformatf("register %03h read %08h, expected %08h", addr, data, expected));
+  endtask
+
+  // ==========================================================================
+  // Configuration helpers
+  // ==========================================================================
+
+  task automatic table_write(int channel, int entry, bit [63:0] value);
+    cfg_write(ADDR_TABLE_INDEX, {21'b0, 3'(channel), 8'(entry)});
+    if (model.table_wlo != value[31:0]) cfg_write(ADDR_TABLE_WLO, value[31:0]);
+    cfg_write(ADDR_TABLE_WHI, value[63:32]);
+  endtask
+
+  // Every group's entries for the given profiles and tgroups, in all channels
+  task automatic table_fill(int profiles [$], int tgroups [$], int sizes [$]);
+    for (int g = 0; g < GROUPS; g++) begin
+      foreach (profiles[p]) begin
+        foreach (tgroups[t]) begin
+          table_write(7, table_entry(g, profiles[p], tgroups[t]), 64'(sizes[p]));
+        end
+      end
+    end
+  endtask
+
+  task automatic reload_all(bit [19:0] value);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) cfg_write(ADDR_RELOAD + 8 * g + c, 32'(value));
+    end
+  endtask
+
+  task automatic rba_all(bit [11:0] value);
+    for (int g = 0; g < GROUPS; g++) cfg_write(ADDR_RBA_SHADOW + g, 32'(value));
+  endtask
+
+  // Open set-up: every channel eligible, capacity far above the traffic
+  task automatic setup_open(int profiles [$], int tgroups [$], int sizes [$]);
+    reload_all(20'hFFFFF);
+    rba_all(12'hFFF);
+    table_fill(profiles, tgroups, sizes);
+  endtask
+
+  task automatic configure_source(int g, int min_length, int max_length, int profiles [$],
+                                  int tgroups [$]);
+    source[g].min_length = min_length;
+    source[g].max_length = max_length;
+    source[g].profiles = profiles;
+    source[g].tgroups = tgroups;
+  endtask
+
+  task automatic sources_enable(bit on);
+    for (int g = 0; g < GROUPS; g++) source[g].enabled = on;
+  endtask
+
+  // ==========================================================================
+  // End of a run
+  // ==========================================================================
+
+  // Wait until every frame is out: a strobe closes the last codewords
+  task automatic drain(int max_strobes = 6);
+    int strobes_waited;
+    while (!ports_idle()) @(posedge clk);
+    strobes_waited = 0;
+    while (strobes_waited < max_strobes) begin
+      if (strobe_auto) begin
+        longint seen;
+        seen = last_strobe_seen;
+        while (last_strobe_seen == seen) @(posedge clk);
+      end else begin
+        strobe_now();
+      end
+      strobes_waited++;
+      wait_cycles(FETCH_OFFSET + 100);
+      if (channels_idle() && model_all_delivered()) break;
+    end
+    strobe_auto = 0;
+  endtask
+
+  function automatic bit model_all_delivered();
+    longint expected;
+    longint seen;
+    expected = 0;
+    seen = 0;
+    foreach (model.frames[id]) begin
+      if (model.frames[id].epoch == model.epoch && !model.frames[id].dropped
+          && model.frames[id].complete) expected += model.frames[id].length;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        foreach (model.streams[c][g].done[k]) seen += model.streams[c][g].done[k].ncp[10:0];
+      end
+    end
+    return seen >= expected;
+  endfunction
+
+  // Counters and capacity read back, then the model's verdict
+  task automatic finish_run();
+    bit [31:0] data;
+    drain();
+    settle_reset();
+
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_expect(ADDR_FRAME_COUNT + 4 * g, frames_complete[g]);
+      cfg_expect(ADDR_LENGTH_ERRORS + 4 * g, length_errors[g]);
+      cfg_expect(ADDR_DROP_COUNT + 4 * g, drops[g]);
+      cfg_expect(ADDR_GAP_COUNT + 4 * g, gaps[g]);
+    end
+    for (int c = 0; c < CHANNELS; c++) cfg_expect(ADDR_CW_COUNT + c, model.codewords_sent[c]);
+    cfg_check(ADDR_SYMBOL);
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_check(ADDR_RBA_ACTIVE + g);
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_read(ADDR_CAP + 8 * g + c, data);
+        model.cap_read[g][c] = data[23:0];
+        if (data[31:24] != 0) fail($sformatf("CAP[%0d][%0d] read %08h with bits above 23 set", g, c, data));
+      end
+    end
+    model.cap_read_valid = 1;
+
+    model.check_epoch(0);
+    if (model.fetch_check) $display("FIGURE fetch_offset_worst_cycles %0d", model.fetch_worst);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
+    $finish;
+  endtask
+
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  longint watchdog_cycles;
+
+  initial begin
+    watchdog_cycles = 400000;
+    wait (started);
+    while (cycle < watchdog_cycles) @(posedge clk);
+    fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  initial begin
+    model = new();
+    for (int g = 0; g < GROUPS; g++) source[g] = new(g);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("errors=%d", model.error_limit));
+    $display("run %s", test_name);
+
+    // Both resets asserted before the first clock edge
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    started = 1;
+    #(DRIVE_DELAY);
+    cfg_rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_cycles(30);
+
+    case (test_name)
+      "workload":     run_workload();
+      "contention":   run_contention();
+      "shortened":    run_shortened();
+      "capacity":     run_capacity();
+      "strobes":      run_strobes();
+      "backtoback":   run_backtoback();
+      "backpressure": run_backpressure();
+      "registers":    run_registers();
+      "resets":       run_resets();
+      "egress_order": run_egress_order();
+      "partial":      run_partial();
+      "gap":          run_gap();
+      default: begin
+        $display("BENCH FAIL: unknown run %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint window_start;
+    longint beats_start;
+    longint port_start [GROUPS];
+    longint window;
+    real    rate;
+
+    model.fetch_check = 1;
+    setup_open('{0, 1, 2}, '{0, 1}, '{1784, 1784, 1200});
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 64, 1518, '{0, 1, 2}, '{0, 1});
+      source[g].keep_profile_pct = 80;
+    end
+    sources_enable(1);
+    strobe_now();
+    strobe_auto = 1;
+
+    wait_cycles(600);
+    window = 8192;
+    window_start = cycle;
+    beats_start = total_beats();
+    for (int g = 0; g < GROUPS; g++) port_start[g] = beats_accepted[g];
+    wait_cycles(int'(window));
+    rate = real'(total_beats() - beats_start) / real'(cycle - window_start);
+    $display("FIGURE ingress_beats_per_cycle %0.4f", rate);
+    for (int g = 0; g < GROUPS; g++) begin
+      $display("port %0d: %0d beats in %0d cycles", g, beats_accepted[g] - port_start[g],
+               cycle - window_start);
+    end
+
+    sources_enable(0);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random contention, then all four groups on one channel
+  // --------------------------------------------------------------------------
+
+  task automatic run_contention();
+    model.fetch_check = 1;
+    table_fill('{0, 1, 2}, '{0, 1, 2}, '{1784, 600, 96});
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_write(ADDR_RELOAD + 8 * g + c, ($urandom_range(5) == 0) ? 32'd0 : 32'($urandom_range(200000, 20000)));
+      end
+      cfg_write(ADDR_RBA_SHADOW + g, 32'($urandom_range(12'hFFF)));
+      configure_source(g, 5, 700, '{0, 1, 2}, '{0, 1, 2});
+      source[g].idle_max = 12;
+      source[g].long_pct = 3;
+      source[g].keep_profile_pct = 50;
+    end
+    sources_enable(1);
+    strobe_now();
+    strobe_auto = 1;
+    wait_cycles(9000);
+    sources_enable(0);
+    while (!ports_idle()) @(posedge clk);
+
+    // All four groups on channel 4 alone, loaded at a strobe clear of the writes
+    strobe_auto = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_write(ADDR_RELOAD + 8 * g + c, (c == 4) ? 32'hFFFFF : 32'd0);
+      end
+      cfg_write(ADDR_RBA_SHADOW + g, 32'h092);
+      configure_source(g, 400, 2047, '{0, 1}, '{0, 1, 2});
+      source[g].idle_max = 0;
+      source[g].long_pct = 10;
+      source[g].keep_profile_pct = 70;
+    end
+    strobe_now();
+    strobe_auto = 1;
+    sources_enable(1);
+    wait_cycles(9000);
+    sources_enable(0);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shortened codewords from alternating profiles and early strobes
+  // --------------------------------------------------------------------------
+
+  task automatic run_shortened();
+    model.fetch_check = 1;
+    setup_open('{0, 1, 2, 3}, '{0, 1}, '{24, 100, 1784, 333});
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 5, 260, '{g % 4, (g + 1) % 4}, '{0, 1});
+      source[g].alternate = (g != 3);
+      source[g].keep_profile_pct = (g == 3) ? 90 : 0;
+      source[g].idle_max = (g == 2) ? 40 : 0;
+    end
+    sources_enable(1);
+    strobe_now();
+    strobe_auto = 1;
+    wait_cycles(13000);
+    sources_enable(0);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Capacity: two groups on one channel, carry, costs by profile
+  // --------------------------------------------------------------------------
+
+  task automatic run_capacity();
+    model.fetch_check = 1;
+    table_fill('{0, 1, 2}, '{0}, '{1784, 1000, 512});
+    cfg_write(ADDR_RELOAD + 8 * 0 + 0, 24000);
+    cfg_write(ADDR_RELOAD + 8 * 1 + 0, 14400);
+    cfg_write(ADDR_RELOAD + 8 * 2 + 1, 30000);
+    cfg_write(ADDR_COST + 16 * 0 + 1, 40);
+    cfg_write(ADDR_COST + 16 * 0 + 2, 7);
+    cfg_write(ADDR_COST + 16 * 1 + 0, 3);
+
+    configure_source(0, 64, 400, '{0, 1, 2}, '{0});
+    configure_source(1, 64, 300, '{0, 2}, '{0});
+    configure_source(2, 64, 700, '{0, 1}, '{0});
+    source[0].budget = 12;
+    source[1].budget = 20;
+    source[2].budget = 24;
+
+    // A frame above a whole symbol's capacity, charged 2000 x 40
+    source[0].queue.push_back(source[0].make(next_id, 120, 0, 0));
+    source[0].queue.push_back(source[0].make(next_id, 2000, 1, 0));
+    source[0].queue.push_back(source[0].make(next_id, 80, 2, 0));
+
+    for (int g = 0; g < 3; g++) source[g].enabled = 1;
+    strobe_now();
+    strobe_auto = 1;
+    wait_cycles(200);
+    cfg_check(ADDR_SYMBOL);
+    while (!ports_idle()) @(posedge clk);
+    sources_enable(0);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Strobes at every offset around frame boundaries, RBA swaps
+  // --------------------------------------------------------------------------
+
+  task automatic run_strobes();
+    model.fetch_check = 1;
+    table_fill('{0}, '{0, 1}, '{1784});
+    reload_all(20'hFFFFF);
+    rba_all(12'hFFF);
+
+    // Group 0 runs in tgroup 1 on the FDX channels alone
+    for (int c = 0; c < FDX_FIRST; c++) cfg_write(ADDR_RELOAD + c, 0);
+    cfg_write(ADDR_RBA_SHADOW, 32'h038);
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 4 * (8 + g) - g, 4 * (8 + g) - g, '{0}, (g == 0) ? '{1} : '{0, 1});
+    end
+    sources_enable(1);
+    strobe_period = 4097;
+    strobe_now();
+    strobe_auto = 1;
+
+    for (int symbol = 1; symbol <= 16; symbol++) begin
+      while (model.symbol_count() < symbol) @(posedge clk);
+      wait_cycles(1500);
+      case (symbol)
+        3: cfg_write(ADDR_RBA_SHADOW, 32'h028);
+        5: cfg_write(ADDR_RBA_SHADOW, 32'h000);
+        7: cfg_write(ADDR_RBA_SHADOW, 32'h010);
+        9: cfg_write(ADDR_RBA_SHADOW, 32'h038);
+        default: ;
+      endcase
+      if (symbol == 4) cfg_check(ADDR_RBA_ACTIVE);
+      if (symbol >= 15) cfg_check(ADDR_SYMBOL);
+    end
+    sources_enable(0);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two-beat frames back to back with alternating profiles
+  // --------------------------------------------------------------------------
+
+  task automatic run_backtoback();
+    longint window_start;
+    longint beats_start [GROUPS];
+    longint window;
+    real    rate;
+
+    model.fetch_check = 1;
+    setup_open('{0, 1}, '{0}, '{1784, 1784});
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 5, 8, '{0, 1}, '{0});
+      source[g].alternate = 1;
+    end
+    sources_enable(1);
+    strobe_now();
+    strobe_auto = 1;
+    wait_cycles(300);
+    window = 2400;
+    window_start = cycle;
+    for (int g = 0; g < GROUPS; g++) beats_start[g] = beats_accepted[g];
+    wait_cycles(int'(window));
+    for (int g = 0; g < GROUPS; g++) begin
+      rate = real'(beats_accepted[g] - beats_start[g]) / real'(cycle - window_start);
+      $display("FIGURE backtoback_port%0d_beats_per_cycle %0.4f", g, rate);
+      if (beats_accepted[g] - beats_start[g] != cycle - window_start) begin
+        fail($sformatf("port %0d took %0d beats in %0d cycles of two-beat frames, expected one a cycle",
+                       g, beats_accepted[g] - beats_start[g], cycle - window_start));
+      end
+    end
+    sources_enable(0);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Encoder back-pressure and length errors
+  // --------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    setup_open('{0, 1, 2}, '{0, 1}, '{1784, 200, 64});
+    for (int c = 0; c < CHANNELS; c++) ready_pct[c] = 35 + 10 * c;
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 5, 400, '{0, 1, 2}, '{0, 1});
+      source[g].keep_profile_pct = 60;
+      source[g].error_pct = 12;
+      source[g].drop_pct = 6;
+      source[g].idle_max = 3;
+    end
+    sources_enable(1);
+    strobe_now();
+    strobe_auto = 1;
+    ready_low_until[2] = cycle + 3000;
+    ready_low_until[5] = cycle + 6000;
+    wait_cycles(7000);
+    for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 1500 + 300 * c;
+    wait_cycles(4000);
+    sources_enable(0);
+    while (!ports_idle()) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) ready_pct[c] = 100;
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers and the capacity table
+  // --------------------------------------------------------------------------
+
+  task automatic run_registers();
+    int        unused [$];
+    bit [31:0] data;
+    bit [63:0] entry_value;
+    int        sizes [CHANNELS];
+
+    // Reset values
+    cfg_expect(ADDR_ID, BLOCK_ID);
+    cfg_expect(ADDR_SYMBOL, 0);
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_expect(ADDR_RBA_SHADOW + g, 0);
+      cfg_expect(ADDR_RBA_ACTIVE + g, 0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_expect(ADDR_RELOAD + 8 * g + c, 0);
+        cfg_expect(ADDR_CAP + 8 * g + c, 0);
+      end
+      cfg_expect(ADDR_FRAME_COUNT + 4 * g, 0);
+      cfg_expect(ADDR_LENGTH_ERRORS + 4 * g, 0);
+      cfg_expect(ADDR_DROP_COUNT + 4 * g, 0);
+      cfg_expect(ADDR_GAP_COUNT + 4 * g, 0);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < PROFILES; p++) cfg_expect(ADDR_COST + 16 * c + p, COST_RESET);
+      cfg_expect(ADDR_CW_COUNT + c, 0);
+    end
+    cfg_expect(ADDR_TABLE_INDEX, 0);
+    cfg_expect(ADDR_TABLE_WLO, 0);
+    cfg_expect(ADDR_TABLE_WHI, 0);
+    cfg_expect(ADDR_TABLE_RHI, 0);
+
+    // Read-write registers keep their own bits
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_write(ADDR_RBA_SHADOW + g, $urandom());
+      for (int c = 0; c < CHANNELS; c++) cfg_write(ADDR_RELOAD + 8 * g + c, $urandom());
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < PROFILES; p++) cfg_write(ADDR_COST + 16 * c + p, $urandom());
+    end
+    cfg_write(ADDR_TABLE_INDEX, 32'hFFFF_F6A5);
+    cfg_write(ADDR_TABLE_WLO, $urandom());
+    cfg_write(ADDR_TABLE_WHI, $urandom());
+    cfg_write(ADDR_TABLE_INDEX, $urandom() | 32'h0000_0600);
+    cfg_write(ADDR_TABLE_INDEX, ($urandom() & 32'hFFFF_F8FF) | 32'h0000_0600);
+
+    // Read-only registers ignore writes
+    cfg_write(ADDR_ID, 32'h0);
+    cfg_write(ADDR_SYMBOL, 32'hF);
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_write(ADDR_RBA_ACTIVE + g, 32'hFFF);
+      cfg_write(ADDR_CAP + 8 * g + g, 32'h12345);
+      cfg_write(ADDR_FRAME_COUNT + 4 * g, 32'h55);
+      cfg_write(ADDR_LENGTH_ERRORS + 4 * g, 32'h55);
+      cfg_write(ADDR_DROP_COUNT + 4 * g, 32'h55);
+      cfg_write(ADDR_GAP_COUNT + 4 * g, 32'h55);
+    end
+    for (int c = 0; c < CHANNELS; c++) cfg_write(ADDR_CW_COUNT + c, 32'h77);
+
+    // Unused addresses read 0 and take no write
+    unused = '{'h002, 'h00F, 'h018, 'h01B, 'h01F, 'h026, 'h027, 'h03E, 'h03F, 'h046, 'h047,
+               'h05E, 'h05F, 'h060, 'h07F, 'h0E0, 'h0FF, 'h103, 'h106, 'h10F, 'h1FF, 'h210,
+               'h21F, 'h226, 'h22F, 'h300, 'h404, 'h800, 'hA20, 'hFFF};
+    foreach (unused[i]) cfg_write(unused[i], 32'hFFFF_FFFF);
+    foreach (unused[i]) cfg_expect(unused[i], 0);
+
+    // Everything reads back as the model holds it
+    for (int a = 0; a < 'h230; a++) begin
+      if (a == ADDR_TABLE_RLO) continue;
+      if (a >= 'h106 && a < 'h200) continue;
+      if (a >= 'h060 && a < 'h080) continue;
+      if (a >= 'h0E0 && a < 'h100) continue;
+      if (a >= 'h002 && a < 'h010) continue;
+      if (a >= 'h210 && a < 'h220) continue;
+      cfg_check(a);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) cfg_expect(ADDR_CAP + 8 * g + c, 0);
+      cfg_expect(ADDR_FRAME_COUNT + 4 * g, 0);
+    end
+
+    // Banks swap at the strobe, the counters load, the symbol counts
+    strobe_now();
+    wait_cycles(40);
+    cfg_check(ADDR_SYMBOL);
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_check(ADDR_RBA_ACTIVE + g);
+      for (int c = 0; c < CHANNELS; c++) cfg_expect(ADDR_CAP + 8 * g + c, 32'(model.reload[g][c]));
+    end
+
+    // Table: per channel, broadcast, and channel 6 that writes none
+    for (int c = 0; c < CHANNELS; c++) begin
+      table_write(c, 'h5A, {32'($urandom()), 32'($urandom())});
+    end
+    table_write(6, 'h5A, 64'hDEAD_BEEF_0BAD_F00D);
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_write(ADDR_TABLE_INDEX, {21'b0, 3'(c), 8'h5A});
+      cfg_check(ADDR_TABLE_RLO);
+      cfg_check(ADDR_TABLE_RHI);
+    end
+    table_write(7, 'hA5, 64'h0123_4567_89AB_CDEF);
+    table_write(3, 'hA5, 64'hFEDC_BA98_7654_3210);
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      cfg_write(ADDR_TABLE_INDEX, {21'b0, 3'(c), 8'hA5});
+      cfg_check(ADDR_TABLE_RLO);
+      cfg_check(ADDR_TABLE_RHI);
+    end
+
+    // Table sizes differ by channel and reach both clamps
+    sizes = '{0, 16, 2047, 40, 1785, 7};
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        entry_value = {32'($urandom()), 21'($urandom()), 11'(sizes[c])};
+        table_write(c, table_entry(g, 0, 0), entry_value);
+        table_write(c, table_entry(g, 1, 0), {32'($urandom()), 21'($urandom()), 11'(sizes[(c + 3) % CHANNELS])});
+      end
+    end
+    reload_all(20'hFFFFF);
+    rba_all(12'hFFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < 2; p++) cfg_write(ADDR_COST + 16 * c + p, 16);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 5, 300, '{0, 1}, '{0});
+      source[g].keep_profile_pct = 70;
+      source[g].budget = 60;
+    end
+    model.fetch_check = 1;
+    sources_enable(1);
+    wait_cycles(100);
+    strobe_now();
+    strobe_auto = 1;
+    while (!ports_idle()) @(posedge clk);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core and register resets in mid-traffic
+  // --------------------------------------------------------------------------
+
+  // Registers are back at reset values; the table keeps its entries
+  task automatic restart_traffic();
+    reload_all(20'hFFFFF);
+    rba_all(12'hFFF);
+    strobe_now();
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] data;
+    bit [31:0] shadow_before;
+    bit        acked;
+
+    table_fill('{0, 1}, '{0, 1}, '{1784, 300});
+    reload_all(20'hFFFFF);
+    rba_all(12'hFFF);
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 5, 600, '{0, 1}, '{0, 1});
+      source[g].keep_profile_pct = 60;
+    end
+    sources_enable(1);
+    strobe_now();
+    wait_cycles(1500);
+
+    // Core reset alone with a write in flight
+    fork
+      cfg_access(1, ADDR_RBA_SHADOW + 1, 32'h0ABC, data, acked);
+      begin
+        @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b0;
+        wait_cycles(40);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+      end
+    join
+    if (!acked) fail("register write held over a core reset was never acknowledged");
+    cfg_check(ADDR_RBA_SHADOW + 1);
+    restart_traffic();
+    wait_cycles(2500);
+
+    // Register reset alone with a write in flight; traffic goes on
+    cfg_read(ADDR_RBA_SHADOW + 2, shadow_before);
+    fork
+      cfg_access(1, ADDR_RBA_SHADOW + 2, 32'h0155, data, acked);
+      begin
+        repeat (3) @(posedge cfg_clk);
+        #(DRIVE_DELAY);
+        cfg_rst_n = 1'b0;
+        cfg_abort = 1;
+        repeat (5) @(posedge cfg_clk);
+        cfg_abort = 0;
+      end
+    join
+    if (acked) fail("register write abandoned by cfg_rst_n was acknowledged");
+    #(DRIVE_DELAY);
+    cfg_rst_n = 1'b1;
+    cfg_req   = 1'b1;
+    cfg_we    = 1'b0;
+    cfg_addr  = 12'(ADDR_ID);
+    cfg_outstanding = 1;
+    @(posedge cfg_clk);
+    while (!cfg_ack) @(posedge cfg_clk);
+    settle_reset();
+    if (cfg_rdata !== BLOCK_ID) fail($sformatf("ID read in the first cycle after cfg_rst_n gave %08h", cfg_rdata));
+    #(DRIVE_DELAY);
+    cfg_req = 1'b0;
+    cfg_outstanding = 0;
+    cfg_read(ADDR_RBA_SHADOW + 2, data);
+    if (data !== shadow_before && data !== 32'h155) begin
+      fail($sformatf("RBA_SHADOW[2] read %08h after an abandoned write, expected %08h or 00000155",
+                     data, shadow_before));
+    end
+    model.rba_shadow[2] = data[11:0];
+    wait_cycles(1500);
+
+    // One-cycle core reset, an access at once, then encoder back-pressure
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait (reset_rise_edge >= 0 && !core_reset_window);
+    settle_reset();
+    cfg_check(ADDR_ID);
+    cfg_check(ADDR_SYMBOL);
+    restart_traffic();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_low_until[c] = cycle + 800 + 400 * c;
+      ready_pct[c] = 50;
+    end
+    wait_cycles(5000);
+    sources_enable(0);
+    while (!ports_idle()) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) ready_pct[c] = 100;
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Egress order: a one-word codeword of group 1 behind group 0 at full rate
+  // --------------------------------------------------------------------------
+
+  task automatic run_egress_order();
+    model.fetch_check = 1;
+    table_fill('{0, 1}, '{0}, '{1784, 1784});
+    cfg_write(ADDR_RELOAD + 8 * 0 + 0, 32'hFFFFF);
+    cfg_write(ADDR_RELOAD + 8 * 1 + 0, 32'hFFFFF);
+    configure_source(0, 8, 8, '{0, 1}, '{0});
+    source[0].alternate = 1;
+    source[0].enabled = 1;
+    strobe_now();
+    strobe_auto = 1;
+    for (int symbol = 1; symbol <= 4; symbol++) begin
+      while (model.symbol_count() < symbol) @(posedge clk);
+      wait_cycles(1000 + 700 * symbol);
+      source[1].queue.push_back(source[1].make(next_id, 5 + symbol, 0, 0));
+    end
+    while (model.symbol_count() < 5) @(posedge clk);
+    sources_enable(0);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Partial words: 64-byte frames on one channel, open word holding 4 bytes
+  // --------------------------------------------------------------------------
+
+  task automatic run_partial();
+    longint window_start;
+    longint beats_start;
+    real    rate;
+
+    model.fetch_check = 1;
+    table_fill('{0}, '{0}, '{1784});
+    cfg_write(ADDR_RELOAD + 0, 32'hFFFFF);
+    source[0].queue.push_back(source[0].make(next_id, 12, 0, 0));
+    for (int i = 0; i < 120; i++) source[0].queue.push_back(source[0].make(next_id, 64, 0, 0));
+    sources_enable(0);
+    strobe_now();
+    wait_cycles(100);
+    window_start = cycle;
+    beats_start = beats_accepted[0];
+    wait_cycles(1600);
+    rate = real'(beats_accepted[0] - beats_start) / real'(cycle - window_start);
+    $display("FIGURE partial_beats_per_cycle %0.4f", rate);
+    if (beats_accepted[0] - beats_start != cycle - window_start) begin
+      fail($sformatf("port 0 took %0d beats in %0d cycles of 64-byte frames on one channel",
+                     beats_accepted[0] - beats_start, cycle - window_start));
+    end
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pause inside a frame
+  // --------------------------------------------------------------------------
+
+  task automatic run_gap();
+    int pauses [$];
+
+    setup_open('{0, 1}, '{0}, '{1784, 500});
+    pauses = '{1, 2, 7, 60, 3000, 1};
+    foreach (pauses[i]) begin
+      source[0].queue.push_back(source[0].make(next_id, 100 + 37 * i, i % 2, 0, 1 + i, pauses[i]));
+      source[0].queue.push_back(source[0].make(next_id, 64, 0, 0));
+    end
+    for (int g = 1; g < GROUPS; g++) begin
+      configure_source(g, 5, 500, '{0, 1}, '{0});
+      source[g].gap_pct = 10;
+      source[g].gap_max = 20;
+      source[g].budget = 80;
+      source[g].enabled = 1;
+    end
+    strobe_now();
+    strobe_auto = 1;
+    while (!ports_idle()) @(posedge clk);
+    finish_run();
+  endtask
+
+endmodule
