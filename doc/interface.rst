@@ -111,7 +111,7 @@ Port            Dir   Width Description
 2.6 Test ports
 --------------
 
-The test ports are listed below. *T* is the number of scan chains, 112.
+The test ports are listed below. *T* is the number of scan chains, 168.
 
 =============== ===== ===== =====================================================
 Port            Dir   Width Description

@@ -195,6 +195,7 @@ floorplan and stitches chains by location after a first global placement.
 Each chain holds at most 250 flip-flops of one clock domain and never ends on
 a synchronizer's first stage. Clock gates are ``ICGx1`` behind
 ``cwr_clock_gate``, with the test enable on ``scan_en``. Each partition
-declares ``PACKER_SCAN_CHAINS`` (16) chains in its RTL, and the top has
-``TOP_SCAN_CHAINS`` (16) of its own, so the top has 112 scan inputs and
-outputs.
+declares ``PACKER_SCAN_CHAINS`` chains in its RTL and the top has
+``TOP_SCAN_CHAINS`` of its own, 24 each. The first synthesis gave about 5,100
+flip-flops in a partition and 5,300 in the top logic, so 24 chains hold at
+most 221 flip-flops each, and the top has 168 scan inputs and outputs.

@@ -33,8 +33,8 @@ package cwr_pkg;
   localparam int MIN_CW_BYTES = 8;
 
   // Scan chains
-  localparam int PACKER_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int PACKER_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + CHANNELS * PACKER_SCAN_CHAINS;
 
   // Register port

@@ -21,3 +21,43 @@ model = ["rtl/model/fakeram_256x64.sv"]
 synth = "build/cwr_packer/synth/cwr_packer.v"
 def   = "build/cwr_packer/final/cwr_packer.def"
 gds   = "build/cwr_packer/final/cwr_packer.gds"
+
+# ------------------------------------------------------------------------------
+# Modes and port budgets
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cwr_packer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cwr_packer_shift.sdc"]
+
+# Test controls: 45% of the period outside for the tree across the L
+[[timing.port]]
+name     = "scan_en"
+modes    = ["func"]
+input_ns = [0.0, 0.439453125]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func"]
+input_ns = [0.0, 0.439453125]
+
+# Every other pin: 60% of the period outside for the channel wire and the top
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5859375]
+output_ns = [0.0, 0.5859375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0

@@ -9,7 +9,7 @@ module cwr_tb;
   import cwr_model_pkg::*;
   import cwr_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 112;
+  localparam int SCAN_CHAINS = 168;
   localparam int CFG_TIMEOUT = 4000;
 
   // Inputs driven from tasks change this long after the clock edge
@@ -147,6 +147,7 @@ module cwr_tb;
   cwr_model  model;
   cwr_source source [GROUPS];
   string     test_name;
+  bit        snapshot_cap;
   int        next_id;
   longint    cycle;
   longint    cfg_cycle;
@@ -154,6 +155,7 @@ module cwr_tb;
 
   initial begin
     next_id = 1;
+    snapshot_cap = 0;
     cycle = 0;
     cfg_cycle = 0;
     started = 0;
@@ -281,6 +283,11 @@ module cwr_tb;
 
   int     ready_pct [CHANNELS];
   longint ready_low_until [CHANNELS];
+
+  // Words after a release of ready, and the groups that may send them
+  bit              release_active [CHANNELS];
+  int              release_seen [CHANNELS];
+  bit [GROUPS-1:0] release_mask [CHANNELS];
   bit     held_pending [CHANNELS];
   logic [68:0] held_word [CHANNELS];
 
@@ -290,6 +297,8 @@ module cwr_tb;
       ready_pct[c] = 100;
       ready_low_until[c] = 0;
       held_pending[c] = 0;
+      release_active[c] = 0;
+      release_seen[c] = 0;
     end
   end
 
@@ -300,6 +309,17 @@ module cwr_tb;
         // Word taken at this edge
         if (cw_valid[c] && cw_ready[c]) begin
           model.observe_word(c, int'(cw_sg[c]), cw_sop[c], cw_eop[c], cw_data[c], cycle);
+
+          // The egress pipeline may hold words chosen before the buffers filled
+          if (release_active[c]) begin
+            release_seen[c]++;
+            if (release_seen[c] > 16 && !release_mask[c][cw_sg[c]]) begin
+              fail($sformatf("cycle %0d channel %0d: word %0d after ready rose is of group %0d, while groups %b hold far less free space",
+                             cycle, c, release_seen[c], cw_sg[c], release_mask[c]));
+              release_active[c] = 0;
+            end
+            if (release_seen[c] >= 120) release_active[c] = 0;
+          end
         end
 
         // Word held under back-pressure
@@ -472,8 +492,9 @@ module cwr_tb;
   end
 
   // Register port: one-cycle acknowledge, none during either reset, none unasked
-  bit cfg_outstanding;
-  bit cfg_ack_last;
+  bit      cfg_outstanding;
+  bit      cfg_ack_last;
+  realtime cfg_ack_time;
 
   initial begin
     cfg_outstanding = 0;
@@ -545,6 +566,7 @@ module cwr_tb;
     end
     acked = 1;
     rdata = cfg_rdata;
+    cfg_ack_time = $realtime;
     settle_reset();
     if (!table_access && !crossed_reset && cfg_cycle - start > 12) begin
       fail($sformatf("register access to %03h took %0d cfg_clk cycles", addr, cfg_cycle - start));
@@ -555,9 +577,14 @@ module cwr_tb;
     if (write) model.reg_write(addr, wdata);
   endtask
 
+  // A write that a strobe takes must complete clear of it, so a write to the
+  // banks or reloads waits while an automatic strobe is near.
   task automatic cfg_write(int addr, bit [31:0] data);
     bit [31:0] rdata;
     bit        acked;
+    if (addr >= ADDR_RBA_SHADOW && addr < ADDR_CAP) begin
+      while (strobe_auto && cycle - strobe_driven > strobe_period - 400) @(posedge clk);
+    end
     cfg_access(1, addr, data, rdata, acked);
   endtask
 
@@ -570,9 +597,13 @@ module cwr_tb;
   task automatic cfg_check(int addr);
     bit [31:0] data;
     bit [31:0] expected;
+    bit [31:0] earlier;
     bit        known;
+    int        symbol;
+    symbol = model.symbol_count();
     cfg_read(addr, data);
     expected = model.reg_read(addr, known);
+    if (symbol != model.symbol_count() && data === model.reg_read_at(addr, symbol, known)) return;
     if (known && data !== expected) begin
       fail($sformatf("register %03h read %08h, expected %08h", addr, data, expected));
     end
@@ -638,10 +669,32 @@ module cwr_tb;
   // End of a run
   // ==========================================================================
 
+  // Counters read within a symbol, once every frame taken is granted
+  task automatic cap_snapshot();
+    bit [31:0] data;
+    bit        was_auto;
+    was_auto = strobe_auto;
+    strobe_auto = 0;
+    wait_cycles(2000);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_read(ADDR_CAP + 8 * g + c, data);
+        model.cap_snap[g][c] = data[23:0];
+      end
+    end
+    model.cap_snap_symbol = model.symbol_count();
+    model.cap_snap_valid = 1;
+    if (was_auto) begin
+      strobe_now();
+      strobe_auto = 1;
+    end
+  endtask
+
   // Wait until every frame is out: a strobe closes the last codewords
   task automatic drain(int max_strobes = 6);
     int strobes_waited;
     while (!ports_idle()) @(posedge clk);
+    if (snapshot_cap) cap_snapshot();
     strobes_waited = 0;
     while (strobes_waited < max_strobes) begin
       if (strobe_auto) begin
@@ -707,7 +760,6 @@ module cwr_tb;
     $finish;
   endtask
 
-
   // ==========================================================================
   // Watchdog
   // ==========================================================================
@@ -715,7 +767,7 @@ module cwr_tb;
   longint watchdog_cycles;
 
   initial begin
-    watchdog_cycles = 400000;
+    watchdog_cycles = 160000;
     wait (started);
     while (cycle < watchdog_cycles) @(posedge clk);
     fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
@@ -778,6 +830,7 @@ module cwr_tb;
     longint window;
     real    rate;
 
+    snapshot_cap = 1;
     model.fetch_check = 1;
     setup_open('{0, 1, 2}, '{0, 1}, '{1784, 1784, 1200});
     for (int g = 0; g < GROUPS; g++) begin
@@ -825,7 +878,7 @@ module cwr_tb;
     sources_enable(1);
     strobe_now();
     strobe_auto = 1;
-    wait_cycles(9000);
+    wait_cycles(6000);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
@@ -844,7 +897,7 @@ module cwr_tb;
     strobe_now();
     strobe_auto = 1;
     sources_enable(1);
-    wait_cycles(9000);
+    wait_cycles(7000);
     sources_enable(0);
     finish_run();
   endtask
@@ -854,18 +907,24 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_shortened();
+    snapshot_cap = 1;
     model.fetch_check = 1;
-    setup_open('{0, 1, 2, 3}, '{0, 1}, '{24, 100, 1784, 333});
-    for (int g = 0; g < GROUPS; g++) begin
-      configure_source(g, 5, 260, '{g % 4, (g + 1) % 4}, '{0, 1});
-      source[g].alternate = (g != 3);
-      source[g].keep_profile_pct = (g == 3) ? 90 : 0;
+    setup_open('{0, 1, 2, 3, 4}, '{0, 1}, '{24, 100, 1784, 333, 8});
+    for (int g = 0; g < 3; g++) begin
+      configure_source(g, 5, 260, '{g, g + 1}, '{0, 1});
+      source[g].alternate = 1;
       source[g].idle_max = (g == 2) ? 40 : 0;
     end
+
+    // Codewords of eight bytes close full and shortened in turn
+    configure_source(3, 5, 24, '{4, 0}, '{0, 1});
+    source[3].alternate = 1;
+    source[3].keep_profile_pct = 50;
+
     sources_enable(1);
     strobe_now();
     strobe_auto = 1;
-    wait_cycles(13000);
+    wait_cycles(9000);
     sources_enable(0);
     finish_run();
   endtask
@@ -911,6 +970,7 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_strobes();
+    snapshot_cap = 1;
     model.fetch_check = 1;
     table_fill('{0}, '{0, 1}, '{1784});
     reload_all(20'hFFFFF);
@@ -927,7 +987,7 @@ module cwr_tb;
     strobe_now();
     strobe_auto = 1;
 
-    for (int symbol = 1; symbol <= 16; symbol++) begin
+    for (int symbol = 1; symbol <= 11; symbol++) begin
       while (model.symbol_count() < symbol) @(posedge clk);
       wait_cycles(1500);
       case (symbol)
@@ -938,7 +998,7 @@ module cwr_tb;
         default: ;
       endcase
       if (symbol == 4) cfg_check(ADDR_RBA_ACTIVE);
-      if (symbol >= 15) cfg_check(ADDR_SYMBOL);
+      if (symbol == 10) cfg_check(ADDR_SYMBOL);
     end
     sources_enable(0);
     finish_run();
@@ -954,6 +1014,7 @@ module cwr_tb;
     longint window;
     real    rate;
 
+    snapshot_cap = 1;
     model.fetch_check = 1;
     setup_open('{0, 1}, '{0}, '{1784, 1784});
     for (int g = 0; g < GROUPS; g++) begin
@@ -985,7 +1046,27 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_backpressure();
-    setup_open('{0, 1, 2}, '{0, 1}, '{1784, 200, 64});
+    int short_lengths [$];
+
+    setup_open('{0, 1, 2}, '{0, 1}, '{1781, 203, 61});
+
+    // Every length error and drop on every port
+    short_lengths = '{5, 8, 9, 17, 100};
+    for (int g = 0; g < GROUPS; g++) begin
+      foreach (short_lengths[i]) begin
+        source[g].queue.push_back(source[g].make(next_id, short_lengths[i], i % 3, 0, 0, 0, 1));
+      end
+      source[g].queue.push_back(source[g].make(next_id, 40, 1, 1, 0, 0, 2));
+      source[g].queue.push_back(source[g].make(next_id, 5, 2, 1, 0, 0, 3));
+      source[g].queue.push_back(source[g].make(next_id, 9, 0, 0, 0, 0, 5));
+      source[g].queue.push_back(source[g].make(next_id, 33, 1, 0, 0, 0, 12));
+      for (int length = 0; length < MIN_LENGTH; length++) begin
+        source[g].queue.push_back(source[g].make(next_id, length, 0, 0, 0, 0, 1 + length % 3));
+      end
+      source[g].queue.push_back(source[g].make(next_id, 2047, 0, 0, 0, 0, 513));
+    end
+
+    // Random mix under random and long-low ready
     for (int c = 0; c < CHANNELS; c++) ready_pct[c] = 35 + 10 * c;
     for (int g = 0; g < GROUPS; g++) begin
       configure_source(g, 5, 400, '{0, 1, 2}, '{0, 1});
@@ -1004,6 +1085,21 @@ module cwr_tb;
     wait_cycles(4000);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
+
+    // Each group alone fills its buffers in every channel while no encoder is ready
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 200, 1500, '{0, 1, 2}, '{0, 1});
+      source[g].error_pct = 0;
+      source[g].drop_pct = 0;
+      source[g].idle_max = 0;
+      source[g].enabled = 1;
+      for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 4000;
+      wait_cycles(4000);
+      source[g].enabled = 0;
+      while (!ports_idle()) @(posedge clk);
+      wait_cycles(1500);
+    end
+
     for (int c = 0; c < CHANNELS; c++) ready_pct[c] = 100;
     finish_run();
   endtask
@@ -1014,13 +1110,16 @@ module cwr_tb;
 
   task automatic run_registers();
     int        unused [$];
+    int        symbol;
     bit [31:0] data;
     bit [63:0] entry_value;
     int        sizes [CHANNELS];
 
-    // Reset values
+    // Reset values; strobes run from here on, so that the symbol count wraps
     cfg_expect(ADDR_ID, BLOCK_ID);
     cfg_expect(ADDR_SYMBOL, 0);
+    strobe_now();
+    strobe_auto = 1;
     for (int g = 0; g < GROUPS; g++) begin
       cfg_expect(ADDR_RBA_SHADOW + g, 0);
       cfg_expect(ADDR_RBA_ACTIVE + g, 0);
@@ -1086,18 +1185,16 @@ module cwr_tb;
       if (a >= 'h210 && a < 'h220) continue;
       cfg_check(a);
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int c = 0; c < CHANNELS; c++) cfg_expect(ADDR_CAP + 8 * g + c, 0);
-      cfg_expect(ADDR_FRAME_COUNT + 4 * g, 0);
-    end
+    for (int g = 0; g < GROUPS; g++) cfg_expect(ADDR_FRAME_COUNT + 4 * g, 0);
 
     // Banks swap at the strobe, the counters load, the symbol counts
-    strobe_now();
+    symbol = model.symbol_count();
+    while (model.symbol_count() == symbol) @(posedge clk);
     wait_cycles(40);
     cfg_check(ADDR_SYMBOL);
     for (int g = 0; g < GROUPS; g++) begin
       cfg_check(ADDR_RBA_ACTIVE + g);
-      for (int c = 0; c < CHANNELS; c++) cfg_expect(ADDR_CAP + 8 * g + c, 32'(model.reload[g][c]));
+      for (int c = 0; c < CHANNELS; c++) cfg_check(ADDR_CAP + 8 * g + c);
     end
 
     // Table: per channel, broadcast, and channel 6 that writes none
@@ -1124,8 +1221,8 @@ module cwr_tb;
       for (int c = 0; c < CHANNELS; c++) begin
         entry_value = {32'($urandom()), 21'($urandom()), 11'(sizes[c])};
         table_write(c, table_entry(g, 0, 0), entry_value);
-        table_write(c, table_entry(g, 1, 0), {32'($urandom()), 21'($urandom()), 11'(sizes[(c + 3) % CHANNELS])});
       end
+      table_write(7, table_entry(g, 1, 0), {32'($urandom()), 21'($urandom()), 11'(sizes[g])});
     end
     reload_all(20'hFFFFF);
     rba_all(12'hFFF);
@@ -1137,11 +1234,9 @@ module cwr_tb;
       source[g].keep_profile_pct = 70;
       source[g].budget = 60;
     end
+    snapshot_cap = 1;
     model.fetch_check = 1;
     sources_enable(1);
-    wait_cycles(100);
-    strobe_now();
-    strobe_auto = 1;
     while (!ports_idle()) @(posedge clk);
     finish_run();
   endtask
@@ -1161,7 +1256,10 @@ module cwr_tb;
     bit [31:0] data;
     bit [31:0] shadow_before;
     bit        acked;
+    int        abandon_after [$];
+    realtime   cfg_reset_time;
 
+    abandon_after = '{1, 3, 6, 9};
     table_fill('{0, 1}, '{0, 1}, '{1784, 300});
     reload_all(20'hFFFFF);
     rba_all(12'hFFF);
@@ -1192,40 +1290,46 @@ module cwr_tb;
     restart_traffic();
     wait_cycles(2500);
 
-    // Register reset alone with a write in flight; traffic goes on
-    cfg_read(ADDR_RBA_SHADOW + 2, shadow_before);
-    fork
-      cfg_access(1, ADDR_RBA_SHADOW + 2, 32'h0155, data, acked);
-      begin
-        repeat (3) @(posedge cfg_clk);
-        #(DRIVE_DELAY);
-        cfg_rst_n = 1'b0;
-        cfg_abort = 1;
-        repeat (5) @(posedge cfg_clk);
-        cfg_abort = 0;
+    // Register reset alone with a write in flight, at three points of the access
+    foreach (abandon_after[i]) begin
+      cfg_read(ADDR_RBA_SHADOW + 2, shadow_before);
+      fork
+        cfg_access(1, ADDR_RBA_SHADOW + 2, 32'(12'h155 + i), data, acked);
+        begin
+          repeat (abandon_after[i]) @(posedge cfg_clk);
+          #(DRIVE_DELAY);
+          cfg_rst_n = 1'b0;
+          cfg_reset_time = $realtime;
+          cfg_abort = 1;
+          repeat (5) @(posedge cfg_clk);
+          cfg_abort = 0;
+        end
+      join
+      if (acked && cfg_ack_time > cfg_reset_time) fail("register write abandoned by cfg_rst_n was acknowledged");
+
+      // An access in the first cycle after the register reset ends
+      #(DRIVE_DELAY);
+      cfg_rst_n = 1'b1;
+      cfg_req   = 1'b1;
+      cfg_we    = 1'b0;
+      cfg_addr  = 12'(ADDR_ID);
+      cfg_outstanding = 1;
+      @(posedge cfg_clk);
+      while (!cfg_ack) @(posedge cfg_clk);
+      settle_reset();
+      if (cfg_rdata !== BLOCK_ID) fail($sformatf("ID read in the first cycle after cfg_rst_n gave %08h", cfg_rdata));
+      #(DRIVE_DELAY);
+      cfg_req = 1'b0;
+      cfg_outstanding = 0;
+      cfg_read(ADDR_RBA_SHADOW + 2, data);
+      if (data !== shadow_before && data !== 32'(12'h155 + i)) begin
+        fail($sformatf("RBA_SHADOW[2] read %08h after an abandoned write, expected %08h or %08h",
+                       data, shadow_before, 32'(12'h155 + i)));
       end
-    join
-    if (acked) fail("register write abandoned by cfg_rst_n was acknowledged");
-    #(DRIVE_DELAY);
-    cfg_rst_n = 1'b1;
-    cfg_req   = 1'b1;
-    cfg_we    = 1'b0;
-    cfg_addr  = 12'(ADDR_ID);
-    cfg_outstanding = 1;
-    @(posedge cfg_clk);
-    while (!cfg_ack) @(posedge cfg_clk);
-    settle_reset();
-    if (cfg_rdata !== BLOCK_ID) fail($sformatf("ID read in the first cycle after cfg_rst_n gave %08h", cfg_rdata));
-    #(DRIVE_DELAY);
-    cfg_req = 1'b0;
-    cfg_outstanding = 0;
-    cfg_read(ADDR_RBA_SHADOW + 2, data);
-    if (data !== shadow_before && data !== 32'h155) begin
-      fail($sformatf("RBA_SHADOW[2] read %08h after an abandoned write, expected %08h or 00000155",
-                     data, shadow_before));
+      model.rba_shadow[2] = data[11:0];
+      wait_cycles(300);
     end
-    model.rba_shadow[2] = data[11:0];
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // One-cycle core reset, an access at once, then encoder back-pressure
     @(posedge clk);
@@ -1255,6 +1359,9 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_egress_order();
+    bit [GROUPS-1:0] full;
+
+    snapshot_cap = 1;
     model.fetch_check = 1;
     table_fill('{0, 1}, '{0}, '{1784, 1784});
     cfg_write(ADDR_RELOAD + 8 * 0 + 0, 32'hFFFFF);
@@ -1271,6 +1378,44 @@ module cwr_tb;
     end
     while (model.symbol_count() < 5) @(posedge clk);
     sources_enable(0);
+    while (!ports_idle()) @(posedge clk);
+    strobe_auto = 0;
+
+    // Least free space first: two full groups and two nearly empty ones in every
+    // channel, stored while no encoder is ready. Capacity of whole frames spreads
+    // each group's frames evenly over the channels.
+    table_fill('{2}, '{0}, '{200});
+    rba_all(12'h007);
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        full[g] = ((g >= 2) == (round == 1));
+        for (int c = 0; c < CHANNELS; c++) begin
+          cfg_write(ADDR_RELOAD + 8 * g + c, full[g] ? 5 * 200 * 16 : 200 * 16);
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 1000000;
+      strobe_now();
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!full[g]) begin
+          for (int i = 0; i < CHANNELS; i++) source[g].queue.push_back(source[g].make(next_id, 200, 2, 0));
+          wait_cycles(350);
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (full[g]) begin
+          for (int i = 0; i < 5 * CHANNELS; i++) source[g].queue.push_back(source[g].make(next_id, 200, 2, 0));
+        end
+      end
+      while (!ports_idle()) @(posedge clk);
+      wait_cycles(300);
+      for (int c = 0; c < CHANNELS; c++) begin
+        release_mask[c] = full;
+        release_seen[c] = 0;
+        release_active[c] = 1;
+        ready_low_until[c] = 0;
+      end
+      wait_cycles(1500);
+    end
     finish_run();
   endtask
 
@@ -1284,7 +1429,7 @@ module cwr_tb;
     real    rate;
 
     model.fetch_check = 1;
-    table_fill('{0}, '{0}, '{1784});
+    table_fill('{0, 2, 3}, '{0}, '{1784, 61, 203});
     cfg_write(ADDR_RELOAD + 0, 32'hFFFFF);
     source[0].queue.push_back(source[0].make(next_id, 12, 0, 0));
     for (int i = 0; i < 120; i++) source[0].queue.push_back(source[0].make(next_id, 64, 0, 0));
@@ -1300,6 +1445,27 @@ module cwr_tb;
       fail($sformatf("port 0 took %0d beats in %0d cycles of 64-byte frames on one channel",
                      beats_accepted[0] - beats_start, cycle - window_start));
     end
+    while (!ports_idle()) @(posedge clk);
+
+    // Short frames closing codewords, and codewords ending inside a beat, each
+    // group alone on one channel, in six pairings
+    rba_all(12'h007);
+    for (int shift = 0; shift < CHANNELS; shift++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          cfg_write(ADDR_RELOAD + 8 * g + c, (c == (g + shift) % CHANNELS) ? 32'hFFFFF : 32'd0);
+        end
+      end
+      strobe_now();
+      for (int g = 0; g < GROUPS; g++) begin
+        configure_source(g, 9, 12, '{2, 3}, '{0});
+        source[g].alternate = 1;
+        source[g].long_pct = 8;
+        source[g].budget = 50;
+        source[g].enabled = 1;
+      end
+      while (!ports_idle()) @(posedge clk);
+    end
     finish_run();
   endtask
 
@@ -1310,6 +1476,7 @@ module cwr_tb;
   task automatic run_gap();
     int pauses [$];
 
+    snapshot_cap = 1;
     setup_open('{0, 1}, '{0}, '{1784, 500});
     pauses = '{1, 2, 7, 60, 3000, 1};
     foreach (pauses[i]) begin

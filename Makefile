@@ -1,0 +1,215 @@
+# ==============================================================================
+# Makefile                 Synthesis, layout, checks and CI
+# ==============================================================================
+
+include tools/tools.mk
+
+BUILD          ?= build
+DESIGNS        ?= designs
+STOCK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR   := $(abspath $(BUILD))/platform/asap7
+
+# Slow-corner views for synthesis and the equivalence check, SRAM last
+slow_views = INVBUF_$(1)_SS_nldm_220122.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+             AO_$(1)_SS_nldm_211120.lib.gz OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib
+SLOW_LIBS := $(foreach flavour,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(call slow_views,$(flavour)))) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2> /dev/null)
+need_design  = @test -n "$(call design_files,$(1))" || { echo "no RTL files listed in $(DESIGNS)/$(1).json"; exit 1; }
+
+cwr_packer_SDC        := constraints/cwr_packer_func.sdc
+cwr_packer_BLACKBOXES :=
+cwr_packer_BLOCK_LEFS :=
+cwr_packer_BLOCK_LIBS :=
+
+cwr_SDC        := constraints/cwr_func.sdc
+cwr_BLACKBOXES := cwr_packer
+cwr_BLOCK_LEFS := $(abspath $(BUILD))/cwr_packer/abstract/cwr_packer.lef
+cwr_BLOCK_LIBS := $(abspath $(BUILD))/cwr_packer/abstract/cwr_packer.lib
+
+COMMON_FLOW := $(wildcard flow/common/*.tcl) flow/rules/rules.tcl
+
+# ------------------------------------------------------------------------------
+# Rule-restricted platform
+# ------------------------------------------------------------------------------
+$(PLATFORM_DIR)/.built: flow/rules/platform.tcl
+	tclsh flow/rules/platform.tcl $(STOCK_PLATFORM) $(PLATFORM_DIR)
+	touch $@
+
+.PHONY: platform
+platform: $(PLATFORM_DIR)/.built
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(BUILD)/cwr_packer/synth/cwr_packer.v: $(call design_files,cwr_packer) $(cwr_packer_SDC) tools/synth.tcl $(PLATFORM_DIR)/.built
+	$(call need_design,cwr_packer)
+	$(call run_synthesis,cwr_packer,$(call design_files,cwr_packer),$(cwr_packer_SDC),$(@D),,)
+
+$(BUILD)/cwr/synth/cwr.v: $(call design_files,cwr) $(cwr_SDC) tools/synth.tcl $(PLATFORM_DIR)/.built $(cwr_BLOCK_LIBS)
+	$(call need_design,cwr)
+	$(call run_synthesis,cwr,$(call design_files,cwr),$(cwr_SDC),$(@D),$(cwr_BLOCK_LIBS),$(cwr_BLACKBOXES))
+
+.PHONY: synth-cwr_packer synth-cwr
+synth-cwr_packer: $(BUILD)/cwr_packer/synth/cwr_packer.v
+synth-cwr:        $(BUILD)/cwr/synth/cwr.v
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# Each stage reads the database of the one before and saves its own, so make
+# restarts from the first stage whose script or input changed.
+layout_environment = \
+	DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TOOL_THREADS) \
+	RESULTS_DIR=$(abspath $(BUILD))/$(1)/results REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
+	SYNTH_NETLIST=$(abspath $(BUILD))/$(1)/synth/$(1).v SDC_FILE=$($(1)_SDC) \
+	ADDITIONAL_LEFS="$($(1)_BLOCK_LEFS)" ADDITIONAL_LIBS="$($(1)_BLOCK_LIBS)"
+
+define layout_stages
+$(BUILD)/$(1)/results/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(COMMON_FLOW) $($(1)_SDC) $($(1)_BLOCK_LEFS)
+	mkdir -p $(BUILD)/$(1)/results $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/1_floorplan.log)
+
+$(BUILD)/$(1)/results/2_pdn.odb: $(BUILD)/$(1)/results/1_floorplan.odb flow/$(1)/pdn.tcl
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/logs/2_pdn.log)
+
+$(BUILD)/$(1)/results/3_place.odb: $(BUILD)/$(1)/results/2_pdn.odb flow/$(1)/place.tcl
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/place.tcl,$(BUILD)/$(1)/logs/3_place.log)
+
+$(BUILD)/$(1)/results/4_clock.odb: $(BUILD)/$(1)/results/3_place.odb flow/$(1)/clock.tcl
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/clock.tcl,$(BUILD)/$(1)/logs/4_clock.log)
+
+$(BUILD)/$(1)/results/5_eco.odb: $(BUILD)/$(1)/results/4_clock.odb flow/$(1)/eco.tcl
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/5_eco.log)
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) eco-$(1)
+floorplan-$(1): $(BUILD)/$(1)/results/1_floorplan.odb
+pdn-$(1):       $(BUILD)/$(1)/results/2_pdn.odb
+place-$(1):     $(BUILD)/$(1)/results/3_place.odb
+clock-$(1):     $(BUILD)/$(1)/results/4_clock.odb
+eco-$(1):       $(BUILD)/$(1)/results/5_eco.odb
+endef
+
+$(eval $(call layout_stages,cwr_packer))
+$(eval $(call layout_stages,cwr))
+
+# ------------------------------------------------------------------------------
+# Partition views for the top
+# ------------------------------------------------------------------------------
+# Views from the placed partition for the top's trial, slow corner only. The
+# top's clock tree needs views from the partition's own tree onwards
+# (PARTITION_VIEW_STAGE=5_eco).
+PARTITION_VIEW_STAGE ?= 3_place
+VIEW_STAMP := $(BUILD)/cwr_packer/abstract/.from_$(PARTITION_VIEW_STAGE)
+
+$(VIEW_STAMP):
+	mkdir -p $(@D)
+	rm -f $(@D)/.from_*
+	touch $@
+
+$(cwr_BLOCK_LIBS) $(cwr_BLOCK_LEFS) &: $(BUILD)/cwr_packer/results/$(PARTITION_VIEW_STAGE).odb flow/cwr_packer/views.tcl $(VIEW_STAMP)
+	$(call layout_environment,cwr_packer) ABSTRACT_DIR=$(abspath $(BUILD))/cwr_packer/abstract VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
+	  $(call run_abstract,flow/cwr_packer/views.tcl,$(BUILD)/cwr_packer/logs/abstract.log)
+
+.PHONY: abstract-cwr_packer
+abstract-cwr_packer: $(cwr_BLOCK_LIBS)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed partition
+# ------------------------------------------------------------------------------
+# The check refuses linked paths, so it runs in the build folder's real path.
+EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/cwr_packer/equivalence
+
+$(BUILD)/cwr_packer/equivalence/netlist/cwr_packer.v: $(BUILD)/cwr_packer/results/3_place.odb flow/cwr_packer/netlist.tcl
+	mkdir -p $(@D)
+	$(call layout_environment,cwr_packer) NETLIST_OUT=$(abspath $@) \
+	  $(call run_layout,flow/cwr_packer/netlist.tcl,$(BUILD)/cwr_packer/logs/netlist.log)
+
+.PHONY: eqcheck-cwr_packer
+eqcheck-cwr_packer: $(BUILD)/cwr_packer/equivalence/netlist/cwr_packer.v
+	rm -rf $(EQ_DIR)/reference $(EQ_DIR)/stages
+	mkdir -p $(EQ_DIR)/reference
+	cp -r $(BUILD)/cwr_packer/synth/stages $(EQ_DIR)/stages
+	$(call run_reference,cwr_packer,$(abspath $(call design_files,cwr_packer)),$(EQ_DIR)/reference,)
+	$(call run_equivalence,cwr_packer,rst_n,$(EQ_DIR))
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+.PHONY: early-cwr_packer early-cwr
+early-cwr_packer: $(BUILD)/cwr_packer/results/3_place.odb
+	signoff run signoff/cwr_packer.toml --early $(BUILD)/cwr_packer/results/3_place.def
+
+early-cwr: $(BUILD)/cwr/synth/cwr.v
+	signoff run signoff/cwr.toml --early $(BUILD)/cwr/synth/cwr.v
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+# $(call CHECK_FLOORPLAN,LEVEL,DEF,LOG)
+CHECK_FLOORPLAN = $(call layout_environment,$(1)) CHECK_DEF=$(2) \
+	$(call run_layout,scripts/check_floorplan.tcl,$(3))
+
+.PHONY: check-floorplan check-floorplan-cwr_packer check-floorplan-cwr check-floorplan-case
+check-floorplan: check-floorplan-cwr_packer
+
+# The floorplan with its grid, cells still unplaced, is held to the starting
+# utilization, and the placed design to the rest.
+check-floorplan-cwr_packer: $(BUILD)/cwr_packer/results/3_place.odb
+	$(call CHECK_FLOORPLAN,cwr_packer,$(abspath $(BUILD))/cwr_packer/results/2_pdn.def,$(BUILD)/cwr_packer/logs/check_floorplan_start.log)
+	grep -E '^(PASS|FAIL)' $(BUILD)/cwr_packer/logs/check_floorplan_start.log
+	$(call CHECK_FLOORPLAN,cwr_packer,$(abspath $(BUILD))/cwr_packer/results/3_place.def,$(BUILD)/cwr_packer/logs/check_floorplan.log)
+	grep -E '^(PASS|FAIL)' $(BUILD)/cwr_packer/logs/check_floorplan.log
+
+# The check must reject a floorplan that breaks its targets.
+check-floorplan-case: $(PLATFORM_DIR)/.built
+	mkdir -p $(BUILD)/cases
+	if ( $(call CHECK_FLOORPLAN,cwr_packer,$(abspath tests/cases/cwr_packer_bad_floorplan.def),$(BUILD)/cases/check_floorplan.log) ) > /dev/null; \
+	  then echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	grep -E '^(PASS|FAIL)' $(BUILD)/cases/check_floorplan.log
+
+check-floorplan-cwr: $(BUILD)/cwr/results/3_place.odb
+	$(call CHECK_FLOORPLAN,cwr,$(abspath $(BUILD))/cwr/results/3_place.def,$(BUILD)/cwr/logs/check_floorplan.log)
+	grep -E '^(PASS|FAIL)' $(BUILD)/cwr/logs/check_floorplan.log
+
+# ------------------------------------------------------------------------------
+# Sign-off inputs
+# ------------------------------------------------------------------------------
+.PHONY: signoff-inputs-cwr_packer signoff-inputs-cwr
+signoff-inputs-cwr_packer:
+	signoff run signoff/cwr_packer.toml --only lock,design,bench
+
+signoff-inputs-cwr:
+	signoff run signoff/cwr.toml --only lock,design,bench
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# Every step runs even after a failure, each with its own log, and the summary
+# counts them.
+CI_STEPS := signoff-inputs-cwr_packer signoff-inputs-cwr place-cwr_packer eqcheck-cwr_packer \
+            early-cwr_packer early-cwr check-floorplan check-floorplan-case
+
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

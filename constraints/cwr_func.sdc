@@ -1,0 +1,117 @@
+# ==============================================================================
+# cwr_func.sdc             Top level, functional mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+set core_period     976.5625
+set register_period 10000.0
+
+create_clock -name clk     -period $core_period     [get_ports clk]
+create_clock -name cfg_clk -period $register_period [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 30  [get_clocks clk]
+set_clock_uncertainty -hold  8   [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  300 [get_clocks cfg_clk]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The clock ports get their driver once the trees are built: on an ideal clock
+# the driver would carry the whole clock net.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
+}
+set_load 2.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core     [at_mean_arrival clk]
+set register [at_mean_arrival cfg_clk]
+
+# ------------------------------------------------------------------------------
+# clk: scheduler ports
+# ------------------------------------------------------------------------------
+set scheduler_in [get_ports {s*_axis_tdata* s*_axis_tvalid s*_axis_tlast s*_axis_tuser*}]
+
+set_input_delay  {*}$core -max 390 $scheduler_in
+set_input_delay  {*}$core -min 0   $scheduler_in
+set_output_delay {*}$core -max 390 [get_ports s*_axis_tready]
+set_output_delay {*}$core -min 0   [get_ports s*_axis_tready]
+
+# ------------------------------------------------------------------------------
+# clk: symbol strobe
+# ------------------------------------------------------------------------------
+set_input_delay  {*}$core -max 500 [get_ports sym_strobe]
+set_input_delay  {*}$core -min 0   [get_ports sym_strobe]
+
+# ------------------------------------------------------------------------------
+# clk: codeword ports
+# ------------------------------------------------------------------------------
+set codeword_out [get_ports {cw*_data* cw*_valid cw*_sg* cw*_sop cw*_eop}]
+
+set_input_delay  {*}$core -max 350 [get_ports cw*_ready]
+set_input_delay  {*}$core -min 0   [get_ports cw*_ready]
+set_output_delay {*}$core -max 350 $codeword_out
+set_output_delay {*}$core -min 0   $codeword_out
+
+# ------------------------------------------------------------------------------
+# clk: test ports
+# ------------------------------------------------------------------------------
+# Left free here so that shift paths are timed and get hold repair. Test ports
+# carry shift data and the shift and capture controls only, so the chip gives
+# them a tenth of the period outside, and the test controls a twentieth: their
+# trees cross the L to every partition.
+set test_budget     [expr {0.10 * $core_period}]
+set test_control_in [expr {0.05 * $core_period}]
+
+set_input_delay  {*}$core -max $test_control_in [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0                [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -max $test_budget     [get_ports scan_in*]
+set_input_delay  {*}$core -min 0                [get_ports scan_in*]
+set_output_delay {*}$core -max $test_budget     [get_ports scan_out*]
+set_output_delay {*}$core -min 0                [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
+# cfg_clk: register port
+# ------------------------------------------------------------------------------
+set register_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+
+set_input_delay  {*}$register -max 5000 $register_in
+set_input_delay  {*}$register -min 0    $register_in
+set_output_delay {*}$register -max 5000 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$register -min 0    [get_ports {cfg_ack cfg_rdata*}]
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+# Both resets assert at once and release through their own synchronizers, so
+# only the wire to the synchronizers' clear pins is bounded.
+set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# Hold at the clear pins is covered by the synchronizers' release.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# ------------------------------------------------------------------------------
+# Crossings between cfg_clk and clk
+# ------------------------------------------------------------------------------
+# The register port crosses by a four-phase level handshake through two-stage
+# synchronizers, and address, data and read data stay stable while the level is
+# up. Each path is bounded to one core period, well inside the handshake.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Hold is meaningless between unrelated clocks, the bound above stays in force.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Return side of the handshake and the read data, bounded alike.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Hold is meaningless between unrelated clocks, the bound above stays in force.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -1,0 +1,59 @@
+# ==============================================================================
+# setup.tcl                Top level flow settings
+# ==============================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+foreach part {session checks scan power reports} { source $flow_dir/common/$part.tcl }
+source $flow_dir/rules/rules.tcl
+
+set_thread_count $::env(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set origin_grid         2.304
+set core_margin         1.08
+set partition_master    cwr_packer
+set partition_pattern   u_packer*
+set partition_halo      1.08
+set long_arm_count      4
+set channel_limit       12.0
+set channel_least       4.608
+set logic_utilization   0.60
+set logic_least_width   36.864
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set horizontal_pin_layer M4
+set vertical_pin_layer   M5
+set pin_track_step       4
+set scheduler_patterns   {s*_axis_*}
+set register_patterns    {cfg_*}
+set core_clock_patterns  {clk rst_n}
+set test_patterns        {scan_en test_mode scan_in* scan_out*}
+set codeword_fields      {data valid sop eop sg ready}
+set strobe_port          sym_strobe
+set asynchronous_inputs  {rst_n cfg_rst_n}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_excluded    {*sync*}
+set scan_chain_limit 250
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+set supply_nets      {VDD VSS}
+set bump_pitch       40.0
+set bump_pad         16.0
+
+# ------------------------------------------------------------------------------
+# Placement, clock tree and repair
+# ------------------------------------------------------------------------------
+set place_density    0.55
+set clock_skew_limit 40
+set hold_margin      8

@@ -1,0 +1,48 @@
+# ==============================================================================
+# place.tcl                Packer partition placement
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 2_pdn
+apply_routing_rules $::env(DESIGN_NAME)
+apply_padding_rule
+
+# ------------------------------------------------------------------------------
+# Global placement and scan stitching
+# ------------------------------------------------------------------------------
+# The chains are cut by location once the flops have places, then placement
+# runs again from there so that the new scan wires are short.
+global_placement -timing_driven -routability_driven -density $place_density
+
+stitch_scan_chains $scan_chain_limit
+
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+save_stage 3_1_global
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# A second round after legalization takes up what the first left on paths
+# that legalization moved.
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+check_placement
+check_constraints
+check_macros $sram_orientations
+check_supplies $supply_nets
+report_stage 3_place
+
+save_stage 3_place
