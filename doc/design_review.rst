@@ -12,7 +12,7 @@ Crummock-CWR design review
 The plan was reviewed against the requirements alone by readers who had no
 part in it. Each finding below was worked as a concrete case, recomputed and
 fixed in the plan before RTL was written. A second reading of the plan gave
-cases S1 to S5, and a reading of the packer's write schedule gave case P1.
+cases S1 to S5, and the packer's write schedule gave cases P1 and P2.
 The last column names the run or check that shows the fix.
 
 2 First review
@@ -96,15 +96,21 @@ S5   medium   Writing a partial word at once and again     The partial word stay
 4 Write schedule
 ================
 
-The case below was found by reasoning about the buffer's write cycles. It is
-open.
+The cases below were found by reasoning about the buffer's write cycles and by
+the latency script. P1 is open.
 
 ==== ======== ============================================ ============================================== ===========================================
 Id   Severity Failing case                                 Fix or reason for none                         Covered by
 ==== ======== ============================================ ============================================== ===========================================
-P1   low      Frames of 9 to 12 bytes of one group on one  None yet. Such traffic is far from the         not yet covered
-              channel, each closing a codeword by a        DOCSIS frame mix, and the allocator spreads a
-              profile change, need two buffer writes in    port over several channels, so the port rate
-              1.5 write cycles, so that channel takes 0.75 is kept. Writing in read cycles that the
-              beats per cycle.                             egress leaves idle would remove it.
+P1   low      Frames of 9 to 12 bytes of one group on one  None yet. Such traffic is far from the         measured in a unit run: 0.75, 0.83 and
+              channel, each closing a codeword by a        DOCSIS frame mix, and the allocator spreads a  0.87 beats per cycle at 9 to 12, 17 to 20
+              profile change, need two buffer writes in    port over several channels. Storing a group's  and 25 bytes; the latency script's
+              1.5 write cycles, so that channel takes 0.75 bytes across codeword ends, with the egress    sustained run gives 3.97 to 3.99 beats per
+              beats per cycle.                             realigning them, would remove it.              cycle when these lengths are included
+P2   high     A codeword size that is not a multiple of 8  Codeword sizes are taken in whole words,       latency script, payload sizes 13, 100 and
+              ends every full codeword inside a word, and  rounded down, at least 64 bytes. A long        2047 bytes
+              the extra write per codeword can't fit a     codeword loses at most 7 of 1784 bytes.
+              group that streams one beat per cycle. With
+              100-byte codewords the latency grew to 27,
+              36 and 44 cycles at depths 16, 24 and 32.
 ==== ======== ============================================ ============================================== ===========================================

@@ -238,7 +238,7 @@ and the frames of that channel skip a symbol count.
 
 Each channel packs the frames of each service group into codewords of its own.
 Frames follow one another byte by byte with no gap. A codeword's payload is
-limited to ``CW_BYTES`` of the table entry of its first frame's service group,
+limited to the size ``CW_BYTES`` of the table entry of its first frame's service group,
 profile and transmission group (section 7.3), read when that frame entered the
 channel.
 
@@ -281,7 +281,7 @@ Bits     Field            Description
 25:22    ``profile``      profile of its frames
 27:26    ``tgroup``       transmission group of its frames
 31:28    ``symbol``       symbol count of its frames
-32       ``shortened``    1 when *P* is below ``CW_BYTES``
+32       ``shortened``    1 when *P* is below the size from ``CW_BYTES``
 39:33    reserved         0
 63:40    ``crc``          CRC-24 of bits 39:0
 ======== ================ ========================================================
@@ -396,8 +396,9 @@ stored and read back but have no effect.
 ======== ================ =======================================================
 Bits     Field            Description
 ======== ================ =======================================================
-10:0     ``CW_BYTES``     codeword payload size in bytes; values below 8 act as 8,
-                          and values above 1784 (223 words) act as 1784
+10:0     ``CW_BYTES``     codeword payload size in bytes, taken in whole words:
+                          rounded down to a multiple of 8, with values below 64
+                          acting as 64 and values above 1784 (223 words) as 1784
 ======== ================ =======================================================
 
 A table write is ``TABLE_INDEX``, ``TABLE_WDATA_LO``, then ``TABLE_WDATA_HI``.

@@ -96,6 +96,7 @@ module cwr_packer #(
   logic [3:0][7:0]  partial_address;
   logic [3:0]       partial_dirty;
   logic [3:0]       partial_written;
+  logic [3:0]       flush_written;
 
   logic [3:0]       descriptor_valid;
   logic [3:0][10:0] descriptor_length;
@@ -229,7 +230,8 @@ module cwr_packer #(
     .partial_word     (partial_word),
     .partial_address  (partial_address),
     .partial_dirty    (partial_dirty),
-    .partial_written  (partial_written)
+    .partial_written  (partial_written),
+    .flush_written    (flush_written)
   );
 
   cwr_packer_buf u_buf (
@@ -244,6 +246,7 @@ module cwr_packer #(
     .partial_address (partial_address),
     .partial_dirty   (partial_dirty),
     .partial_written (partial_written),
+    .flush_written   (flush_written),
     .write_cycle     (write_cycle),
     .written_pointer (written_pointer),
     .read_request    (read_request),

@@ -30,7 +30,8 @@ module cwr_packer_align (
   output logic [3:0][63:0] partial_word,
   output logic [3:0][7:0]  partial_address,
   output logic [3:0]       partial_dirty,
-  input  logic [3:0]       partial_written
+  input  logic [3:0]       partial_written,
+  output logic [3:0]       flush_written
 );
 
   import cwr_pkg::*;
@@ -74,6 +75,13 @@ module cwr_packer_align (
 
   logic [3:0] finishes;
   logic [3:0] spills;
+  logic [3:0] rewrite;
+
+  // A closing word already written whole as a partial word needs no second
+  // write; the buffer only counts it as finished. A clean partial word means
+  // the group's queue has been empty since that write.
+  assign rewrite = command_flush & dirty;
+  assign flush_written = command_flush & ~dirty & {4{~hold}};
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -85,7 +93,7 @@ module cwr_packer_align (
       end else begin
         push_word[g] = merged;
       end
-      push_count[g] = {1'b0, command_flush[g]} + {1'b0, finishes[g]} + {1'b0, spills[g]};
+      push_count[g] = {1'b0, rewrite[g]} + {1'b0, finishes[g]} + {1'b0, spills[g]};
     end
   end
 

@@ -18,6 +18,7 @@ module cwr_packer_buf (
   input  logic [3:0][7:0]  partial_address,
   input  logic [3:0]       partial_dirty,
   output logic [3:0]       partial_written,
+  input  logic [3:0]       flush_written,
 
   // Egress reads
   output logic             write_cycle,
@@ -74,11 +75,19 @@ module cwr_packer_buf (
     assign tail_next = (tail == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail + 1'b1;
     assign pop = write_cycle & (fill != '0);
 
+    // Words land in free entries even while the pipeline holds, since only
+    // the tail pointer commits them. This keeps the hold off the data enables.
+    logic first_free;
+    logic second_free;
+
+    assign first_free = fill != FILL_WIDTH'(DEPTH);
+    assign second_free = fill < FILL_WIDTH'(DEPTH - 1);
+
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
       always_ff @(posedge clk) begin
-        if ((pushes != '0) & (tail == POINTER_WIDTH'(index))) begin
+        if ((push_count[g] != '0) & first_free & (tail == POINTER_WIDTH'(index))) begin
           entries[index] <= push_word[g];
-        end else if ((pushes == 2'd2) & (tail_next == POINTER_WIDTH'(index))) begin
+        end else if ((push_count[g] == 2'd2) & second_free & (tail_next == POINTER_WIDTH'(index))) begin
           entries[index] <= push_overflow;
         end
       end
@@ -98,6 +107,8 @@ module cwr_packer_buf (
         end
         if (pop) begin
           head <= (head == POINTER_WIDTH'(DEPTH - 1)) ? '0 : head + 1'b1;
+        end
+        if (pop | flush_written[g]) begin
           written_pointer[g] <= written_pointer[g] + 1'b1;
         end
         fill <= fill + FILL_WIDTH'(pushes) - FILL_WIDTH'(pop);
@@ -117,6 +128,7 @@ module cwr_packer_buf (
     assign write_sg[g] = 2'(g);
     assign partial_written[g] = write_cycle & (fill == '0) & partial_dirty[g];
     assign write_address[g] = (fill != '0) ? written_pointer[g][7:0] : partial_address[g];
+
     logic [63:0] head_word;
 
     always_comb begin
@@ -143,6 +155,10 @@ module cwr_packer_buf (
 
     write_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
       (4'(fill) + 4'(pushes)) <= 4'(DEPTH));
+
+    // A word finished without a write must be the only one in flight
+    finished_in_place : assert property (@(posedge clk) disable iff (!rst_n)
+      ~flush_written[g] | (fill == '0));
 
     read_in_write_cycle : assert property (@(posedge clk) disable iff (!rst_n)
     ~read_request[g] | ~write_cycle);

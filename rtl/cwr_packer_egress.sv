@@ -353,12 +353,16 @@ module cwr_packer_egress (
   // Codeword port with skid register
   // ==========================================================================
 
-  // The port's ready enables only the output register and the skid flag; the
-  // skid copy takes every popped word whether it is needed or not.
-  logic                  output_load;
+  // The port's ready only selects between two next states built from
+  // registers, so that it passes one multiplexer on its way to the flops.
+  // The skid copy takes every popped word whether it is needed or not.
   logic [WORD_WIDTH-1:0] queue_head;
   logic [WORD_WIDTH-1:0] skid_word;
   logic [WORD_WIDTH-1:0] output_word;
+  logic [WORD_WIDTH-1:0] waiting_word;
+  logic [WORD_WIDTH-1:0] word_if_taken;
+  logic [WORD_WIDTH-1:0] word_if_held;
+  logic                  present;
 
   always_comb begin
     queue_head = '0;
@@ -367,19 +371,21 @@ module cwr_packer_egress (
     end
   end
 
-  assign output_load = ~cw_valid | cw_ready;
+  assign present = skid_valid | pop;
+  assign waiting_word = skid_valid ? skid_word : queue_head;
+  assign word_if_taken = present ? waiting_word : output_word;
+  assign word_if_held = (~cw_valid & present) ? waiting_word : output_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cw_valid <= 1'b0;
       skid_valid <= 1'b0;
+    end else if (cw_ready) begin
+      cw_valid <= present;
+      skid_valid <= 1'b0;
     end else begin
-      if (output_load) begin
-        cw_valid <= skid_valid | pop;
-        skid_valid <= 1'b0;
-      end else if (pop) begin
-        skid_valid <= 1'b1;
-      end
+      cw_valid <= cw_valid | present;
+      skid_valid <= cw_valid & present;
     end
   end
 
@@ -388,22 +394,18 @@ module cwr_packer_egress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_word[WORD_WIDTH-1:64] <= '0;
-    end else if (output_load & (skid_valid | pop)) begin
-      if (skid_valid) begin
-        output_word[WORD_WIDTH-1:64] <= skid_word[WORD_WIDTH-1:64];
-      end else begin
-        output_word[WORD_WIDTH-1:64] <= queue_head[WORD_WIDTH-1:64];
-      end
+    end else if (cw_ready) begin
+      output_word[WORD_WIDTH-1:64] <= word_if_taken[WORD_WIDTH-1:64];
+    end else begin
+      output_word[WORD_WIDTH-1:64] <= word_if_held[WORD_WIDTH-1:64];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_load & (skid_valid | pop)) begin
-      if (skid_valid) begin
-        output_word[63:0] <= skid_word[63:0];
-      end else begin
-        output_word[63:0] <= queue_head[63:0];
-      end
+    if (cw_ready) begin
+      output_word[63:0] <= word_if_taken[63:0];
+    end else begin
+      output_word[63:0] <= word_if_held[63:0];
     end
     if (pop) begin
       skid_word <= queue_head;

@@ -43,6 +43,9 @@ module cwr_packer_ingress #(
 
   localparam int ENTRY_WIDTH = 38;
   localparam int HEADER_WIDTH = 21;
+
+  // Frames have two beats or more, so the FIFO and its output register hold
+  // at most this many first beats
   localparam int HEADER_DEPTH = INGRESS_DEPTH / 2 + 1;
   localparam int POINTER_WIDTH = $clog2(INGRESS_DEPTH);
   localparam int COUNT_WIDTH = $clog2(INGRESS_DEPTH + 1);
@@ -171,7 +174,11 @@ module cwr_packer_ingress #(
           read_pointer <= read_pointer + 1'b1;
         end
       end
-      fill <= fill + COUNT_WIDTH'(store) - COUNT_WIDTH'(fetch);
+      if (store & ~fetch) begin
+        fill <= fill + 1'b1;
+      end else if (fetch & ~store) begin
+        fill <= fill - 1'b1;
+      end
     end
   end
 
@@ -272,7 +279,11 @@ module cwr_packer_ingress #(
           header_read_pointer <= header_read_pointer + 1'b1;
         end
       end
-      header_fill <= header_fill + HEADER_COUNT_WIDTH'(header_store) - HEADER_COUNT_WIDTH'(header_pop);
+      if (header_store & ~header_pop) begin
+        header_fill <= header_fill + 1'b1;
+      end else if (header_pop & ~header_store) begin
+        header_fill <= header_fill - 1'b1;
+      end
     end
   end
 

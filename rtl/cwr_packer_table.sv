@@ -103,26 +103,24 @@ module cwr_packer_table (
   // Link read data
   // ==========================================================================
 
-  logic read_clk;
-
-  cwr_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (link_done),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    tbl_rdata <= table_data;
+  // An output register, so it stays on the ungated clock
+  always_ff @(posedge clk) begin
+    if (link_done) begin
+      tbl_rdata <= table_data;
+    end
   end
 
   // ==========================================================================
-  // Codeword size, clamped to the legal range
+  // Codeword size, in whole words within the legal range
   // ==========================================================================
 
+  // A size that is not a multiple of 8 would end a full codeword inside a
+  // buffer word, and that extra write per codeword can't fit the write cycles
+  // of a group that streams one beat per cycle. Sizes are rounded down to a
+  // word, at most 7 bytes of a codeword.
   logic [10:0] size;
 
-  assign size = table_data[LENGTH_WIDTH-1:0];
+  assign size = {table_data[LENGTH_WIDTH-1:3], 3'b000};
 
   always_comb begin
     if (size < 11'(MIN_CW_BYTES)) begin

@@ -30,7 +30,7 @@ package cwr_pkg;
   localparam int INGRESS_DEPTH = 24;
   localparam int BUFFER_WORDS = 256;
   localparam int MAX_CW_BYTES = 1784;
-  localparam int MIN_CW_BYTES = 8;
+  localparam int MIN_CW_BYTES = 64;
 
   // Scan chains
   localparam int PACKER_SCAN_CHAINS = 24;
@@ -46,9 +46,12 @@ package cwr_pkg;
   // Packer partition
   // ==========================================================================
 
-  // Closed codewords per group, a power of two. A group's read-out trails its
-  // writes by one codeword, and eight covers the short ones closed meanwhile.
-  localparam int DESCRIPTOR_DEPTH   = 8;
+  // Closed codewords per group, a power of two. A codeword leaves only once
+  // closed, so a group's read-out trails its writes by up to 223 words (446
+  // cycles), in which it closes at most 223 / W codewords of W words. Sixteen
+  // entries cover codewords of 14 words and more, and shorter ones stall the
+  // input for a while.
+  localparam int DESCRIPTOR_DEPTH   = 16;
 
   // Finished words per group: two from one beat, one behind a partial word
   localparam int WRITE_QUEUE_DEPTH  = 3;

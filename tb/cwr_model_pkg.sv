@@ -14,7 +14,7 @@ package cwr_model_pkg;
   localparam int PROFILES      = 16;
   localparam int ENTRIES       = 256;
   localparam int MIN_LENGTH    = 5;
-  localparam int MIN_CW_BYTES  = 8;
+  localparam int MIN_CW_BYTES  = 64;
   localparam int MAX_CW_BYTES  = 1784;
   localparam int NO_START      = 2047;
   localparam int FETCH_OFFSET  = 2600;
@@ -62,7 +62,7 @@ package cwr_model_pkg;
 
   function automatic int effective_cw_bytes(bit [63:0] entry);
     int size;
-    size = int'(entry[10:0]);
+    size = int'(entry[10:0]) / 8 * 8;
     if (size < MIN_CW_BYTES) size = MIN_CW_BYTES;
     if (size > MAX_CW_BYTES) size = MAX_CW_BYTES;
     return size;
@@ -239,9 +239,12 @@ package cwr_model_pkg;
     cwr_stream   streams [CHANNELS][GROUPS];
     int          codewords_sent [CHANNELS];
 
-    // Register values read back at the end of an epoch
+    // Register values read back at the end of an epoch, and once within a symbol
     bit          cap_read_valid;
     bit [23:0]   cap_read [GROUPS][CHANNELS];
+    bit          cap_snap_valid;
+    int          cap_snap_symbol;
+    bit [23:0]   cap_snap [GROUPS][CHANNELS];
 
     function new();
       errors = 0;
@@ -286,6 +289,7 @@ package cwr_model_pkg;
       table_whi   = '0;
       table_rhi   = '0;
       cap_read_valid = 0;
+      cap_snap_valid = 0;
     endfunction
 
     function void new_epoch();
@@ -360,16 +364,21 @@ package cwr_model_pkg;
 
     // Expected read data; known is 0 where the model can't tell
     function bit [31:0] reg_read(int addr, output bit known);
+      return reg_read_at(addr, strobes.size(), known);
+    endfunction
+
+    // The same in a given symbol, for a read that a strobe may have overtaken
+    function bit [31:0] reg_read_at(int addr, int symbol, output bit known);
       int channel;
       int entry;
       known = 1;
       if (addr == ADDR_ID) return BLOCK_ID;
-      if (addr == ADDR_SYMBOL) return 32'(strobes.size() % 16);
+      if (addr == ADDR_SYMBOL) return 32'(symbol % 16);
       if (addr >= ADDR_RBA_SHADOW && addr < ADDR_RBA_SHADOW + GROUPS) begin
         return 32'(rba_shadow[addr - ADDR_RBA_SHADOW]);
       end
       if (addr >= ADDR_RBA_ACTIVE && addr < ADDR_RBA_ACTIVE + GROUPS) begin
-        return 32'(rba_log[strobes.size() * GROUPS + addr - ADDR_RBA_ACTIVE]);
+        return 32'(rba_log[symbol * GROUPS + addr - ADDR_RBA_ACTIVE]);
       end
       if (addr >= ADDR_RELOAD && addr < ADDR_RELOAD + 8 * GROUPS) begin
         if ((addr & 7) >= CHANNELS) return 0;
@@ -377,8 +386,11 @@ package cwr_model_pkg;
       end
       if (addr >= ADDR_CAP && addr < ADDR_CAP + 8 * GROUPS) begin
         if ((addr & 7) >= CHANNELS) return 0;
-        known = 0;
-        return 0;
+
+        // Without traffic a counter holds its last reload
+        known = (frames.size() == 0);
+        if (symbol == 0) return 0;
+        return 32'(reload_at(symbol, (addr - ADDR_CAP) >> 3, addr & 7));
       end
       if (addr >= ADDR_COST && addr < ADDR_COST + 16 * CHANNELS) begin
         return 32'(cost[(addr - ADDR_COST) >> 4][addr & 15]);
@@ -799,6 +811,10 @@ package cwr_model_pkg;
           end
           counter -= charge;
           next++;
+        end
+        if (cap_snap_valid && symbol == cap_snap_symbol && cap_snap[g][c] != 24'(counter)) begin
+          error($sformatf("CAP[%0d][%0d] read %06h within symbol %0d, expected %06h (%0d)", g, c,
+                          cap_snap[g][c], symbol, 24'(counter), counter));
         end
       end
       if (cap_read_valid) begin
