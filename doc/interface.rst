@@ -427,8 +427,10 @@ the top and all six channels leave it on the same edge.
 
 ``sN_axis_tready`` goes low as soon as ``rst_n`` is asserted, stays low while
 the core is in reset, and rises one cycle after the core leaves reset, 4 to 24
-cycles after ``rst_n`` rises. ``cwC_valid`` is low while the core
-is in reset. The first beat after a reset can be accepted in the first cycle
+cycles after ``rst_n`` rises. ``cwC_valid`` falls at the third ``clk`` edge after ``rst_n`` is
+asserted, since the reset reaches the partitions through the synchronizer and
+the partitions' reset pipeline, and stays low while the core is in reset. A
+word taken in the two cycles before is a whole word of the old traffic. The first beat after a reset can be accepted in the first cycle
 that ``tready`` is high again. A frame cut by the reset is not resumed: its
 remaining beats, if the scheduler still sends them, start a new frame and are
 parsed as one.

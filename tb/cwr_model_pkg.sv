@@ -227,6 +227,7 @@ package cwr_model_pkg;
     bit [31:0]   table_wlo;
     bit [31:0]   table_whi;
     bit [31:0]   table_rhi;
+    bit          table_rhi_known;
     bit [63:0]   table_mem [CHANNELS][ENTRIES];
     bit          table_known [CHANNELS][ENTRIES];
 
@@ -288,6 +289,7 @@ package cwr_model_pkg;
       table_wlo   = '0;
       table_whi   = '0;
       table_rhi   = '0;
+      table_rhi_known = 1;
       cap_read_valid = 0;
       cap_snap_valid = 0;
     endfunction
@@ -401,14 +403,25 @@ package cwr_model_pkg;
       if (addr == ADDR_TABLE_RLO) begin
         channel = int'(table_index[10:8]);
         entry   = int'(table_index[7:0]);
-        if (channel >= CHANNELS || !table_known[channel][entry]) begin
+
+        // Channels 6 and 7 read no entry; the high half is then not defined
+        if (channel >= CHANNELS) begin
+          table_rhi_known = 0;
+          return 0;
+        end
+        if (!table_known[channel][entry]) begin
           known = 0;
+          table_rhi_known = 0;
           return 0;
         end
         table_rhi = table_mem[channel][entry][63:32];
+        table_rhi_known = 1;
         return table_mem[channel][entry][31:0];
       end
-      if (addr == ADDR_TABLE_RHI) return table_rhi;
+      if (addr == ADDR_TABLE_RHI) begin
+        known = table_rhi_known;
+        return table_rhi;
+      end
       if (addr >= ADDR_FRAME_COUNT && addr < ADDR_FRAME_COUNT + 4 * GROUPS) begin
         known = 0;
         return 0;

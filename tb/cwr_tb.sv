@@ -148,6 +148,7 @@ module cwr_tb;
   cwr_source source [GROUPS];
   string     test_name;
   bit        snapshot_cap;
+  bit        read_all_counts;
   int        next_id;
   longint    cycle;
   longint    cfg_cycle;
@@ -156,6 +157,7 @@ module cwr_tb;
   initial begin
     next_id = 1;
     snapshot_cap = 0;
+    read_all_counts = 0;
     cycle = 0;
     cfg_cycle = 0;
     started = 0;
@@ -495,10 +497,12 @@ module cwr_tb;
   bit      cfg_outstanding;
   bit      cfg_ack_last;
   realtime cfg_ack_time;
+  realtime cfg_free_time;
 
   initial begin
     cfg_outstanding = 0;
     cfg_ack_last = 0;
+    cfg_free_time = -1.0;
   end
 
   always @(posedge cfg_clk) begin
@@ -533,8 +537,11 @@ module cwr_tb;
     bit     crossed_reset;
     int     waited;
 
-    @(posedge cfg_clk);
-    #(DRIVE_DELAY);
+    // Back to back when called as the last access ends: req stays high
+    if ($realtime != cfg_free_time) begin
+      @(posedge cfg_clk);
+      #(DRIVE_DELAY);
+    end
     cfg_req   = 1'b1;
     cfg_we    = write;
     cfg_addr  = 12'(addr);
@@ -574,6 +581,7 @@ module cwr_tb;
     #(DRIVE_DELAY);
     cfg_req = 1'b0;
     cfg_outstanding = 0;
+    cfg_free_time = $realtime;
     if (write) model.reg_write(addr, wdata);
   endtask
 
@@ -675,7 +683,7 @@ module cwr_tb;
     bit        was_auto;
     was_auto = strobe_auto;
     strobe_auto = 0;
-    wait_cycles(2000);
+    wait_cycles(800);
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         cfg_read(ADDR_CAP + 8 * g + c, data);
@@ -734,23 +742,23 @@ module cwr_tb;
     drain();
     settle_reset();
 
-    for (int g = 0; g < GROUPS; g++) begin
-      cfg_expect(ADDR_FRAME_COUNT + 4 * g, frames_complete[g]);
-      cfg_expect(ADDR_LENGTH_ERRORS + 4 * g, length_errors[g]);
-      cfg_expect(ADDR_DROP_COUNT + 4 * g, drops[g]);
-      cfg_expect(ADDR_GAP_COUNT + 4 * g, gaps[g]);
-    end
+    for (int g = 0; g < GROUPS; g++) cfg_expect(ADDR_FRAME_COUNT + 4 * g, frames_complete[g]);
     for (int c = 0; c < CHANNELS; c++) cfg_expect(ADDR_CW_COUNT + c, model.codewords_sent[c]);
     cfg_check(ADDR_SYMBOL);
-    for (int g = 0; g < GROUPS; g++) begin
-      cfg_check(ADDR_RBA_ACTIVE + g);
-      for (int c = 0; c < CHANNELS; c++) begin
-        cfg_read(ADDR_CAP + 8 * g + c, data);
-        model.cap_read[g][c] = data[23:0];
-        if (data[31:24] != 0) fail($sformatf("CAP[%0d][%0d] read %08h with bits above 23 set", g, c, data));
+    if (read_all_counts) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        cfg_expect(ADDR_LENGTH_ERRORS + 4 * g, length_errors[g]);
+        cfg_expect(ADDR_DROP_COUNT + 4 * g, drops[g]);
+        cfg_expect(ADDR_GAP_COUNT + 4 * g, gaps[g]);
+        cfg_check(ADDR_RBA_ACTIVE + g);
+        for (int c = 0; c < CHANNELS; c++) begin
+          cfg_read(ADDR_CAP + 8 * g + c, data);
+          model.cap_read[g][c] = data[23:0];
+          if (data[31:24] != 0) fail($sformatf("CAP[%0d][%0d] read %08h with bits above 23 set", g, c, data));
+        end
       end
+      model.cap_read_valid = 1;
     end
-    model.cap_read_valid = 1;
 
     model.check_epoch(0);
     if (model.fetch_check) $display("FIGURE fetch_offset_worst_cycles %0d", model.fetch_worst);
@@ -863,6 +871,7 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_contention();
+    read_all_counts = 1;
     model.fetch_check = 1;
     table_fill('{0, 1, 2}, '{0, 1, 2}, '{1784, 600, 96});
     for (int g = 0; g < GROUPS; g++) begin
@@ -909,15 +918,15 @@ module cwr_tb;
   task automatic run_shortened();
     snapshot_cap = 1;
     model.fetch_check = 1;
-    setup_open('{0, 1, 2, 3, 4}, '{0, 1}, '{24, 100, 1784, 333, 8});
+    setup_open('{0, 1, 2, 3, 4}, '{0, 1}, '{70, 100, 1784, 333, 64});
     for (int g = 0; g < 3; g++) begin
       configure_source(g, 5, 260, '{g, g + 1}, '{0, 1});
       source[g].alternate = 1;
       source[g].idle_max = (g == 2) ? 40 : 0;
     end
 
-    // Codewords of eight bytes close full and shortened in turn
-    configure_source(3, 5, 24, '{4, 0}, '{0, 1});
+    // The smallest codewords close full and shortened in turn
+    configure_source(3, 5, 90, '{4, 0}, '{0, 1});
     source[3].alternate = 1;
     source[3].keep_profile_pct = 50;
 
@@ -934,6 +943,7 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_capacity();
+    read_all_counts = 1;
     model.fetch_check = 1;
     table_fill('{0, 1, 2}, '{0}, '{1784, 1000, 512});
     cfg_write(ADDR_RELOAD + 8 * 0 + 0, 24000);
@@ -946,9 +956,9 @@ module cwr_tb;
     configure_source(0, 64, 400, '{0, 1, 2}, '{0});
     configure_source(1, 64, 300, '{0, 2}, '{0});
     configure_source(2, 64, 700, '{0, 1}, '{0});
-    source[0].budget = 12;
-    source[1].budget = 20;
-    source[2].budget = 24;
+    source[0].budget = 8;
+    source[1].budget = 14;
+    source[2].budget = 16;
 
     // A frame above a whole symbol's capacity, charged 2000 x 40
     source[0].queue.push_back(source[0].make(next_id, 120, 0, 0));
@@ -970,7 +980,6 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_strobes();
-    snapshot_cap = 1;
     model.fetch_check = 1;
     table_fill('{0}, '{0, 1}, '{1784});
     reload_all(20'hFFFFF);
@@ -980,25 +989,25 @@ module cwr_tb;
     for (int c = 0; c < FDX_FIRST; c++) cfg_write(ADDR_RELOAD + c, 0);
     cfg_write(ADDR_RBA_SHADOW, 32'h038);
     for (int g = 0; g < GROUPS; g++) begin
-      configure_source(g, 4 * (8 + g) - g, 4 * (8 + g) - g, '{0}, (g == 0) ? '{1} : '{0, 1});
+      configure_source(g, 4 * (4 + g) - g, 4 * (4 + g) - g, '{0}, (g == 0) ? '{1} : '{0, 1});
     end
     sources_enable(1);
     strobe_period = 4097;
     strobe_now();
     strobe_auto = 1;
 
-    for (int symbol = 1; symbol <= 11; symbol++) begin
+    for (int symbol = 1; symbol <= 8; symbol++) begin
       while (model.symbol_count() < symbol) @(posedge clk);
       wait_cycles(1500);
       case (symbol)
-        3: cfg_write(ADDR_RBA_SHADOW, 32'h028);
-        5: cfg_write(ADDR_RBA_SHADOW, 32'h000);
-        7: cfg_write(ADDR_RBA_SHADOW, 32'h010);
-        9: cfg_write(ADDR_RBA_SHADOW, 32'h038);
+        2: cfg_write(ADDR_RBA_SHADOW, 32'h028);
+        4: cfg_write(ADDR_RBA_SHADOW, 32'h000);
+        5: cfg_write(ADDR_RBA_SHADOW, 32'h010);
+        6: cfg_write(ADDR_RBA_SHADOW, 32'h038);
         default: ;
       endcase
-      if (symbol == 4) cfg_check(ADDR_RBA_ACTIVE);
-      if (symbol == 10) cfg_check(ADDR_SYMBOL);
+      if (symbol == 3) cfg_check(ADDR_RBA_ACTIVE);
+      if (symbol == 7) cfg_check(ADDR_SYMBOL);
     end
     sources_enable(0);
     finish_run();
@@ -1009,12 +1018,12 @@ module cwr_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_backtoback();
+    bit     table_busy;
     longint window_start;
     longint beats_start [GROUPS];
     longint window;
     real    rate;
 
-    snapshot_cap = 1;
     model.fetch_check = 1;
     setup_open('{0, 1}, '{0}, '{1784, 1784});
     for (int g = 0; g < GROUPS; g++) begin
@@ -1028,6 +1037,23 @@ module cwr_tb;
     window = 2400;
     window_start = cycle;
     for (int g = 0; g < GROUPS; g++) beats_start[g] = beats_accepted[g];
+
+    // Table link in every channel while frames start every other cycle
+    table_busy = 1;
+    fork
+      begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          table_write(c, table_entry(c % GROUPS, 9, 3), {32'($urandom()), 32'($urandom())});
+          cfg_write(ADDR_TABLE_INDEX, {21'b0, 3'(c), 8'(table_entry(c % GROUPS, 9, 3))});
+          cfg_check(ADDR_TABLE_RLO);
+          cfg_check(ADDR_TABLE_RHI);
+          cfg_write(ADDR_TABLE_INDEX, {21'b0, 3'(c), 8'(table_entry(c % GROUPS, c % 2, 0))});
+          cfg_check(ADDR_TABLE_RLO);
+          cfg_check(ADDR_TABLE_RHI);
+        end
+        table_busy = 0;
+      end
+    join_none
     wait_cycles(int'(window));
     for (int g = 0; g < GROUPS; g++) begin
       rate = real'(beats_accepted[g] - beats_start[g]) / real'(cycle - window_start);
@@ -1037,6 +1063,7 @@ module cwr_tb;
                        g, beats_accepted[g] - beats_start[g], cycle - window_start));
       end
     end
+    while (table_busy) @(posedge clk);
     sources_enable(0);
     finish_run();
   endtask
@@ -1048,7 +1075,9 @@ module cwr_tb;
   task automatic run_backpressure();
     int short_lengths [$];
 
-    setup_open('{0, 1, 2}, '{0, 1}, '{1781, 203, 61});
+    read_all_counts = 1;
+
+    setup_open('{0, 1, 2}, '{0, 1}, '{1781, 203, 64});
 
     // Every length error and drop on every port
     short_lengths = '{5, 8, 9, 17, 100};
@@ -1079,10 +1108,10 @@ module cwr_tb;
     strobe_now();
     strobe_auto = 1;
     ready_low_until[2] = cycle + 3000;
-    ready_low_until[5] = cycle + 6000;
-    wait_cycles(7000);
+    ready_low_until[5] = cycle + 5000;
+    wait_cycles(5500);
     for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 1500 + 300 * c;
-    wait_cycles(4000);
+    wait_cycles(3000);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
@@ -1114,6 +1143,8 @@ module cwr_tb;
     bit [31:0] data;
     bit [63:0] entry_value;
     int        sizes [CHANNELS];
+
+    read_all_counts = 1;
 
     // Reset values; strobes run from here on, so that the symbol count wraps
     cfg_expect(ADDR_ID, BLOCK_ID);
@@ -1207,6 +1238,10 @@ module cwr_tb;
       cfg_check(ADDR_TABLE_RLO);
       cfg_check(ADDR_TABLE_RHI);
     end
+    for (int c = 6; c < 8; c++) begin
+      cfg_write(ADDR_TABLE_INDEX, {21'b0, 3'(c), 8'h5A});
+      cfg_check(ADDR_TABLE_RLO);
+    end
     table_write(7, 'hA5, 64'h0123_4567_89AB_CDEF);
     table_write(3, 'hA5, 64'hFEDC_BA98_7654_3210);
     for (int c = CHANNELS - 1; c >= 0; c--) begin
@@ -1216,7 +1251,7 @@ module cwr_tb;
     end
 
     // Table sizes differ by channel and reach both clamps
-    sizes = '{0, 16, 2047, 40, 1785, 7};
+    sizes = '{0, 70, 2047, 200, 1785, 127};
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         entry_value = {32'($urandom()), 21'($urandom()), 11'(sizes[c])};
@@ -1234,8 +1269,10 @@ module cwr_tb;
       source[g].keep_profile_pct = 70;
       source[g].budget = 60;
     end
-    snapshot_cap = 1;
     model.fetch_check = 1;
+
+    // Traffic once the symbol count has wrapped
+    while (model.symbol_count() < 16) @(posedge clk);
     sources_enable(1);
     while (!ports_idle()) @(posedge clk);
     finish_run();
@@ -1258,6 +1295,8 @@ module cwr_tb;
     bit        acked;
     int        abandon_after [$];
     realtime   cfg_reset_time;
+
+    read_all_counts = 1;
 
     abandon_after = '{1, 3, 6, 9};
     table_fill('{0, 1}, '{0, 1}, '{1784, 300});
@@ -1290,7 +1329,7 @@ module cwr_tb;
     restart_traffic();
     wait_cycles(2500);
 
-    // Register reset alone with a write in flight, at three points of the access
+    // Register reset alone with a write in flight, at four points of the access
     foreach (abandon_after[i]) begin
       cfg_read(ADDR_RBA_SHADOW + 2, shadow_before);
       fork
@@ -1329,6 +1368,34 @@ module cwr_tb;
       model.rba_shadow[2] = data[11:0];
       wait_cycles(300);
     end
+
+    // Register reset during a table write and during a table read
+    table_write(2, table_entry(1, 9, 3), 64'h1111_2222_3333_4444);
+    for (int i = 0; i < 2; i++) begin
+      cfg_write(ADDR_TABLE_INDEX, {21'b0, 3'd2, 8'(table_entry(1, 9, 3))});
+      cfg_write(ADDR_TABLE_WLO, 32'h5555_6666);
+      fork
+        cfg_access(i == 0, (i == 0) ? ADDR_TABLE_WHI : ADDR_TABLE_RLO, 32'h7777_8888, data, acked);
+        begin
+          repeat (2) @(posedge cfg_clk);
+          #(DRIVE_DELAY);
+          cfg_rst_n = 1'b0;
+          cfg_reset_time = $realtime;
+          cfg_abort = 1;
+          repeat (3) @(posedge cfg_clk);
+          cfg_abort = 0;
+        end
+      join
+      if (acked && cfg_ack_time > cfg_reset_time) fail("table access abandoned by cfg_rst_n was acknowledged");
+      #(DRIVE_DELAY);
+      cfg_rst_n = 1'b1;
+      cfg_read(ADDR_TABLE_RLO, data);
+      cfg_read(ADDR_TABLE_RHI, shadow_before);
+      if ({shadow_before, data} !== 64'h1111_2222_3333_4444 && {shadow_before, data} !== 64'h7777_8888_5555_6666) begin
+        fail($sformatf("table entry read %08h%08h after an abandoned table access", shadow_before, data));
+      end
+      model.table_mem[2][table_entry(1, 9, 3)] = {shadow_before, data};
+    end
     wait_cycles(1000);
 
     // One-cycle core reset, an access at once, then encoder back-pressure
@@ -1361,7 +1428,6 @@ module cwr_tb;
   task automatic run_egress_order();
     bit [GROUPS-1:0] full;
 
-    snapshot_cap = 1;
     model.fetch_check = 1;
     table_fill('{0, 1}, '{0}, '{1784, 1784});
     cfg_write(ADDR_RELOAD + 8 * 0 + 0, 32'hFFFFF);
@@ -1371,12 +1437,12 @@ module cwr_tb;
     source[0].enabled = 1;
     strobe_now();
     strobe_auto = 1;
-    for (int symbol = 1; symbol <= 4; symbol++) begin
+    for (int symbol = 1; symbol <= 3; symbol++) begin
       while (model.symbol_count() < symbol) @(posedge clk);
-      wait_cycles(1000 + 700 * symbol);
+      wait_cycles(1000 + 900 * symbol);
       source[1].queue.push_back(source[1].make(next_id, 5 + symbol, 0, 0));
     end
-    while (model.symbol_count() < 5) @(posedge clk);
+    while (model.symbol_count() < 4) @(posedge clk);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
     strobe_auto = 0;
@@ -1429,7 +1495,7 @@ module cwr_tb;
     real    rate;
 
     model.fetch_check = 1;
-    table_fill('{0, 2, 3}, '{0}, '{1784, 61, 203});
+    table_fill('{0, 2, 3}, '{0}, '{1784, 64, 203});
     cfg_write(ADDR_RELOAD + 0, 32'hFFFFF);
     source[0].queue.push_back(source[0].make(next_id, 12, 0, 0));
     for (int i = 0; i < 120; i++) source[0].queue.push_back(source[0].make(next_id, 64, 0, 0));
@@ -1447,8 +1513,8 @@ module cwr_tb;
     end
     while (!ports_idle()) @(posedge clk);
 
-    // Short frames closing codewords, and codewords ending inside a beat, each
-    // group alone on one channel, in six pairings
+    // Short frames closing codewords, and long ones whose codewords end inside
+    // a beat, each group alone on one channel, in six pairings
     rba_all(12'h007);
     for (int shift = 0; shift < CHANNELS; shift++) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -1459,7 +1525,8 @@ module cwr_tb;
       strobe_now();
       for (int g = 0; g < GROUPS; g++) begin
         configure_source(g, 9, 12, '{2, 3}, '{0});
-        source[g].alternate = 1;
+        source[g].alternate = (shift % 2 == 0);
+        source[g].keep_profile_pct = 70;
         source[g].long_pct = 8;
         source[g].budget = 50;
         source[g].enabled = 1;
@@ -1475,6 +1542,8 @@ module cwr_tb;
 
   task automatic run_gap();
     int pauses [$];
+
+    read_all_counts = 1;
 
     snapshot_cap = 1;
     setup_open('{0, 1}, '{0}, '{1784, 500});

@@ -122,14 +122,15 @@ package cwr_tb_pkg;
       return frame;
     endfunction
 
-    // A frame of a fixed header, driven whole
+    // A frame of a fixed header, driven whole or with the given number of beats
     function cwr_frame make(ref int next_id, input int length, input int profile,
-                            input int tgroup, input int gap_at = 0, input int gap_cycles = 0);
+                            input int tgroup, input int gap_at = 0, input int gap_cycles = 0,
+                            input int beats_sent = 0);
       cwr_frame frame;
       frame = new(next_id, port, length, profile, tgroup);
       next_id++;
       frame.idle_before = 0;
-      frame.build(0, gap_at, gap_cycles);
+      frame.build(beats_sent, gap_at, gap_cycles);
       return frame;
     endfunction
   endclass
