@@ -103,20 +103,22 @@ module cwr
   logic                core_rst_n;
   logic [CHANNELS-1:0] packer_rst_n;
   logic                core_port_enable;
+  logic                core_check_enable;
   logic                cfg_logic_rst_n;
   logic                cfg_port_enable;
 
   cwr_reset_sync u_reset_sync (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .cfg_clk          (cfg_clk),
-    .cfg_rst_n        (cfg_rst_n),
-    .test_mode        (test_mode),
-    .core_rst_n       (core_rst_n),
-    .packer_rst_n     (packer_rst_n),
-    .core_port_enable (core_port_enable),
-    .cfg_logic_rst_n  (cfg_logic_rst_n),
-    .cfg_port_enable  (cfg_port_enable)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg_clk           (cfg_clk),
+    .cfg_rst_n         (cfg_rst_n),
+    .test_mode         (test_mode),
+    .core_rst_n        (core_rst_n),
+    .packer_rst_n      (packer_rst_n),
+    .core_port_enable  (core_port_enable),
+    .core_check_enable (core_check_enable),
+    .cfg_logic_rst_n   (cfg_logic_rst_n),
+    .cfg_port_enable   (cfg_port_enable)
   );
 
   // ==========================================================================
@@ -179,6 +181,7 @@ module cwr
     cwr_ingress u_ingress (
       .clk                (clk),
       .rst_n              (core_rst_n),
+      .check_enable       (core_check_enable),
       .scan_en            (scan_en),
       .port_enable        (core_port_enable),
       .tdata              (port_tdata[p]),
@@ -246,6 +249,7 @@ module cwr
   cwr_alloc u_alloc (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .check_enable   (core_check_enable),
     .scan_en        (scan_en),
     .sym_strobe     (sym_strobe),
     .strobe         (strobe),
@@ -293,6 +297,7 @@ module cwr
   cwr_xbar u_xbar (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .check_enable   (core_check_enable),
     .scan_en        (scan_en),
     .strobe         (strobe),
     .symbol         (symbol),

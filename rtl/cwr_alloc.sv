@@ -7,6 +7,7 @@ module cwr_alloc
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       check_enable,
   input  logic                                       scan_en,
 
   // Symbol strobe
@@ -568,16 +569,16 @@ module cwr_alloc
   // ==========================================================================
 
   for (genvar p = 0; p < GROUPS; p++) begin : g_port_checks
-    no_grant_behind_two : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_grant_behind_two : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       port_granted[p] |-> !slot1_valid[p]);
-    no_pop_without_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_pop_without_frame : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       head_pop[p] |-> slot0_valid[p]);
-    no_grant_without_candidate : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_grant_without_candidate : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       port_granted[p] |-> candidate_valid[p]);
-    one_channel_per_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_channel_per_grant : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       $onehot0(grant[p]));
     for (genvar c = 0; c < CHANNELS; c++) begin : g_counter_checks
-      counter_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      counter_in_range : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
         counter[p][c] >= $signed(COUNTER_WIDTH'(MIN_CAPACITY)));
     end
   end
@@ -585,7 +586,7 @@ module cwr_alloc
   for (genvar g = 0; g < GROUPS; g++) begin : g_reload_checks
     for (genvar c = 0; c < CHANNELS; c++) begin : g_reload_channel
       // A grant in the reload cycle was admitted on a whole counter only.
-      reload_grant_whole : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      reload_grant_whole : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
         (reload_now[g] && grant[g][c]) |-> !counter[g][c][COUNTER_WIDTH-1]);
     end
   end

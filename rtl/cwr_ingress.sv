@@ -7,6 +7,7 @@ module cwr_ingress
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    check_enable,
   input  logic                                    scan_en,
   input  logic                                    port_enable,
 
@@ -399,13 +400,13 @@ module cwr_ingress
   // Assertions
   // ==========================================================================
 
-  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  buffer_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     write |-> room);
-  buffer_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  buffer_underflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     head_pop |-> head_valid);
-  port_register_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  port_register_overrun : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     accept |-> (!port_valid || port_consume));
-  header_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  header_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     header_store |-> (!header_stored || header_pop));
 
 endmodule

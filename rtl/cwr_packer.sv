@@ -52,6 +52,13 @@ module cwr_packer #(
     reset_n <= rst_n;
   end
 
+  // Assertions wait until the reset has acted. The pipeline register has no
+  // reset and can start high, while the input is cleared at the top before
+  // any edge, so both are required.
+  logic check_enable;
+
+  assign check_enable = rst_n & reset_n;
+
   // Chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -125,6 +132,7 @@ module cwr_packer #(
   ) u_ingress (
     .clk              (clk),
     .rst_n            (reset_n),
+    .check_enable     (check_enable),
     .scan_en          (scan_en),
     .xb_valid         (xb_valid),
     .xb_marker        (xb_marker),
@@ -171,6 +179,7 @@ module cwr_packer #(
   cwr_packer_cw u_cw (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .check_enable         (check_enable),
     .scan_en              (scan_en),
     .transfer_valid       (transfer_valid),
     .transfer_marker      (transfer_marker),
@@ -237,6 +246,7 @@ module cwr_packer #(
   cwr_packer_buf u_buf (
     .clk             (clk),
     .rst_n           (reset_n),
+    .check_enable    (check_enable),
     .push_count      (push_count),
     .push_word       (push_word),
     .push_overflow   (push_overflow),
@@ -257,6 +267,7 @@ module cwr_packer #(
   cwr_packer_egress u_egress (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .check_enable         (check_enable),
     .descriptor_valid     (descriptor_valid),
     .descriptor_length    (descriptor_length),
     .descriptor_pointer   (descriptor_pointer),

@@ -5,6 +5,7 @@
 module cwr_packer_buf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
 
   // Finished words from word assembly
   input  logic [3:0][1:0]  push_count,
@@ -153,14 +154,14 @@ module cwr_packer_buf (
       .rdata (read_data[g])
     );
 
-    write_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    write_queue_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       (4'(fill) + 4'(pushes)) <= 4'(DEPTH));
 
     // A word finished without a write must be the only one in flight
-    finished_in_place : assert property (@(posedge clk) disable iff (!rst_n)
+    finished_in_place : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       ~flush_written[g] | (fill == '0));
 
-    read_in_write_cycle : assert property (@(posedge clk) disable iff (!rst_n)
+    read_in_write_cycle : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~read_request[g] | ~write_cycle);
   end
 

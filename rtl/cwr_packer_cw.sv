@@ -5,6 +5,7 @@
 module cwr_packer_cw (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
   input  logic        scan_en,
 
   // Transfer from the ingress FIFO
@@ -332,10 +333,10 @@ module cwr_packer_cw (
     assign {descriptor_length[g], descriptor_pointer[g], descriptor_start[g], descriptor_profile[g],
             descriptor_tgroup[g], descriptor_symbol[g], descriptor_shortened[g]} = entries[read_pointer_queue];
 
-    descriptor_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    descriptor_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~close[g] | (fill < FILL_WIDTH'(DEPTH)));
 
-    descriptor_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+    descriptor_underflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~pop | (fill != '0));
   end
 
@@ -345,7 +346,7 @@ module cwr_packer_cw (
 
   // Words are allocated only within the free part of the buffer
   for (genvar g = 0; g < GROUPS; g++) begin : g_check
-    buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       occupancy[g] <= 9'(BUFFER_WORDS));
   end
 

@@ -5,6 +5,7 @@
 module cwr_packer_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
 
   // Closed codewords
   input  logic [3:0]        descriptor_valid,
@@ -430,18 +431,18 @@ module cwr_packer_egress (
 
   for (genvar k = 0; k < 2; k++) begin : g_check
     // Memory output is unknown unless a read was issued the cycle before
-    stale_read : assert property (@(posedge clk) disable iff (!rst_n)
+    stale_read : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~(write_cycle & slot_valid[k] & ~slot_ncp[k]) | read_done[slot_group[k]]);
   end
 
-  word_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  word_queue_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     (5'(fill) + 5'(pushes)) <= 5'(DEPTH));
 
   for (genvar h = 0; h < GROUPS; h++) begin : g_order
-    unwritten_read : assert property (@(posedge clk) disable iff (!rst_n)
+    unwritten_read : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~take_data[h] | (read_pointer[h] != written_pointer[h]));
 
-    contiguous_read : assert property (@(posedge clk) disable iff (!rst_n)
+    contiguous_read : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~take_data[h] | (data_address[h] == read_pointer[h][7:0]));
   end
 

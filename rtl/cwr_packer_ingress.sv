@@ -7,6 +7,7 @@ module cwr_packer_ingress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
   input  logic        scan_en,
 
   // Crossbar channel
@@ -307,14 +308,14 @@ module cwr_packer_ingress #(
   // ==========================================================================
 
   // A transfer sent without a credit would overwrite an unread entry
-  fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~store | (fill < COUNT_WIDTH'(INGRESS_DEPTH)));
 
-  header_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  header_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~header_store | (header_fill < HEADER_COUNT_WIDTH'(HEADER_DEPTH)));
 
   // A first beat leaves only after its lookup result exists
-  header_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+  header_underflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~header_read | (header_fill != '0) | header_write);
 
 endmodule

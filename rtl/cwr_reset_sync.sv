@@ -14,6 +14,7 @@ module cwr_reset_sync
   output logic                core_rst_n,
   output logic [CHANNELS-1:0] packer_rst_n,
   output logic                core_port_enable,
+  output logic                core_check_enable,
   output logic                cfg_logic_rst_n,
   output logic                cfg_port_enable
 );
@@ -75,6 +76,11 @@ module cwr_reset_sync
       core_enable <= top_pipe & top_stage;
     end
   end
+
+  // Assertions of the core logic wait until its reset has acted. The second
+  // stage has no reset and can start high, while the first is cleared by the
+  // raw reset before any edge, so both are required.
+  assign core_check_enable = top_pipe & top_stage;
 
   assign core_rst_n = test_mode ? rst_n : top_stage;
   assign packer_rst_n = test_mode ? {CHANNELS{rst_n}} : packer_pipe;

@@ -9,6 +9,7 @@ module cwr_xbar
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               check_enable,
   input  logic                               scan_en,
 
   // Symbol
@@ -215,18 +216,18 @@ module cwr_xbar
   // ==========================================================================
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_checks
-    credit_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_within_depth : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       credit[c] <= CREDIT_WIDTH'(DEPTH));
-    no_launch_without_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_launch_without_credit : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       launch[c] |-> credit[c] != '0);
-    one_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_owner : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       $onehot0(select[c]));
-    beat_or_marker : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    beat_or_marker : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       !(launch_beat[c] && launch_marker[c]));
     // The multiplexer changes hands only at a frame's last beat.
-    held_for_frame : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    held_for_frame : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       (current_valid[c] && !frame_end[c]) |=> (current_valid[c] && $stable(current_port[c])));
-    last_beat_agrees : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    last_beat_agrees : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       launch_beat[c] |-> (frame_end[c] == ((select[c] & head_eop) != '0)));
   end
 
