@@ -69,3 +69,31 @@ endef
 define run_simulation
 	poppy sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# ------------------------------------------------------------------------------
+# GDS merge: KLayout
+# ------------------------------------------------------------------------------
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written there. The SRAM has no layout and stays an empty cell.
+# $(call run_gds_merge,LEVEL,FOLDER,LEFS,GDS_FILES,LOG)
+define run_gds_merge
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(abspath $(3)) --reference-dir $(2) > $(5) 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/$(1).def \
+	  -rd in_files="$(abspath $(4))" -rd seal_file="" -rd out_file=$(2)/$(1).gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(5) 2>&1 \
+	  || { rm -f $(2)/$(1).gds; tail -20 $(5); exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Layout picture: OpenROAD
+# ------------------------------------------------------------------------------
+# The router draws no picture, so OpenROAD reads the DEF and draws it off screen.
+# $(call run_layout_image,LEVEL,DEF,PNG,LOG)
+define run_layout_image
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$($(1)_BLOCK_LEFS)" \
+	IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(firstword $($(1)_IMAGE)) IMAGE_LAYERS="$(wordlist 2,9,$($(1)_IMAGE))" \
+	openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/layout_image.tcl > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+	test -s $(3)
+endef
