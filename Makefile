@@ -34,7 +34,12 @@ cwr_packer_BLOCK_LIBS :=
 cwr_SDC        := constraints/cwr_func.sdc
 cwr_BLACKBOXES := cwr_packer
 cwr_BLOCK_LEFS := $(abspath $(BUILD))/cwr_packer/abstract/cwr_packer.lef
-cwr_BLOCK_LIBS := $(abspath $(BUILD))/cwr_packer/abstract/cwr_packer.lib
+cwr_BLOCK_LIBS := $(abspath $(BUILD))/cwr_packer/abstract/cwr_packer_slow.lib
+cwr_BLOCK_GDS  := $(BUILD)/cwr_packer/final/cwr_packer.gds
+
+# Layout reads each corner's view of a block, and synthesis the slow one.
+cwr_packer_LAYOUT_VIEWS :=
+cwr_LAYOUT_VIEWS        := $(cwr_BLOCK_LEFS) $(cwr_BLOCK_LIBS) $(abspath $(BUILD))/cwr_packer/abstract/cwr_packer_fast.lib
 
 COMMON_FLOW := $(wildcard flow/common/*.tcl) flow/rules/rules.tcl
 
@@ -75,7 +80,7 @@ layout_environment = \
 	ADDITIONAL_LEFS="$($(1)_BLOCK_LEFS)" ADDITIONAL_LIBS="$($(1)_BLOCK_LIBS)"
 
 define layout_stages
-$(BUILD)/$(1)/results/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(COMMON_FLOW) $($(1)_SDC) $($(1)_BLOCK_LEFS)
+$(BUILD)/$(1)/results/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(COMMON_FLOW) $($(1)_SDC) $($(1)_LAYOUT_VIEWS)
 	mkdir -p $(BUILD)/$(1)/results $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/1_floorplan.log)
 
@@ -91,37 +96,115 @@ $(BUILD)/$(1)/results/4_clock.odb: $(BUILD)/$(1)/results/3_place.odb flow/$(1)/c
 $(BUILD)/$(1)/results/5_eco.odb: $(BUILD)/$(1)/results/4_clock.odb flow/$(1)/eco.tcl
 	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/5_eco.log)
 
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) eco-$(1)
+$(BUILD)/$(1)/results/6_groute.odb: $(BUILD)/$(1)/results/5_eco.odb flow/$(1)/groute.tcl
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/groute.tcl,$(BUILD)/$(1)/logs/6_groute.log)
+
+$(BUILD)/$(1)/results/7_droute.odb: $(BUILD)/$(1)/results/6_groute.odb flow/$(1)/droute.tcl
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/droute.tcl,$(BUILD)/$(1)/logs/7_droute.log)
+
+$(BUILD)/$(1)/results/8_route_eco.odb: $(BUILD)/$(1)/results/7_droute.odb flow/$(1)/route_eco.tcl
+	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/route_eco.tcl,$(BUILD)/$(1)/logs/8_route_eco.log)
+
+$(BUILD)/$(1)/results/9_final.odb: $(BUILD)/$(1)/results/8_route_eco.odb flow/$(1)/final.tcl
+	mkdir -p $(BUILD)/$(1)/final
+	$(call layout_environment,$(1)) FINAL_DIR=$(abspath $(BUILD))/$(1)/final \
+	  $(call run_layout,flow/$(1)/final.tcl,$(BUILD)/$(1)/logs/9_final.log)
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) eco-$(1) groute-$(1) route-$(1)
 floorplan-$(1): $(BUILD)/$(1)/results/1_floorplan.odb
 pdn-$(1):       $(BUILD)/$(1)/results/2_pdn.odb
 place-$(1):     $(BUILD)/$(1)/results/3_place.odb
 clock-$(1):     $(BUILD)/$(1)/results/4_clock.odb
 eco-$(1):       $(BUILD)/$(1)/results/5_eco.odb
+groute-$(1):    $(BUILD)/$(1)/results/6_groute.odb
+route-$(1):     $(BUILD)/$(1)/results/8_route_eco.odb
 endef
 
 $(eval $(call layout_stages,cwr_packer))
 $(eval $(call layout_stages,cwr))
 
 # ------------------------------------------------------------------------------
+# Final views, layer report and picture
+# ------------------------------------------------------------------------------
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# Pictures show the level's two top routing layers, at a width that keeps each
+# file near 200 KB.
+cwr_packer_IMAGE := 440 M5 M6
+cwr_IMAGE        := 720 M6 M7
+
+define final_views
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/results/9_final.odb
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $($(1)_BLOCK_GDS)
+	$(call run_gds_merge,$(1),$(abspath $(BUILD))/$(1)/final,$(CELL_LEFS) $($(1)_BLOCK_LEFS),$(CELL_GDS) $($(1)_BLOCK_GDS),$(BUILD)/$(1)/logs/gds.log)
+
+$(BUILD)/$(1)/reports/layer_report.rpt: $(BUILD)/$(1)/results/9_final.odb scripts/layer_report.tcl
+	$(call layout_environment,$(1)) REPORT_INPUT=$(abspath $(BUILD))/$(1)/results/9_final.odb REPORT_FILE=$(abspath $$@).new \
+	  $(call run_layout,scripts/layer_report.tcl,$(BUILD)/$(1)/logs/layer_report.log)
+	mv $$@.new $$@
+	cat $$@
+
+doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).def scripts/layout_image.tcl
+	mkdir -p $$(@D)
+	$(call run_layout_image,$(1),$(abspath $(BUILD))/$(1)/final/$(1).def,$(abspath $$@),$(BUILD)/$(1)/logs/image.log)
+
+.PHONY: final-$(1) layer-report-$(1) image-$(1)
+final-$(1):        $(BUILD)/$(1)/final/$(1).gds
+layer-report-$(1): $(BUILD)/$(1)/reports/layer_report.rpt
+image-$(1):        doc/images/$(1).png
+endef
+
+$(eval $(call final_views,cwr_packer))
+$(eval $(call final_views,cwr))
+
+# The report must reject a layout that breaks the layer rules.
+.PHONY: layer-report-case
+layer-report-case: $(PLATFORM_DIR)/.built
+	mkdir -p $(BUILD)/cases
+	if ( $(call layout_environment,cwr_packer) REPORT_INPUT=$(abspath tests/cases/layer_report_bad.def) \
+	     REPORT_FILE=$(abspath $(BUILD))/cases/layer_report.rpt \
+	     $(call run_layout,scripts/layer_report.tcl,$(BUILD)/cases/layer_report.log) ) > /dev/null; \
+	  then echo "the layer report passed a bad layout"; exit 1; fi
+	grep -E '^(PASS|FAIL)' $(BUILD)/cases/layer_report.rpt
+
+# ------------------------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------------------------
-# Views from the placed partition for the top's trial, slow corner only. The
-# top's clock tree needs views from the partition's own tree onwards
-# (PARTITION_VIEW_STAGE=5_eco).
-PARTITION_VIEW_STAGE ?= 3_place
-VIEW_STAMP := $(BUILD)/cwr_packer/abstract/.from_$(PARTITION_VIEW_STAGE)
+# CI builds the top's trial on views of the placed partition, slow corner only.
+# The top's layout and sign-off need views of the routed partition, each corner
+# written in a session of its own.
+TOP_LAYOUT_GOALS := floorplan-cwr pdn-cwr place-cwr clock-cwr eco-cwr groute-cwr route-cwr final-cwr \
+                    layer-report-cwr image-cwr signoff-cwr check-floorplan-cwr views-cwr_packer signoff-cwr_packer signoff
+PARTITION_VIEW_STAGE ?= $(if $(filter $(TOP_LAYOUT_GOALS),$(MAKECMDGOALS)),9_final,3_place)
+ABSTRACT_DIR := $(abspath $(BUILD))/cwr_packer/abstract
+VIEW_STAMP   := $(BUILD)/cwr_packer/abstract/.from_$(PARTITION_VIEW_STAGE)
+VIEW_INPUTS  := $(BUILD)/cwr_packer/results/$(PARTITION_VIEW_STAGE).odb flow/cwr_packer/views.tcl $(cwr_packer_SDC) $(VIEW_STAMP)
 
 $(VIEW_STAMP):
 	mkdir -p $(@D)
 	rm -f $(@D)/.from_*
 	touch $@
 
-$(cwr_BLOCK_LIBS) $(cwr_BLOCK_LEFS) &: $(BUILD)/cwr_packer/results/$(PARTITION_VIEW_STAGE).odb flow/cwr_packer/views.tcl $(VIEW_STAMP)
-	$(call layout_environment,cwr_packer) ABSTRACT_DIR=$(abspath $(BUILD))/cwr_packer/abstract VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
-	  $(call run_abstract,flow/cwr_packer/views.tcl,$(BUILD)/cwr_packer/logs/abstract.log)
+# $(call write_views,CORNER)
+write_views = $(call layout_environment,cwr_packer) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_CORNER=$(1) \
+	$(call run_abstract,flow/cwr_packer/views.tcl,$(BUILD)/cwr_packer/logs/views_$(1).log)
 
-.PHONY: abstract-cwr_packer
+$(cwr_BLOCK_LIBS) $(cwr_BLOCK_LEFS) &: $(VIEW_INPUTS)
+	$(call write_views,slow)
+
+$(ABSTRACT_DIR)/cwr_packer_typical.lib: $(VIEW_INPUTS)
+	$(call write_views,typical)
+
+$(ABSTRACT_DIR)/cwr_packer_fast.lib: $(VIEW_INPUTS)
+	$(call write_views,fast)
+
+.PHONY: abstract-cwr_packer views-cwr_packer
 abstract-cwr_packer: $(cwr_BLOCK_LIBS)
+views-cwr_packer: $(cwr_BLOCK_LIBS) $(ABSTRACT_DIR)/cwr_packer_typical.lib $(ABSTRACT_DIR)/cwr_packer_fast.lib
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed partition
@@ -182,14 +265,61 @@ check-floorplan-cwr: $(BUILD)/cwr/results/3_place.odb
 	grep -E '^(PASS|FAIL)' $(BUILD)/cwr/logs/check_floorplan.log
 
 # ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+# One whole run at a time. The top's run needs the partition's, on the same GDS.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff-cwr_packer signoff-cwr signoff
+signoff-cwr_packer: final-cwr_packer views-cwr_packer
+	signoff run signoff/cwr_packer.toml --out $(BUILD)/signoff/cwr_packer -j $(SIGNOFF_CORES)
+
+signoff-cwr: final-cwr
+	signoff run signoff/cwr.toml --out $(BUILD)/signoff/cwr -j $(SIGNOFF_CORES)
+
+# Every step of both levels, partition first, goes on after a failure so that
+# all are judged; the summary counts them.
+SIGNOFF_STEPS := final-cwr_packer views-cwr_packer layer-report-cwr_packer image-cwr_packer signoff-cwr_packer \
+                 final-cwr layer-report-cwr image-cwr signoff-cwr
+
+signoff:
+	@mkdir -p $(BUILD)/signoff/steps
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/steps/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/signoff/steps/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Sign-off inputs
 # ------------------------------------------------------------------------------
 .PHONY: signoff-inputs-cwr_packer signoff-inputs-cwr
 signoff-inputs-cwr_packer:
-	signoff run signoff/cwr_packer.toml --only lock,design,bench
+	signoff run signoff/cwr_packer.toml --only lock,design,bench --out $(BUILD)/signoff-ci/cwr_packer
 
+# Mutants run at the top alone: its RTL holds the partition's, and its draw
+# covers every module of both levels.
 signoff-inputs-cwr:
-	signoff run signoff/cwr.toml --only lock,design,bench
+	signoff run signoff/cwr.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-ci/cwr
+
+# ------------------------------------------------------------------------------
+# Own simulation checks
+# ------------------------------------------------------------------------------
+.PHONY: latency-check reset-x-check check-cases
+latency-check:
+	scripts/latency.sh --out $(abspath $(BUILD))/checks/latency
+
+reset-x-check:
+	scripts/reset_x.sh
+
+check-cases:
+	scripts/cases.sh
 
 # ------------------------------------------------------------------------------
 # CI
@@ -197,7 +327,8 @@ signoff-inputs-cwr:
 # Every step runs even after a failure, each with its own log, and the summary
 # counts them.
 CI_STEPS := signoff-inputs-cwr_packer signoff-inputs-cwr place-cwr_packer eqcheck-cwr_packer \
-            early-cwr_packer early-cwr check-floorplan check-floorplan-case
+            early-cwr_packer early-cwr check-floorplan check-floorplan-case \
+            latency-check reset-x-check check-cases
 
 .PHONY: ci
 ci:

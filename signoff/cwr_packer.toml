@@ -17,6 +17,12 @@ model = ["rtl/model/fakeram_256x64.sv"]
 # Layout views, for the integrator to finish
 # ------------------------------------------------------------------------------
 
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains by location"
+
 [files]
 synth = "build/cwr_packer/synth/cwr_packer.v"
 def   = "build/cwr_packer/final/cwr_packer.def"

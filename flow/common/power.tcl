@@ -118,9 +118,23 @@ proc strap_shapes {net_name layer} {
 }
 
 # Vias of one kind at every crossing of two shape lists, spread over the
-# overlap at the given pitch (um) in each direction, at least one.
+# overlap at the given pitch (um) in each direction, at least one. Each via's
+# metal must lie inside both shapes, since a via that overhangs the end of a
+# strap leaves a shape that is not a rectangle, so a crossing too small for it
+# gets none.
+proc via_reach {via layer} {
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+            return [list [expr {max(-[$box xMin], [$box xMax])}] [expr {max(-[$box yMin], [$box yMax])}]]
+        }
+    }
+    return {0 0}
+}
+
 proc join_shapes {net_name upper lower via_name pitch} {
     set via [[ord::get_db_tech] findVia $via_name]
+    lassign [via_reach $via [$via getTopLayer]]    upper_x upper_y
+    lassign [via_reach $via [$via getBottomLayer]] lower_x lower_y
     set swire [supply_wire $net_name]
     set step [ord::microns_to_dbu $pitch]
     set count 0
@@ -128,11 +142,12 @@ proc join_shapes {net_name upper lower via_name pitch} {
         lassign $top tx0 ty0 tx1 ty1
         foreach bottom $lower {
             lassign $bottom bx0 by0 bx1 by1
-            set x0 [expr {max($tx0, $bx0)}]
-            set x1 [expr {min($tx1, $bx1)}]
-            set y0 [expr {max($ty0, $by0)}]
-            set y1 [expr {min($ty1, $by1)}]
-            if {$x0 >= $x1 || $y0 >= $y1} continue
+            if {max($tx0, $bx0) >= min($tx1, $bx1) || max($ty0, $by0) >= min($ty1, $by1)} continue
+            set x0 [expr {max($tx0 + $upper_x, $bx0 + $lower_x)}]
+            set x1 [expr {min($tx1 - $upper_x, $bx1 - $lower_x)}]
+            set y0 [expr {max($ty0 + $upper_y, $by0 + $lower_y)}]
+            set y1 [expr {min($ty1 - $upper_y, $by1 - $lower_y)}]
+            if {$x0 > $x1 || $y0 > $y1} continue
             set columns [expr {max(1, ($x1 - $x0) / $step)}]
             set rows    [expr {max(1, ($y1 - $y0) / $step)}]
             for {set column 0} {$column < $columns} {incr column} {

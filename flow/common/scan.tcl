@@ -158,8 +158,10 @@ proc stitch_scan_chains {max_length} {
         set share [dict get $shares $clock]
         set by_x [lsort -real -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] }]]
         set size [expr {int(ceil(double([llength $by_x]) / $share))}]
+        # Too few scan ports is a fault of the RTL: the chains are stitched all the
+        # same, so that layout can go on, and the floorplan check fails them.
         if {$size > $max_length} {
-            error "clock $clock needs chains of $size flops over $share chains, more than $max_length"
+            puts "WARNING: clock $clock needs chains of $size flops over $share chains, more than $max_length"
         }
         for {set start 0} {$start < [llength $by_x]} {incr start $size} {
             set strip [lsort -real -index 2 [lrange $by_x $start [expr {$start + $size - 1}]]]

@@ -16,12 +16,13 @@ proc read_physical_views {} {
 }
 
 # Slow and fast corners with all three threshold flavours. The SRAM has a
-# typical view only, which serves both corners under a wider derate.
+# typical view only, which serves every corner under a wider derate. A block's
+# views are named by corner, and the slow one stands in the environment.
 proc read_timing_views {{corners {slow fast}}} {
     set platform $::env(PLATFORM_DIR)
     define_corners {*}$corners
     foreach corner $corners {
-        set tag [dict get {slow SS fast FF} $corner]
+        set tag [dict get {slow SS typical TT fast FF} $corner]
         foreach flavour {RVT LVT SLVT} {
             foreach group [list INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
                                SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
@@ -32,7 +33,9 @@ proc read_timing_views {{corners {slow fast}}} {
             }
         }
         read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-        foreach lib $::env(ADDITIONAL_LIBS) { read_liberty -corner $corner $lib }
+        foreach lib $::env(ADDITIONAL_LIBS) {
+            read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $lib]
+        }
     }
 
     # The cells that synthesis bars stay barred, but for the scan flops and

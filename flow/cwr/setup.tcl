@@ -57,3 +57,12 @@ set bump_pad         16.0
 set place_density    0.55
 set clock_skew_limit 40
 set hold_margin      8
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+# M6 and M7 lose their reserved tracks from the grid itself, so a smaller
+# share of what is left is held back there.
+set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
+set routed_hold_margin 4
+set fill_masters       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

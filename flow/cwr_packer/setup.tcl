@@ -43,6 +43,7 @@ set scan_chain_limit 250
 # ------------------------------------------------------------------------------
 set supply_nets      {VDD VSS}
 set supply_pin_layer M6
+set m5_strap_pitch   2.7
 
 # ------------------------------------------------------------------------------
 # Placement, clock tree and repair
@@ -50,3 +51,10 @@ set supply_pin_layer M6
 set place_density    0.62
 set clock_skew_limit 40
 set hold_margin      8
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+set routing_adjustments {M2-M6 0.25}
+set routed_hold_margin 4
+set fill_masters       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -21,14 +21,18 @@ file copy $stock $output
 set reserve_period 4
 set reserved_index 3
 
-proc tracks_without_reserve {layer axis offset pitch} {
+# Each make_tracks call lays tracks in both directions, taking the LEF's pitch
+# for one that it is not given. Every call on M6 and M7 therefore names the
+# stock tracks across the preferred direction too, which repeats them harmlessly,
+# where a default would put a second grid beside the reserved tracks.
+proc tracks_without_reserve {layer axis offset pitch across} {
     global reserve_period reserved_index
     set lines {}
     for {set index 0} {$index < $reserve_period} {incr index} {
         if {$index == $reserved_index} continue
         set start [format %.3f [expr {$offset + $index * $pitch}]]
         set step  [format %.3f [expr {$reserve_period * $pitch}]]
-        lappend lines "make_tracks $layer -${axis}_offset $start -${axis}_pitch $step"
+        lappend lines "make_tracks $layer -${axis}_offset $start -${axis}_pitch $step $across"
     }
     return $lines
 }
@@ -37,10 +41,8 @@ set tracks [open $output/openRoad/make_tracks.tcl w]
 puts $tracks "# Stock tracks, with one track in four on M6 and M7 held back for chip routing"
 puts $tracks "make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080"
 puts $tracks "make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080"
-puts $tracks [join [tracks_without_reserve M7 x 0.016 0.064] \n]
-puts $tracks "make_tracks M7 -y_offset 0.016 -y_pitch 0.064"
-puts $tracks [join [tracks_without_reserve M6 y 0.016 0.064] \n]
-puts $tracks "make_tracks M6 -x_offset 0.012 -x_pitch 0.048"
+puts $tracks [join [tracks_without_reserve M7 x 0.016 0.064 "-y_offset 0.016 -y_pitch 0.064"] \n]
+puts $tracks [join [tracks_without_reserve M6 y 0.016 0.064 "-x_offset 0.012 -x_pitch 0.048"] \n]
 puts $tracks "make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048"
 puts $tracks "make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048"
 puts $tracks "make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036"
