@@ -1,0 +1,27 @@
+.. ============================================================================
+.. README.rst : table of layout and sign-off runs
+.. ============================================================================
+
+========
+Runs
+========
+
+The runs that decided something are listed below, oldest first. Slack is at
+SS in ``func`` (setup) and at FF (hold), from the flow's own timing unless the
+stage is sign-off. Overflow is global-route overflow and DRC is the router's
+violation count.
+
+======================== ============ ======== ======== ======== ======== ===== ==========
+Run                      Stage        WNS ps   TNS ps   Hold ps  Overflow DRC   Cells
+======================== ============ ======== ======== ======== ======== ===== ==========
+partition, first place   placement    +41.3    0        n/a      n/a      n/a   17,838
+top, first place         placement    -28.0    -62      n/a      n/a      n/a   n/a
+partition, build/        placement    +55.5    0        -6.0     n/a      n/a   19,980
+partition, build/        routed       +30.5    0        +6.3     0        0     22,040
+partition, sign-off      whole run    +20.1    0        +8.1     0        0     22,058
+======================== ============ ======== ======== ======== ======== ===== ==========
+
+The records in this folder give the cause and fix of each decisive run:
+reserved tracks taken by a second M6 grid, a supply via overhanging a strap
+end, the SRAM clock leaf, and the top's channel overflow. The top has not been
+routed, so it has no sign-off run yet.
