@@ -111,7 +111,7 @@ Port            Dir   Width Description
 2.6 Test ports
 --------------
 
-The test ports are listed below. *T* is the number of scan chains, 168.
+The test ports are listed below. *T* is the number of scan chains, 192: 24 of the top level and 28 of each partition.
 
 =============== ===== ===== =====================================================
 Port            Dir   Width Description

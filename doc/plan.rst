@@ -196,6 +196,9 @@ Each chain holds at most 250 flip-flops of one clock domain and never ends on
 a synchronizer's first stage. Clock gates are ``ICGx1`` behind
 ``cwr_clock_gate``, with the test enable on ``scan_en``. Each partition
 declares ``PACKER_SCAN_CHAINS`` chains in its RTL and the top has
-``TOP_SCAN_CHAINS`` of its own, 24 each. The first synthesis gave about 5,100
-flip-flops in a partition and 5,300 in the top logic, so 24 chains hold at
-most 221 flip-flops each, and the top has 168 scan inputs and outputs.
+``TOP_SCAN_CHAINS`` of its own. The first synthesis gave about 5,100
+flip-flops in a partition and 5,300 in the top logic, and 24 chains each were
+chosen. The fixes of the second review raised the partition to 6,432 scan
+flip-flops, so that its 24 chains held 268 each and the floorplan check
+failed them; the partition now has 28 chains of at most 230, the top keeps
+24 of at most 221, and the top has 192 scan inputs and outputs.

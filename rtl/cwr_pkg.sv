@@ -33,7 +33,7 @@ package cwr_pkg;
   localparam int MIN_CW_BYTES = 64;
 
   // Scan chains
-  localparam int PACKER_SCAN_CHAINS = 24;
+  localparam int PACKER_SCAN_CHAINS = 28;
   localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + CHANNELS * PACKER_SCAN_CHAINS;
 

@@ -9,7 +9,7 @@ module cwr_tb;
   import cwr_model_pkg::*;
   import cwr_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 168;
+  localparam int SCAN_CHAINS = 192;
   localparam int CFG_TIMEOUT = 4000;
 
   // Inputs driven from tasks change this long after the clock edge
