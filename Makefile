@@ -232,7 +232,8 @@ eqcheck-cwr_packer: $(BUILD)/cwr_packer/equivalence/netlist/cwr_packer.v
 early-cwr_packer: $(BUILD)/cwr_packer/results/3_place.odb
 	signoff run signoff/cwr_packer.toml --early $(BUILD)/cwr_packer/results/3_place.def
 
-early-cwr: $(BUILD)/cwr/synth/cwr.v
+# The early run times every corner, so it needs each corner's partition view.
+early-cwr: $(BUILD)/cwr/synth/cwr.v views-cwr_packer
 	signoff run signoff/cwr.toml --early $(BUILD)/cwr/synth/cwr.v
 
 # ------------------------------------------------------------------------------
@@ -324,23 +325,23 @@ check-cases:
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
-# Every step runs even after a failure, each with its own log, and the summary
-# counts them.
-CI_STEPS := signoff-inputs-cwr_packer signoff-inputs-cwr place-cwr_packer eqcheck-cwr_packer \
-            early-cwr_packer early-cwr check-floorplan check-floorplan-case \
-            latency-check reset-x-check check-cases
+# Two lists run side by side: the top's bench and mutants (8 threads) beside
+# the partition's flow and the own checks (4 threads). Every step runs even
+# after a failure, each with its own log, and the summary counts them.
+CI_SLOW_STEPS := signoff-inputs-cwr
+CI_FAST_STEPS := signoff-inputs-cwr_packer place-cwr_packer eqcheck-cwr_packer \
+                 early-cwr_packer early-cwr check-floorplan check-floorplan-case \
+                 latency-check reset-x-check check-cases
 
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/ci/$$step.log; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
+	@start=$$(date +%s); \
+	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/ci $(CI_SLOW_STEPS) > $(BUILD)/ci/slow.out & slow=$$!; \
+	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/ci $(CI_FAST_STEPS) > $(BUILD)/ci/fast.out; fast_failed=$$?; \
+	wait $$slow; slow_failed=$$?; \
+	cat $(BUILD)/ci/fast.out $(BUILD)/ci/slow.out; \
+	failed=$$((fast_failed + slow_failed)); \
+	total=$$(( $(words $(CI_SLOW_STEPS) $(CI_FAST_STEPS)) )); \
+	echo "$$((total - failed)) passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
