@@ -177,7 +177,8 @@ layer-report-case: $(PLATFORM_DIR)/.built
 # The top's layout and sign-off need views of the routed partition, each corner
 # written in a session of its own.
 TOP_LAYOUT_GOALS := floorplan-cwr pdn-cwr place-cwr clock-cwr eco-cwr groute-cwr route-cwr final-cwr \
-                    layer-report-cwr image-cwr signoff-cwr check-floorplan-cwr views-cwr_packer signoff-cwr_packer signoff
+                    layer-report-cwr image-cwr signoff-cwr check-floorplan-cwr views-cwr_packer signoff-cwr_packer signoff \
+                    scan-shift-cwr
 PARTITION_VIEW_STAGE ?= $(if $(filter $(TOP_LAYOUT_GOALS),$(MAKECMDGOALS)),9_final,3_place)
 ABSTRACT_DIR := $(abspath $(BUILD))/cwr_packer/abstract
 VIEW_STAMP   := $(BUILD)/cwr_packer/abstract/.from_$(PARTITION_VIEW_STAGE)
@@ -264,6 +265,21 @@ check-floorplan-case: $(PLATFORM_DIR)/.built
 check-floorplan-cwr: $(BUILD)/cwr/results/3_place.odb
 	$(call CHECK_FLOORPLAN,cwr,$(abspath $(BUILD))/cwr/results/3_place.def,$(BUILD)/cwr/logs/check_floorplan.log)
 	grep -E '^(PASS|FAIL)' $(BUILD)/cwr/logs/check_floorplan.log
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+.PHONY: scan-shift-cwr_packer scan-shift-cwr scan-shift-case
+scan-shift-cwr_packer: $(BUILD)/cwr_packer/final/cwr_packer.v
+	scripts/scan_shift.sh --out $(abspath $(BUILD))/scan/cwr_packer cwr_packer $<
+
+scan-shift-cwr: $(BUILD)/cwr/final/cwr.v $(BUILD)/cwr_packer/final/cwr_packer.v
+	scripts/scan_shift.sh --out $(abspath $(BUILD))/scan/cwr cwr $^
+
+# The check must reject a partition netlist with one scan input misrouted.
+scan-shift-case: $(BUILD)/cwr_packer/final/cwr_packer.v
+	scripts/scan_shift.sh --out $(abspath $(BUILD))/scan/case \
+	  --case tests/cases/scan_shift_wrong_si.sed cwr_packer $<
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
