@@ -97,8 +97,10 @@ set_output_delay {*}$register -min 0    [get_ports {cfg_ack cfg_rdata*}]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 # Both resets assert at once and release through their own synchronizers, so
-# only the wire to the synchronizers' clear pins is bounded.
-set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# only the wire to the synchronizers' clear pins is bounded. The test-mode
+# bypass from rst_n to the partitions is left out: rst_n is static whenever
+# test_mode selects it.
+set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [all_registers -async_pins]
 # Hold at the clear pins is covered by the synchronizers' release.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
