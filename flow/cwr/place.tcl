@@ -9,12 +9,78 @@ apply_routing_rules $::env(DESIGN_NAME)
 apply_padding_rule
 
 # ------------------------------------------------------------------------------
+# Top logic kept west of the partitions
+# ------------------------------------------------------------------------------
+# Every net from the top logic to the eastern partitions must pass the column
+# of u_packer1 in the south and middle channels. Top cells that the placer
+# spreads east along the channels add nets across it and take the channels'
+# area, so global placement is kept to the top-logic region by a soft blockage
+# over the rest of the L. Repair buffers may still go into the channels.
+proc top_logic_east_edge {} {
+    set edge ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set x [lindex [$inst getLocation] 0]
+        if {$edge eq "" || $x < $edge} { set edge $x }
+    }
+    return $edge
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set channel_blockage [odb::dbBlockage_create $block [top_logic_east_edge] [$die yMin] [$die xMax] [$die yMax]]
+$channel_blockage setSoft
+puts [format "top logic kept west of x = %.3f um" [ord::dbu_to_microns [top_logic_east_edge]]]
+
+# ------------------------------------------------------------------------------
+# Port nets shared with the top logic
+# ------------------------------------------------------------------------------
+# A codeword control bit runs between its partition and a port a few microns
+# away, and also to the statistics counters at the far west end. Repair buffers such
+# a net as one tree, and led the port's branch by way of the west end (470 ps
+# on cw4_eop). The top logic's loads therefore get a buffer of their own at the
+# net's driver, so that the port keeps a short branch.
+proc port_buffer {inst} {
+    set name [$inst getName]
+    expr {[regexp {^(input|output)\d+$} $name] && [[$inst getMaster] getType] eq "CORE"}
+}
+
+proc split_port_branches {buffer_cell} {
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+        set partition_pins 0
+        set port_buffers 0
+        set driver ""
+        set others {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                if {[port_buffer $inst]} { incr port_buffers }
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} { incr partition_pins; continue }
+            if {[port_buffer $inst]} { incr port_buffers; continue }
+            lappend others "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        if {$driver eq "" || !$port_buffers || !$partition_pins || ![llength $others]} continue
+        lassign [$driver getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $others] -location $location \
+            -buffer_name split -net_name split
+        incr split
+    }
+    puts "port nets split: $split"
+}
+
+# ------------------------------------------------------------------------------
 # Global placement and scan stitching
 # ------------------------------------------------------------------------------
 # The top's own chains take the scan ports that do not pass to a partition.
 global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains $scan_chain_limit
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $channel_blockage
 save_stage 3_1_global
 
 # ------------------------------------------------------------------------------
@@ -22,6 +88,7 @@ save_stage 3_1_global
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+split_port_branches $split_buffer
 repair_design
 
 # A second round after legalization takes up what the first left on paths

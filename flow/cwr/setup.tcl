@@ -54,7 +54,8 @@ set bump_pad         16.0
 # ------------------------------------------------------------------------------
 # Placement, clock tree and repair
 # ------------------------------------------------------------------------------
-set place_density    0.55
+set place_density    0.70
+set split_buffer     BUFx4_ASAP7_75t_R
 set clock_skew_limit 40
 set hold_margin      8
 
