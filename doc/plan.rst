@@ -198,7 +198,377 @@ a synchronizer's first stage. Clock gates are ``ICGx1`` behind
 declares ``PACKER_SCAN_CHAINS`` chains in its RTL and the top has
 ``TOP_SCAN_CHAINS`` of its own. The first synthesis gave about 5,100
 flip-flops in a partition and 5,300 in the top logic, and 24 chains each were
-chosen. The fixes of the second review raised the partition to 6,432 scan
-flip-flops, so that its 24 chains held 268 each and the floorplan check
+chosen. The fixes of the second review raised the partition to about 6,430
+scan flip-flops, so that its 24 chains held 268 each and the floorplan check
 failed them; the partition now has 28 chains of at most 230, the top keeps
 24 of at most 221, and the top has 192 scan inputs and outputs.
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+``cwr_packer`` is a rectangle that its floorplan script sizes from the
+synthesized netlist, so that the cells start at 53% utilization. Utilization
+is the area of the standard cells after the scan swap, with one site of
+padding on each side of every padded cell and five ``BUFx2_ASAP7_75t_R`` hold
+buffers on every SRAM input, over the core area less the SRAMs and their 2 um
+halos. The core margin is 1.08 um on each side, and the outline lies on the
+2.304 um origin grid of section 6.3. The script sizes the partition again from
+every netlist that it is given. The figures below are those of the current
+synthesis (17,948 cells, 6,421 flip-flops), taken from the floorplan log of
+the partition.
+
+The five SRAMs stand in one row along the north edge of the core. The SRAM has
+its pins on its west edge, on M4. From west to east the row holds the capacity
+table in R0 and the four codeword buffers in MY, R0, MY and R0, so that each
+mirrored pair of buffers faces one shared pin channel and the table faces a
+channel of its own against the west edge of the core. The backs of
+neighbouring SRAMs are two halos apart, and the last SRAM keeps at least one
+halo from the east edge. No SRAM stands on a pin edge.
+
+A pin channel must hold the hold buffers of two SRAMs at half density, and it
+is at least 8 um wide. The buffers of two SRAMs take 2 x 75 x 5 x 0.0729 =
+54.7 um2, which over half the SRAM's height of 42 um and with two halos needs
+6.60 um, so the 8 um floor holds and the channel is 8.046 um in whole sites.
+The width of the partition follows from the row, as derived below.
+
+========================================= ==========
+Term                                      Width (um)
+========================================= ==========
+Three pin channels of 8.046 um                24.138
+Five SRAMs of 16.72 um                        83.600
+Five halos of 2 um                            10.000
+Core width                                   117.738
+Two core margins of 1.08 um                    2.160
+Die width needed                             119.898
+Die width, rounded up to 53 grid units       122.112
+========================================= ==========
+
+The height follows from the area, as derived below.
+
+========================================= ==========
+Term                                      Area (um2)
+========================================= ==========
+Standard cells after the scan swap           3,611.3
+Padding, two 0.054 x 0.27 um sites a cell      366.0
+Hold buffers, 375 SRAM inputs x 5             136.7
+Cells counted                                4,114.0
+Cells at 53%                                 7,762.3
+Five SRAMs with halos, 20.72 x 46.00 um      4,765.6
+Core area needed                            12,527.9
+========================================= ==========
+
+Over the core width of 119.952 um this needs a core 104.44 um tall, or a die
+of 106.60 um. The grid heights on either side are 46 units (105.984 um, 53.5%)
+and 47 units (108.288 um, 51.7%), and the script takes the one nearer 53%.
+The rows cut the core to 103.68 um, and the floorplan log gives 53.6%. The
+outline and the SRAM places are listed below.
+
+========================================= ============================================
+Item                                      Place
+========================================= ============================================
+Die                                       122.112 x 105.984 um, 53 x 46 grid units
+Core                                      x 1.080 to 121.014 um, y 1.080 to 104.760 um
+SRAM row                                  y 62.736 to 104.736 um
+``u_table.u_table_ram.u_ram``             R0 at x 9.126 um, pins west
+``u_buf.g_group[0].u_buffer_ram.u_ram``   MY at x 29.808 um, pins east
+``u_buf.g_group[1].u_buffer_ram.u_ram``   R0 at x 54.540 um, pins west
+``u_buf.g_group[2].u_buffer_ram.u_ram``   MY at x 75.222 um, pins east
+``u_buf.g_group[3].u_buffer_ram.u_ram``   R0 at x 99.954 um, pins west
+========================================= ============================================
+
+Each SRAM origin is rounded down to a whole site in x and to 0.048 um in y, so
+that its M4 pins lie on tracks. The rounding leaves the table's channel at
+8.046 um, each pair's channel at 8.012 um and each back-to-back gap at
+3.962 um. Tap cells stand every 25 um and keep 2 um from the SRAMs.
+
+The pins lie on two edges, as listed below. Every copy stands in R0, so one pin
+plan serves all six. The pin placer orders the pins within each range.
+
+====== ===== =================== =============================================
+Edge   Layer Range (um)          Pins
+====== ===== =================== =============================================
+south  M5    x 0 to 61.056       ``xb_*``, ``tbl_*``, ``clk``, ``rst_n``,
+                                 ``scan_en``, ``test_mode``, ``scan_in``,
+                                 ``scan_out`` (250 pins), on the west half
+west   M4    y 0 to 58.736       ``cw_*`` (70 pins), below the SRAM row and
+                                 its halo
+====== ===== =================== =============================================
+
+The ingress FIFO sits at the south-west, next to the crossbar pins. Its cells
+(1,349 in the current run) are held in an inclusive region over the south-west
+quarter of the core, x 1.08 to 61.047 um and y 1.08 to 52.92 um. The rest of
+the logic is placed freely below the SRAM row and in the pin channels.
+
+6.2 Top level
+-------------
+
+``cwr`` is an L whose notch, at the north-west corner, is exactly a quarter of
+the bounding box. Every size is counted in units of the 2.304 um origin grid,
+so that every corner and every partition origin lies on the grid. The long arm
+runs along the south edge. It holds the top logic at its west end and
+``u_packer0`` to ``u_packer3`` in a row above a south channel. The short arm
+rises at the east end and holds ``u_packer4`` and ``u_packer5`` above
+``u_packer2`` and ``u_packer3``, across a middle channel. Every partition
+stands in R0.
+
+The floorplan script first fixes the terms below from the partition's view and
+the top's netlist.
+
+================================ ======= ==========================================
+Term                             Units   Derivation
+================================ ======= ==========================================
+Partition                        53 x 46 122.112 x 105.984 um, rounded up
+South and middle channels        5       11.52 um, the most whole units within 12 um
+Least channel                    2       4.608 um
+Partition pitch in the long arm  57      partition, least channel and 2 units, so
+                                         that neighbours stand 9.216 um apart
+Long arm height                  56      5 + 46 + 5, or 129.024 um
+Top logic width                  28      4,986.9 um2 of top cells with padding,
+                                         at 60% over the long arm's height,
+                                         needs 64.42 um (at least 36.864 um)
+================================ ======= ==========================================
+
+The script then searches the added logic width (0 to 12 units), the east margin
+(1 to 12) and the north margin (1 to 12). The box is logic + added + 3 x 57 +
+53 + east units wide and 56 + 46 + north units tall. The notch height is the
+box height less the long arm, and the notch width, the box area over four times
+the notch height, must be a whole number of units. The channel between the
+notch and ``u_packer4``, logic + added + 114 units less the notch width, must
+be 2 to 5 units. The smallest box that passes is taken. The current synthesis
+gives 3 added units, an east margin of 9 and a north margin of 2.
+
+================================ ========== ===================================
+Item                             Units      Size (um)
+================================ ========== ===================================
+Bounding box                     264 x 104  608.256 x 239.616
+Notch                            143 x 48   329.472 x 110.592
+Width                            264        31 logic + 3 x 57 + 53 + 9 east
+Height                           104        5 + 46 + 5 + 46 + 2 north
+Quarter                          6,864      143 x 48 x 4 = 264 x 104
+Area of the L                               109,310.9 um2
+================================ ========== ===================================
+
+With the partition at 53 x 46 units, the search finds no outline once the top
+logic needs more than 34 units, or about 6,064 um2 of cells with padding, and
+the floorplan then stops with an error. The partition origins are listed
+below.
+
+============== ========== ===================== =============================
+Instance       Channel    Origin (um)           Origin (units)
+============== ========== ===================== =============================
+``u_packer0``  0          71.424, 11.520        31, 5
+``u_packer1``  1          202.752, 11.520       88, 5
+``u_packer2``  2          334.080, 11.520       145, 5
+``u_packer3``  3          465.408, 11.520       202, 5
+``u_packer4``  4          334.080, 129.024      145, 56
+``u_packer5``  5          465.408, 129.024      202, 56
+============== ========== ===================== =============================
+
+The top logic's region is the west end of the long arm, west of
+``u_packer0``. Global placement keeps every top cell there by a soft blockage
+over the rest of the L, which is removed before repair, so that buffers can
+still stand in the channels. Without it the placer spread top logic along the
+channels, and about 2,080 nets crossed the column of ``u_packer1`` against
+some 1,760 tracks; with it 856 cross there. The regions and channels are
+listed below. Every channel is at most 12 um wide.
+
+=============================== ======================= ======================= ==========
+Region                          x (um)                  y (um)                  Width (um)
+=============================== ======================= ======================= ==========
+Top logic                       0 to 71.424             0 to 129.024            71.424
+South channel                   71.424 to 608.256       0 to 11.520             11.520
+Middle channel                  71.424 to 608.256       117.504 to 129.024      11.520
+Long arm, between partitions    193.536 to 202.752,     11.520 to 117.504       9.216
+                                324.864 to 334.080,
+                                456.192 to 465.408
+Notch to ``u_packer4``          329.472 to 334.080      129.024 to 239.616      4.608
+``u_packer4`` to ``u_packer5``  456.192 to 465.408      129.024 to 235.008      9.216
+East margin                     587.520 to 608.256      0 to 239.616            20.736
+North margin                    329.472 to 608.256      235.008 to 239.616      4.608
+=============================== ======================= ======================= ==========
+
+The south channel carries the crossbar buses and table links of ``u_packer0``
+to ``u_packer3``, and the middle channel those of ``u_packer4`` and
+``u_packer5``. Codeword buses leave each partition's west edge and run through
+the vertical channels and the middle channel to the notch. Tap cells and the
+top's own M6 straps keep 1.08 um from every partition.
+
+The ports lie on the edges listed below. The pin placer orders the pins within
+each range, except on the notch.
+
+======================= ================================ ===== ==============================
+Interface               Edge                             Layer Range
+======================= ================================ ===== ==============================
+Scheduler               west edge of the long arm        M4    up to 2 um below the long
+                                                               arm's top
+Register                south edge                       M5    under the top logic
+Test                    south edge                       M5    from the top logic to 8 um
+                                                               short of the inner corner
+``clk``, ``rst_n``      south edge, below the inner      M5    within 4 um of the inner
+                        corner                                 corner
+Codeword, strobe        notch, south and east edges      M5,   encoder pin order
+                                                         M4
+======================= ================================ ===== ==============================
+
+The codeword pins stand in the encoder pin order, which the floorplan script
+sets itself. Channels 0 to 2 run west to east along the notch's south edge and
+channels 3 to 5 run south to north along its east edge, each centred on its
+third of the edge. ``sym_strobe`` stands about 2 um west of the inner
+corner. Within a channel the pins run from ``cwC_data[0]`` to ``cwC_data[63]``,
+then ``cwC_valid``, ``cwC_sop``, ``cwC_eop``, ``cwC_sg[0]``, ``cwC_sg[1]`` and
+``cwC_ready``, on every fourth track (0.192 um). The integration notes, section
+4.1, give their positions.
+
+6.3 Layers and the rule script
+------------------------------
+
+The layers of each level are listed below.
+
+================================= ======================= ==========================
+Use                               Partition               Top
+================================= ======================= ==========================
+Signal routing                    M2 to M6                M2 to M7
+Clock nets above the leaf level   M5 and M6               M6 and M7
+Clock wire estimate               M5                      M6
+Pins                              M4 and M5               M4 and M5
+Supply                            M1, M2, M5 and M6       M1, M2, M5 to M9
+Reserved tracks                   M6                      M6 and M7
+Global route capacity held back   25% on M2 to M6         25% on M2 to M5, 10% on
+                                                          M6 and M7
+================================= ======================= ==========================
+
+M1 carries cell pins and rails only, and M8 and M9 carry power only. The clock
+trunk is estimated on its own layer, because the platform's clock wire value
+(51 ohm/um) is far above that of M5 to M7 (12 to 19 ohm/um). The top holds back
+less capacity on M6 and M7 because their reserved tracks are already missing
+from the grid.
+
+The rule script restricts the stock ASAP7 set-up and never relaxes it, so the
+kit's decks still apply. ``flow/rules/platform.tcl`` builds a copy of the stock
+platform at build time, and ``flow/rules/rules.tcl`` applies its rules at each
+stage of the flow. The copy differs from the stock set-up in two ways.
+
+* Its track file leaves out one track in four on M6 (horizontal) and M7
+  (vertical), so that neither the router nor the grid generator can use it.
+  The pitch of both layers is 0.064 um, and the reserved track centres lie at
+  0.208 + 0.256k um. Every M6 and M7 track command names both directions, the
+  reserve in the preferred one and the stock tracks across it, because a
+  direction left out takes the layer's pitch and lays a second grid over the
+  reserve.
+* It lists every core cell of the R, L and SL libraries with five or more pins
+  other than supplies (273 masters). Placement, clock tree synthesis, repair and
+  global routing give each of these one site of padding on each side. Every
+  scan flop (D, SI, SE, CLK and QN) is padded.
+
+The origin grid of 2.304 um is 9 reserve periods, 36 pitches of M6 and M7, 48
+of M4 and M5 and 64 of M3. A partition whose origin lies on it therefore sees
+the top's tracks and reserved tracks exactly, and its M6 supply pins fall on
+the top's free M6 tracks. The layer report of each routed database gives clock
+wire by layer, the padded cells that lack a free site on either side and the
+shapes on reserved tracks, and the last two must be zero.
+
+7 Power
+=======
+
+The block has one power domain, with the nets ``VDD`` and ``VSS``. Each
+partition carries its own grid up to M6, with its supply pins on M6. The top
+adds M7 landing straps and an M8 and M9 mesh, fed at a bump array. The straps
+on M6 and M7 are one track wide and stand on free tracks, power on the first
+track after a reserved one and ground two tracks further, 0.272 and 0.400 um
+past each grid line. The grid generator places no via on a strap of minimum
+width, and a wider strap would break spacing to a wire on the reserved track
+beside it, so the flow draws these straps itself and joins them with
+single-cut vias. A via is placed only where its metal lies inside both shapes.
+
+7.1 Partition
+-------------
+
+The partition's grid is listed below.
+
+====== ========== ========== ===================================================
+Layer  Width (um) Pitch (um) Use
+====== ========== ========== ===================================================
+M1, M2 0.018      0.27       rails on every row
+M4                           the SRAM's own supply pins, joined to the M5 straps
+                             above them
+M5     0.12       2.7        vertical straps, ``VDD`` and ``VSS`` 0.072 um apart,
+                             offset 0.3 um
+M6     0.032      2.304      one horizontal ``VDD`` and one ``VSS`` strap in
+                             every pitch, across the core width, joined to M5
+                             and drawn as the supply pins
+====== ========== ========== ===================================================
+
+The SRAMs' M4 supply pins meet the grid only where the M5 straps cross them.
+The partition's M5 pitch is therefore half the top's, to hold the drop at the
+codeword buffers within the partition's share. The current outline has 45 M6
+straps of each net.
+
+7.2 Top level
+-------------
+
+The top's grid is listed below. The top has no supply pins, since the bumps
+feed it.
+
+====== ========== ========== ===================================================
+Layer  Width (um) Pitch (um) Use
+====== ========== ========== ===================================================
+M1, M2 0.018      0.27       rails on every row of the top logic and channels
+M5     0.12       5.4        vertical straps, ``VDD`` and ``VSS`` 0.072 um apart,
+                             in the top logic and channels
+M6     0.032      2.304      horizontal straps in the top logic and channels,
+                             cut 1.08 um clear of every partition, on the same
+                             tracks as the partitions' M6 pins
+M7     0.032      2.304      vertical straps over the whole L, landing on the
+                             top's M6 straps and on the partitions' M6 pins
+M8     1.6        40         horizontal mesh, ``VDD`` at y 11.08 + 40j um and
+                             ``VSS`` at y 31.08 + 40j um
+M9     1.6        40         vertical mesh, ``VDD`` at x 11.08 + 40i um and
+                             ``VSS`` at x 31.08 + 40i um
+====== ========== ========== ===================================================
+
+The pitches of M8 and M9 are those of each rail, so the two rails alternate
+every 20 um. M8 straps in the short arm start at the notch's east edge, and M9
+straps west of it end at the top of the long arm. VIA67 joins M7 to M6 at every
+crossing, VIA78 is spread at 0.2 um over every crossing of M8 and M7, and VIA89
+at 0.4 um over every crossing of M9 and M8. Over a partition the top draws
+supply on M7 to M9 only, since the partition's view blocks M1 to M6. The
+current outline has 263 M7 straps, 6 M8 straps and 15 M9 straps of each net.
+
+7.3 Bumps
+---------
+
+Each rail's bumps stand where its own M8 and M9 straps cross, so that they are
+40 um apart in both directions on each rail and the two rails are offset by
+20 um in x and y. Only centres inside the L carry a bump. The bumps are
+listed below, with the counts of the current outline from the grid stage's
+log.
+
+====== ========================== =====
+Rail   Bump centres (um)          Bumps
+====== ========================== =====
+VDD    (11.08 + 40i, 11.08 + 40j)    66
+VSS    (31.08 + 40i, 31.08 + 40j)    66
+====== ========================== =====
+
+A bump has a 16 um pad and feeds the grid at five source points on the M9 strap
+beneath it, at its centre and 3.2 and 6.4 um to either side along the strap.
+The grid stage writes the points of both rails with each layout, and they are
+copied into the top's sign-off configuration as its power sources.
+
+7.4 Static IR drop
+------------------
+
+The drops of the two levels add, so the static drop of 2% on each rail is
+shared between them, as listed below. Each SRAM is counted at 3.5 mW, which is
+17.5 mW for the five SRAMs of a partition and 105 mW for the 30 of the block.
+
+========== ===== ============================================================
+Level      Drop  From
+========== ===== ============================================================
+Partition  0.5%  its M6 supply pins to its cells and SRAMs
+Top        1.5%  the bumps to the top's cells and the partitions' M6 pins
+Block      2.0%  the bumps to every cell and SRAM, on each rail
+========== ===== ============================================================
