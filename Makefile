@@ -291,7 +291,13 @@ SIGNOFF_CORES ?= 8
 signoff-cwr_packer: final-cwr_packer views-cwr_packer
 	signoff run signoff/cwr_packer.toml --out $(BUILD)/signoff/cwr_packer -j $(SIGNOFF_CORES)
 
-signoff-cwr: final-cwr
+# The top's power sources are the bumps of its current outline, written by the
+# grid stage and copied into its configuration, which is then committed.
+.PHONY: power-sources
+power-sources: $(BUILD)/cwr/results/2_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/cwr/reports/power_sources.toml signoff/cwr.toml
+
+signoff-cwr: final-cwr power-sources
 	signoff run signoff/cwr.toml --out $(BUILD)/signoff/cwr -j $(SIGNOFF_CORES)
 
 # Every step of both levels, partition first, goes on after a failure so that
