@@ -23,6 +23,20 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches the chains by location"
 
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's reset is a plain pipeline register of the top's synchronized reset, which already follows test_mode at the top; the pin stays so that every partition has the test ports of the plan"
+
+[[allow]]
+what   = "unread_input"
+names  = ["xb_eop"]
+reason = "the partition ends a frame by the length field of its header, which the top has already reconciled with tlast; the end bit stays on the crossbar link as a spare delimiter that costs no logic"
+
 [files]
 synth = "build/cwr_packer/synth/cwr_packer.v"
 def   = "build/cwr_packer/final/cwr_packer.def"

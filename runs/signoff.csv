@@ -1,0 +1,21 @@
+name,figure,value
+cwr_packer,bench_backtoback_port0_beats_per_cycle,1
+cwr_packer,bench_backtoback_port1_beats_per_cycle,1
+cwr_packer,bench_backtoback_port2_beats_per_cycle,1
+cwr_packer,bench_backtoback_port3_beats_per_cycle,1
+cwr_packer,bench_cycles,25028
+cwr_packer,bench_fetch_offset_worst_cycles,732
+cwr_packer,bench_ingress_beats_per_cycle,4
+cwr_packer,bench_partial_beats_per_cycle,1
+cwr_packer,cell_area_um2,3996.04
+cwr_packer,core_area_um2,12434.8
+cwr_packer,die_area_um2,12941.9
+cwr_packer,excepted_endpoints,0
+cwr_packer,exceptions,1
+cwr_packer,hold_slack_ns,0.008104
+cwr_packer,period_ns,0.976562
+cwr_packer,power_mw,37.5733
+cwr_packer,setup_slack_ns,0.029046
+cwr_packer,synth_cells,17943
+cwr_packer,timed_endpoints,33383
+cwr_packer,wire_length_um,203015
