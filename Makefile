@@ -324,7 +324,12 @@ signoff:
 # ------------------------------------------------------------------------------
 .PHONY: signoff-inputs-cwr_packer signoff-inputs-cwr
 signoff-inputs-cwr_packer:
-	signoff run signoff/cwr_packer.toml --only lock,design,bench --out $(BUILD)/signoff-ci/cwr_packer
+	signoff run signoff/cwr_packer.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci/cwr_packer
+
+# Coverage of the top runs beside its mutants, in a folder of its own.
+.PHONY: coverage-cwr
+coverage-cwr:
+	signoff run signoff/cwr.toml --only coverage --out $(BUILD)/signoff-ci/cwr-coverage
 
 # Mutants run at the top alone: its RTL holds the partition's, and its draw
 # covers every module of both levels.
@@ -351,7 +356,7 @@ check-cases:
 # the partition's flow and the own checks (4 threads). Every step runs even
 # after a failure, each with its own log, and the summary counts them.
 CI_SLOW_STEPS := signoff-inputs-cwr
-CI_FAST_STEPS := signoff-inputs-cwr_packer place-cwr_packer eqcheck-cwr_packer \
+CI_FAST_STEPS := signoff-inputs-cwr_packer coverage-cwr place-cwr_packer eqcheck-cwr_packer \
                  early-cwr_packer early-cwr check-floorplan check-floorplan-case \
                  latency-check reset-x-check check-cases
 
