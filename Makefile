@@ -178,7 +178,7 @@ layer-report-case: $(PLATFORM_DIR)/.built
 # written in a session of its own.
 TOP_LAYOUT_GOALS := floorplan-cwr pdn-cwr place-cwr clock-cwr eco-cwr groute-cwr route-cwr final-cwr \
                     layer-report-cwr image-cwr signoff-cwr check-floorplan-cwr views-cwr_packer signoff-cwr_packer signoff \
-                    scan-shift-cwr
+                    scan-shift-cwr handoff handoff-cwr handoff-cwr_packer
 PARTITION_VIEW_STAGE ?= $(if $(filter $(TOP_LAYOUT_GOALS),$(MAKECMDGOALS)),9_final,3_place)
 ABSTRACT_DIR := $(abspath $(BUILD))/cwr_packer/abstract
 VIEW_STAMP   := $(BUILD)/cwr_packer/abstract/.from_$(PARTITION_VIEW_STAGE)
@@ -206,6 +206,51 @@ $(ABSTRACT_DIR)/cwr_packer_fast.lib: $(VIEW_INPUTS)
 .PHONY: abstract-cwr_packer views-cwr_packer
 abstract-cwr_packer: $(cwr_BLOCK_LIBS)
 views-cwr_packer: $(cwr_BLOCK_LIBS) $(ABSTRACT_DIR)/cwr_packer_typical.lib $(ABSTRACT_DIR)/cwr_packer_fast.lib
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each level is handed over as GDS, LEF, Liberty of each corner, netlist, SPEF
+# and the SDC of each mode. The top's views are written like the partition's,
+# one corner a session, from its routed database.
+TOP_ABSTRACT_DIR := $(abspath $(BUILD))/cwr/abstract
+
+# $(call write_top_views,CORNER)
+write_top_views = $(call layout_environment,cwr) ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) VIEW_CORNER=$(1) \
+	$(call run_abstract,flow/cwr/views.tcl,$(BUILD)/cwr/logs/views_$(1).log)
+
+$(TOP_ABSTRACT_DIR)/cwr_slow.lib $(TOP_ABSTRACT_DIR)/cwr.lef &: $(BUILD)/cwr/results/9_final.odb flow/cwr/views.tcl $(cwr_SDC)
+	mkdir -p $(TOP_ABSTRACT_DIR)
+	$(call write_top_views,slow)
+
+$(TOP_ABSTRACT_DIR)/cwr_%.lib: $(BUILD)/cwr/results/9_final.odb flow/cwr/views.tcl $(cwr_SDC)
+	mkdir -p $(TOP_ABSTRACT_DIR)
+	$(call write_top_views,$*)
+
+# The SPEF is written from the final database in a session of its own, so that
+# the final stage and its GDS stay as they are.
+$(BUILD)/%/final/spef.done: $(BUILD)/%/results/9_final.odb flow/common/spef.tcl
+	$(call layout_environment,$*) SPEF_FILE=$(abspath $(BUILD))/$*/final/$*.spef \
+	  $(call run_layout,flow/common/spef.tcl,$(BUILD)/$*/logs/spef.log)
+	touch $@
+
+# $(call handoff_level,LEVEL,ABSTRACT_DIR)
+define handoff_level
+	rm -rf $(BUILD)/handoff/$(1)
+	mkdir -p $(BUILD)/handoff/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/handoff/$(1)/
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(BUILD)/handoff/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(BUILD)/handoff/$(1)/
+endef
+
+.PHONY: handoff handoff-cwr_packer handoff-cwr
+handoff: handoff-cwr_packer handoff-cwr
+
+handoff-cwr_packer: final-cwr_packer views-cwr_packer $(BUILD)/cwr_packer/final/spef.done
+	$(call handoff_level,cwr_packer,$(ABSTRACT_DIR))
+
+handoff-cwr: final-cwr $(BUILD)/cwr/final/spef.done $(TOP_ABSTRACT_DIR)/cwr_slow.lib $(TOP_ABSTRACT_DIR)/cwr_typical.lib $(TOP_ABSTRACT_DIR)/cwr_fast.lib
+	$(call handoff_level,cwr,$(TOP_ABSTRACT_DIR))
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed partition
@@ -303,7 +348,8 @@ signoff-cwr: final-cwr power-sources
 # Every step of both levels, partition first, goes on after a failure so that
 # all are judged; the summary counts them.
 SIGNOFF_STEPS := final-cwr_packer views-cwr_packer layer-report-cwr_packer image-cwr_packer signoff-cwr_packer \
-                 final-cwr layer-report-cwr image-cwr signoff-cwr
+                 scan-shift-cwr_packer scan-shift-case \
+                 final-cwr layer-report-cwr image-cwr signoff-cwr scan-shift-cwr handoff
 
 signoff:
 	@mkdir -p $(BUILD)/signoff/steps
