@@ -178,7 +178,8 @@ layer-report-case: $(PLATFORM_DIR)/.built
 # written in a session of its own.
 TOP_LAYOUT_GOALS := floorplan-cwr pdn-cwr place-cwr clock-cwr eco-cwr groute-cwr route-cwr final-cwr \
                     layer-report-cwr image-cwr signoff-cwr check-floorplan-cwr views-cwr_packer signoff-cwr_packer signoff \
-                    scan-shift-cwr handoff handoff-cwr handoff-cwr_packer
+                    scan-shift-cwr handoff handoff-cwr handoff-cwr_packer \
+                    flat-timing hierarchy-clocks vt-share utilization hierarchy-cases
 PARTITION_VIEW_STAGE ?= $(if $(filter $(TOP_LAYOUT_GOALS),$(MAKECMDGOALS)),9_final,3_place)
 ABSTRACT_DIR := $(abspath $(BUILD))/cwr_packer/abstract
 VIEW_STAMP   := $(BUILD)/cwr_packer/abstract/.from_$(PARTITION_VIEW_STAGE)
@@ -327,6 +328,96 @@ scan-shift-case: $(BUILD)/cwr_packer/final/cwr_packer.v
 	  --case tests/cases/scan_shift_wrong_si.sed cwr_packer $<
 
 # ------------------------------------------------------------------------------
+# Hierarchy reports
+# ------------------------------------------------------------------------------
+# Flat timing links the top with its six partition copies from the final
+# netlists, and reads each level's parasitics as written for the hand-off.
+HIERARCHY       := $(BUILD)/hierarchy
+TOP_FINAL       := $(BUILD)/cwr/final/cwr
+PARTITION_FINAL := $(BUILD)/cwr_packer/final/cwr_packer
+FLAT_INPUTS     := $(TOP_FINAL).v $(PARTITION_FINAL).v $(BUILD)/cwr/final/spef.done $(BUILD)/cwr_packer/final/spef.done \
+                   scripts/flat_design.tcl
+
+# $(call flat_environment,MODE,CORNER)
+flat_environment = $(call layout_environment,cwr) TIMING_MODE=$(1) TIMING_CORNER=$(2) \
+	TOP_NETLIST=$(abspath $(TOP_FINAL).v) PARTITION_NETLIST=$(abspath $(PARTITION_FINAL).v) \
+	TOP_SPEF=$(abspath $(TOP_FINAL).spef) PARTITION_SPEF=$(abspath $(PARTITION_FINAL).spef)
+
+# One session for each mode and corner: setup at the slow one, hold at the fast.
+define flat_timing_report
+$(HIERARCHY)/timing_$(1)_$(2).rpt: $(FLAT_INPUTS) constraints/cwr_$(1).sdc scripts/flat_timing.tcl
+	mkdir -p $(HIERARCHY)/logs
+	$(call flat_environment,$(1),$(2)) REPORT_FILE=$(abspath $(HIERARCHY))/timing_$(1)_$(2).rpt.new \
+	  $(call run_layout,scripts/flat_timing.tcl,$(HIERARCHY)/logs/timing_$(1)_$(2).log)
+	mv $$@.new $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing_report,$(mode),$(corner)))))
+
+define hierarchy_clocks_report
+$(HIERARCHY)/clocks_$(1).rpt: $(FLAT_INPUTS) constraints/cwr_func.sdc scripts/hierarchy_clocks.tcl
+	mkdir -p $(HIERARCHY)/logs
+	$(call flat_environment,func,$(1)) REPORT_FILE=$(abspath $(HIERARCHY))/clocks_$(1).rpt.new \
+	  ARRIVALS_FILE=$(abspath $(HIERARCHY))/clocks_$(1).arrivals \
+	  $(call run_layout,scripts/hierarchy_clocks.tcl,$(HIERARCHY)/logs/clocks_$(1).log)
+	mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call hierarchy_clocks_report,$(corner))))
+
+$(HIERARCHY)/vt_share.rpt: $(TOP_FINAL).v $(PARTITION_FINAL).v scripts/vt_share.tcl
+	mkdir -p $(HIERARCHY)/logs
+	$(call layout_environment,cwr) TOP_NETLIST=$(abspath $(TOP_FINAL).v) PARTITION_NETLIST=$(abspath $(PARTITION_FINAL).v) \
+	  REPORT_FILE=$(abspath $@).new $(call run_layout,scripts/vt_share.tcl,$(HIERARCHY)/logs/vt_share.log)
+	mv $@.new $@
+
+define utilization_report
+$(BUILD)/$(1)/reports/utilization.rpt: $(BUILD)/$(1)/results/9_final.odb scripts/utilization.tcl
+	$(call layout_environment,$(1)) UTILIZATION_INPUT=$(abspath $(BUILD))/$(1)/results/9_final.odb \
+	  REPORT_FILE=$(abspath $(BUILD))/$(1)/reports/utilization.rpt.new \
+	  $(call run_layout,scripts/utilization.tcl,$(BUILD)/$(1)/logs/utilization.log)
+	mv $$@.new $$@
+endef
+$(foreach level,cwr_packer cwr,$(eval $(call utilization_report,$(level))))
+
+.PHONY: flat-timing hierarchy-clocks vt-share utilization hierarchy-cases
+flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(HIERARCHY)/timing_$(mode)_$(corner).rpt))
+	cat $^
+
+hierarchy-clocks: $(HIERARCHY)/clocks_slow.rpt $(HIERARCHY)/clocks_fast.rpt
+	cat $^
+
+vt-share: $(HIERARCHY)/vt_share.rpt
+	cat $<
+
+utilization: $(BUILD)/cwr_packer/reports/utilization.rpt $(BUILD)/cwr/reports/utilization.rpt
+	cat $^
+
+# Each report must fail on its own bad input, and on the figure that the input
+# spoils.
+hierarchy-cases: $(FLAT_INPUTS) $(PLATFORM_DIR)/.built
+	mkdir -p $(HIERARCHY)/cases
+	if ( $(call flat_environment,func,slow) EXTRA_SDC=$(abspath tests/cases/flat_timing_slow_copy.sdc) \
+	     REPORT_FILE=$(abspath $(HIERARCHY))/cases/timing.rpt \
+	     $(call run_layout,scripts/flat_timing.tcl,$(HIERARCHY)/cases/timing.log) ) > /dev/null; \
+	  then echo "flat timing passed a slow partition copy"; exit 1; fi
+	grep -E '^FAIL setup WNS .*u_packer2/' $(HIERARCHY)/cases/timing.rpt
+	if ( $(call flat_environment,func,slow) EXTRA_SDC=$(abspath tests/cases/hierarchy_clocks_slow_tree.sdc) \
+	     REPORT_FILE=$(abspath $(HIERARCHY))/cases/clocks.rpt \
+	     $(call run_layout,scripts/hierarchy_clocks.tcl,$(HIERARCHY)/cases/clocks.log) ) > /dev/null; \
+	  then echo "the clock report passed a slow partition tree"; exit 1; fi
+	grep -E '^FAIL skew' $(HIERARCHY)/cases/clocks.rpt
+	sed -f tests/cases/vt_share_slvt_swap.sed $(PARTITION_FINAL).v > $(HIERARCHY)/cases/cwr_packer.v
+	if ( $(call layout_environment,cwr) TOP_NETLIST=$(abspath $(TOP_FINAL).v) \
+	     PARTITION_NETLIST=$(abspath $(HIERARCHY))/cases/cwr_packer.v REPORT_FILE=$(abspath $(HIERARCHY))/cases/vt_share.rpt \
+	     $(call run_layout,scripts/vt_share.tcl,$(HIERARCHY)/cases/vt_share.log) ) > /dev/null; \
+	  then echo "the flavour report passed an SLVT partition"; exit 1; fi
+	grep -E '^FAIL SLVT share, partition' $(HIERARCHY)/cases/vt_share.rpt
+	if ( $(call layout_environment,cwr_packer) UTILIZATION_INPUT=$(abspath tests/cases/utilization_missing_sram.def) \
+	     REPORT_FILE=$(abspath $(HIERARCHY))/cases/utilization.rpt \
+	     $(call run_layout,scripts/utilization.tcl,$(HIERARCHY)/cases/utilization.log) ) > /dev/null; \
+	  then echo "the utilization report passed a partition without an SRAM"; exit 1; fi
+	grep -E '^FAIL macros' $(HIERARCHY)/cases/utilization.rpt
+
+# ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
 # One whole run at a time. The top's run needs the partition's, on the same GDS.
@@ -349,7 +440,8 @@ signoff-cwr: final-cwr power-sources
 # all are judged; the summary counts them.
 SIGNOFF_STEPS := final-cwr_packer views-cwr_packer layer-report-cwr_packer image-cwr_packer signoff-cwr_packer \
                  scan-shift-cwr_packer scan-shift-case \
-                 final-cwr layer-report-cwr image-cwr signoff-cwr scan-shift-cwr handoff
+                 final-cwr layer-report-cwr image-cwr signoff-cwr scan-shift-cwr handoff \
+                 flat-timing hierarchy-clocks vt-share utilization hierarchy-cases
 
 signoff:
 	@mkdir -p $(BUILD)/signoff/steps
