@@ -572,3 +572,21 @@ Partition  0.5%  its M6 supply pins to its cells and SRAMs
 Top        1.5%  the bumps to the top's cells and the partitions' M6 pins
 Block      2.0%  the bumps to every cell and SRAM, on each rail
 ========== ===== ============================================================
+
+8 RTL freeze
+============
+
+The RTL of both levels is frozen at commit ``7e7cf50``, which set the
+partition's scan chains to 28. A later RTL change needs a reason from a
+report, a review or a failing test. The outlines that the utilization of
+that RTL derives are listed below.
+
+=============== ============================== ============ =========================
+Level           Outline (um)                   Area (um2)   Derived from
+=============== ============================== ============ =========================
+``cwr_packer``  122.112 x 105.984               12,941.9     53% starting utilization,
+                                                             section 6.1
+``cwr``         L of 608.256 x 239.616, notch   109,310.9    six partitions and the
+                329.472 x 110.592                            top logic at 60%,
+                                                             section 6.2
+=============== ============================== ============ =========================
