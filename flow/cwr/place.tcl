@@ -73,6 +73,28 @@ proc split_port_branches {buffer_cell} {
     puts "port nets split: $split"
 }
 
+# buffer_ports left cfg_rst_n meeting its synchronizers directly. Every input
+# that still drives a cell other than a buffer gets one at the port.
+proc buffer_bare_inputs {buffer_cell} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+        set name [$port getName]
+        if {$name in {clk cfg_clk}} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![port_buffer [$iterm getInst]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        set box [$port getBBox]
+        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location \
+            -buffer_name input -net_name input
+        puts "buffered bare input $name"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Global placement and scan stitching
 # ------------------------------------------------------------------------------
@@ -88,6 +110,7 @@ save_stage 3_1_global
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+buffer_bare_inputs $split_buffer
 split_port_branches $split_buffer
 repair_design
 

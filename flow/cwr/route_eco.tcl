@@ -13,10 +13,40 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_stage 8_route_eco_before
 
 # ------------------------------------------------------------------------------
+# Nets left in violation
+# ------------------------------------------------------------------------------
+# Markers between a port on the notch and the notch itself are the router's
+# own count (the die outside the L is an obstruction to it) and no wire mends
+# them. Nets that meet each other are routed again from fresh guides.
+proc nets_in_violation {report} {
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:\s*net:(\S+)\s+net:(\S+)} $line -> first second]} continue
+        lappend names $first $second
+    }
+    close $file
+    lsort -unique $names
+}
+
+set rerouted [nets_in_violation $::env(REPORTS_DIR)/7_droute_drc.rpt]
+puts "nets in violation: [llength $rerouted]"
+if {[llength $rerouted]} {
+    global_route -start_incremental
+    foreach name $rerouted {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/8_route_eco_drc.rpt \
+        -bottom_routing_layer M2 -top_routing_layer [rule_layer $::env(DESIGN_NAME) top] -verbose 1
+}
+
+# ------------------------------------------------------------------------------
 # Repair of what routing left
 # ------------------------------------------------------------------------------
 # Only a miss opens the routes again, since each detailed route of the touched
-# nets costs minutes.
+# nets costs minutes. Repair here has so far found nothing to gain (run 7).
 set setup_miss [expr {[worst_slack -max -corner slow] < 0}]
 set hold_miss  [expr {[worst_slack -min -corner fast] < 0}]
 if {$setup_miss || $hold_miss} {
