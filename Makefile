@@ -462,10 +462,13 @@ signoff:
 # ------------------------------------------------------------------------------
 .PHONY: signoff-inputs-cwr_packer signoff-inputs-cwr
 signoff-inputs-cwr_packer:
-	signoff run signoff/cwr_packer.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci/cwr_packer
+	signoff run signoff/cwr_packer.toml --only lock,design,bench --out $(BUILD)/signoff-ci/cwr_packer
 
-# Coverage of the top runs beside its mutants, in a folder of its own.
-.PHONY: coverage-cwr
+# Coverage of each level runs beside the other lists, in folders of its own.
+.PHONY: coverage-cwr_packer coverage-cwr
+coverage-cwr_packer:
+	signoff run signoff/cwr_packer.toml --only coverage --out $(BUILD)/signoff-ci/cwr_packer-coverage
+
 coverage-cwr:
 	signoff run signoff/cwr.toml --only coverage --out $(BUILD)/signoff-ci/cwr-coverage
 
@@ -490,23 +493,27 @@ check-cases:
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
-# Two lists run side by side: the top's bench and mutants (8 threads) beside
-# the partition's flow and the own checks (4 threads). Every step runs even
-# after a failure, each with its own log, and the summary counts them.
-CI_SLOW_STEPS := signoff-inputs-cwr
-CI_FAST_STEPS := signoff-inputs-cwr_packer coverage-cwr place-cwr_packer eqcheck-cwr_packer \
-                 early-cwr_packer early-cwr check-floorplan check-floorplan-case \
-                 latency-check reset-x-check check-cases
+# Three lists run side by side: the top's bench and mutants (8 threads), the
+# partition's flow and the own checks (4 threads), and the coverage runs of
+# both levels. Every step runs even after a failure, each with its own log,
+# and the summary counts them.
+CI_SLOW_STEPS     := signoff-inputs-cwr
+CI_COVERAGE_STEPS := coverage-cwr_packer coverage-cwr
+CI_FAST_STEPS     := signoff-inputs-cwr_packer place-cwr_packer eqcheck-cwr_packer \
+                     early-cwr_packer early-cwr check-floorplan check-floorplan-case \
+                     latency-check reset-x-check check-cases
 
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
 	@start=$$(date +%s); \
 	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/ci $(CI_SLOW_STEPS) > $(BUILD)/ci/slow.out & slow=$$!; \
+	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/ci $(CI_COVERAGE_STEPS) > $(BUILD)/ci/coverage.out & coverage=$$!; \
 	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/ci $(CI_FAST_STEPS) > $(BUILD)/ci/fast.out; fast_failed=$$?; \
 	wait $$slow; slow_failed=$$?; \
-	cat $(BUILD)/ci/fast.out $(BUILD)/ci/slow.out; \
-	failed=$$((fast_failed + slow_failed)); \
-	total=$$(( $(words $(CI_SLOW_STEPS) $(CI_FAST_STEPS)) )); \
+	wait $$coverage; coverage_failed=$$?; \
+	cat $(BUILD)/ci/fast.out $(BUILD)/ci/coverage.out $(BUILD)/ci/slow.out; \
+	failed=$$((fast_failed + slow_failed + coverage_failed)); \
+	total=$$(( $(words $(CI_SLOW_STEPS) $(CI_COVERAGE_STEPS) $(CI_FAST_STEPS)) )); \
 	echo "$$((total - failed)) passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
