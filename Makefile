@@ -241,7 +241,7 @@ define handoff_level
 	mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/handoff/$(1)/
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(BUILD)/handoff/$(1)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(BUILD)/handoff/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(wildcard constraints/$(1)_func_case.sdc) $(BUILD)/handoff/$(1)/
 endef
 
 .PHONY: handoff handoff-cwr_packer handoff-cwr

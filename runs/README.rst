@@ -19,9 +19,16 @@ top, first place         placement    -28.0    -62      n/a      n/a      n/a   
 partition, build/        placement    +55.5    0        -6.0     n/a      n/a   19,980
 partition, build/        routed       +30.5    0        +6.3     0        0     22,040
 partition, sign-off      whole run    +20.1    0        +8.1     0        0     22,058
+partition, 28 chains     routed       +21.0    0        +9.0     0        0     21,710
+partition, sign-off      whole run    +29.0    0        +8.1     0        0     21,760
+top, logic region        placement    +17.9    0        n/a      n/a      n/a   35,565
+top, logic region        route eco    -31.8    -33      +8.1     0        842   47,727
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
 reserved tracks taken by a second M6 grid, a supply via overhanging a strap
-end, the SRAM clock leaf, and the top's channel overflow. The top has not been
-routed, so it has no sign-off run yet.
+end, the SRAM clock leaf, the top's channel overflow, the partition's scan
+chain count, the top-logic region, and the top's first route. The top's DRC
+count is the router's own, of which all 842 markers lie between the notch
+ports and the notch (record 7). Sign-off excerpts are in ``signoff/`` here,
+and ``signoff.csv`` holds the recorded figures.
