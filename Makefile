@@ -179,7 +179,8 @@ layer-report-case: $(PLATFORM_DIR)/.built
 TOP_LAYOUT_GOALS := floorplan-cwr pdn-cwr place-cwr clock-cwr eco-cwr groute-cwr route-cwr final-cwr \
                     layer-report-cwr image-cwr signoff-cwr check-floorplan-cwr views-cwr_packer signoff-cwr_packer signoff \
                     scan-shift-cwr handoff handoff-cwr handoff-cwr_packer \
-                    flat-timing hierarchy-clocks vt-share utilization hierarchy-cases
+                    flat-timing hierarchy-clocks vt-share utilization hierarchy-cases \
+                    latency-netlist latency-netlist-case
 PARTITION_VIEW_STAGE ?= $(if $(filter $(TOP_LAYOUT_GOALS),$(MAKECMDGOALS)),9_final,3_place)
 ABSTRACT_DIR := $(abspath $(BUILD))/cwr_packer/abstract
 VIEW_STAMP   := $(BUILD)/cwr_packer/abstract/.from_$(PARTITION_VIEW_STAGE)
@@ -418,6 +419,18 @@ hierarchy-cases: $(FLAT_INPUTS) $(PLATFORM_DIR)/.built
 	grep -E '^FAIL macros' $(HIERARCHY)/cases/utilization.rpt
 
 # ------------------------------------------------------------------------------
+# Latency on the final netlists
+# ------------------------------------------------------------------------------
+.PHONY: latency-netlist latency-netlist-case
+latency-netlist: $(BUILD)/cwr/final/cwr.v $(BUILD)/cwr_packer/final/cwr_packer.v
+	scripts/latency.sh --netlist $^ --out $(abspath $(BUILD))/latency_netlist/final
+
+# The check must reject a partition netlist with two late input stages.
+latency-netlist-case: $(BUILD)/cwr/final/cwr.v $(BUILD)/cwr_packer/final/cwr_packer.v
+	scripts/latency.sh --netlist $^ --out $(abspath $(BUILD))/latency_netlist/case \
+	  --case tests/cases/latency_netlist_extra_stage.sed
+
+# ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
 # One whole run at a time. The top's run needs the partition's, on the same GDS.
@@ -441,7 +454,8 @@ signoff-cwr: final-cwr power-sources
 SIGNOFF_STEPS := final-cwr_packer views-cwr_packer layer-report-cwr_packer image-cwr_packer signoff-cwr_packer \
                  scan-shift-cwr_packer scan-shift-case \
                  final-cwr layer-report-cwr image-cwr signoff-cwr scan-shift-cwr handoff \
-                 flat-timing hierarchy-clocks vt-share utilization hierarchy-cases
+                 flat-timing hierarchy-clocks vt-share utilization hierarchy-cases \
+                 latency-netlist latency-netlist-case
 
 signoff:
 	@mkdir -p $(BUILD)/signoff/steps

@@ -172,40 +172,16 @@ module latency_tb;
   logic [GROUPS-1:0][7:0]    write_address_probe [CHANNELS];
   logic [GROUPS-1:0][63:0]   write_data_probe    [CHANNELS];
 
-  assign accept_probe[0] = dut.g_ingress[0].u_ingress.accept;
-  assign accept_probe[1] = dut.g_ingress[1].u_ingress.accept;
-  assign accept_probe[2] = dut.g_ingress[2].u_ingress.accept;
-  assign accept_probe[3] = dut.g_ingress[3].u_ingress.accept;
-
-  assign write_enable_probe[0]  = dut.u_packer0.u_buf.write_enable;
-  assign write_sg_probe[0]      = dut.u_packer0.u_buf.write_sg;
-  assign write_address_probe[0] = dut.u_packer0.u_buf.write_address;
-  assign write_data_probe[0]    = dut.u_packer0.u_buf.write_data;
-
-  assign write_enable_probe[1]  = dut.u_packer1.u_buf.write_enable;
-  assign write_sg_probe[1]      = dut.u_packer1.u_buf.write_sg;
-  assign write_address_probe[1] = dut.u_packer1.u_buf.write_address;
-  assign write_data_probe[1]    = dut.u_packer1.u_buf.write_data;
-
-  assign write_enable_probe[2]  = dut.u_packer2.u_buf.write_enable;
-  assign write_sg_probe[2]      = dut.u_packer2.u_buf.write_sg;
-  assign write_address_probe[2] = dut.u_packer2.u_buf.write_address;
-  assign write_data_probe[2]    = dut.u_packer2.u_buf.write_data;
-
-  assign write_enable_probe[3]  = dut.u_packer3.u_buf.write_enable;
-  assign write_sg_probe[3]      = dut.u_packer3.u_buf.write_sg;
-  assign write_address_probe[3] = dut.u_packer3.u_buf.write_address;
-  assign write_data_probe[3]    = dut.u_packer3.u_buf.write_data;
-
-  assign write_enable_probe[4]  = dut.u_packer4.u_buf.write_enable;
-  assign write_sg_probe[4]      = dut.u_packer4.u_buf.write_sg;
-  assign write_address_probe[4] = dut.u_packer4.u_buf.write_address;
-  assign write_data_probe[4]    = dut.u_packer4.u_buf.write_data;
-
-  assign write_enable_probe[5]  = dut.u_packer5.u_buf.write_enable;
-  assign write_sg_probe[5]      = dut.u_packer5.u_buf.write_sg;
-  assign write_address_probe[5] = dut.u_packer5.u_buf.write_address;
-  assign write_data_probe[5]    = dut.u_packer5.u_buf.write_data;
+  // The file list brings the RTL's probes or the netlist's
+  latency_probes probes (
+    .tvalid        (tvalid),
+    .tready        (tready),
+    .accept        (accept_probe),
+    .write_enable  (write_enable_probe),
+    .write_sg      (write_sg_probe),
+    .write_address (write_address_probe),
+    .write_data    (write_data_probe)
+  );
 
   // --------------------------------------------------------------------------
   // Scoreboard
@@ -638,9 +614,9 @@ module latency_tb;
     phase_name = "reset";
 
     $display("FIGURE ingress_depth %0d", INGRESS_DEPTH);
-    if (dut.u_packer0.INGRESS_DEPTH != INGRESS_DEPTH) begin
+    if (probes.partition_depth() != INGRESS_DEPTH) begin
       fail($sformatf("partition FIFO depth %0d against package depth %0d",
-                     dut.u_packer0.INGRESS_DEPTH, INGRESS_DEPTH));
+                     probes.partition_depth(), INGRESS_DEPTH));
     end
 
     // Reset, asserted after time zero so that the asynchronous clears see an edge
