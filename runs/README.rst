@@ -23,6 +23,7 @@ partition, 28 chains     routed       +21.0    0        +9.0     0        0     
 partition, sign-off      whole run    +29.0    0        +8.1     0        0     21,760
 top, logic region        placement    +17.9    0        n/a      n/a      n/a   35,565
 top, logic region        route eco    -31.8    -33      +8.1     0        842   47,727
+top, sign-off            whole run    -1.6     -2       +8.1     0        0     47,731
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
