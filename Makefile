@@ -265,8 +265,8 @@ $(BUILD)/cwr_packer/equivalence/netlist/cwr_packer.v: $(BUILD)/cwr_packer/result
 	$(call layout_environment,cwr_packer) NETLIST_OUT=$(abspath $@) \
 	  $(call run_layout,flow/cwr_packer/netlist.tcl,$(BUILD)/cwr_packer/logs/netlist.log)
 
-.PHONY: eqcheck-cwr_packer
-eqcheck-cwr_packer: $(BUILD)/cwr_packer/equivalence/netlist/cwr_packer.v
+.PHONY: equivalence-cwr_packer
+equivalence-cwr_packer: $(BUILD)/cwr_packer/equivalence/netlist/cwr_packer.v
 	rm -rf $(EQ_DIR)/reference $(EQ_DIR)/stages
 	mkdir -p $(EQ_DIR)/reference
 	cp -r $(BUILD)/cwr_packer/synth/stages $(EQ_DIR)/stages
@@ -513,7 +513,7 @@ check-cases:
 # and the summary counts them.
 CI_SLOW_STEPS     := signoff-inputs-cwr
 CI_COVERAGE_STEPS := coverage-cwr_packer coverage-cwr
-CI_FAST_STEPS     := signoff-inputs-cwr_packer place-cwr_packer eqcheck-cwr_packer \
+CI_FAST_STEPS     := signoff-inputs-cwr_packer place-cwr_packer equivalence-cwr_packer \
                      early-cwr_packer early-cwr check-floorplan check-floorplan-case \
                      latency-check reset-x-check check-cases
 

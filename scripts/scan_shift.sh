@@ -80,12 +80,12 @@ fi
 # Chains in the netlist
 # ------------------------------------------------------------------------------
 
-helper=$root/tests/scan_shift/scan_chains.py
-python3 "$helper" trace "$level" "${netlists[@]}" > "$out/netlist_chains.txt" \
+tracer=$root/tests/scan_shift/scan_chains.py
+python3 "$tracer" trace "$level" "${netlists[@]}" > "$out/netlist_chains.txt" \
     || fail "the netlist could not be traced"
 
 models=$(make -s -f "$root/tools/sim.mk" print-gate-models) || fail "no cell model list"
-python3 "$helper" twins "$out/twins.v" $models -- "${netlists[@]}" > "$out/twins.log" \
+python3 "$tracer" twins "$out/twins.v" $models -- "${netlists[@]}" > "$out/twins.log" \
     || fail "no threshold twins: $(tail -n 1 "$out/twins.log")"
 
 # ------------------------------------------------------------------------------
