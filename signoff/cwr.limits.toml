@@ -89,3 +89,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_ingress_beats_per_cycle"
 min    = 4.0
+
+# outline at RTL freeze: an L in a 608.256 x 239.616 um box, notch a quarter of it
+[[goal]]
+figure = "die_area_um2"
+max    = 145748

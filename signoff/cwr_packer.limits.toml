@@ -28,3 +28,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 122.112 x 105.984 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 12942
