@@ -46,7 +46,8 @@ COMMON_FLOW := $(wildcard flow/common/*.tcl) flow/rules/rules.tcl
 # ------------------------------------------------------------------------------
 # Rule-restricted platform
 # ------------------------------------------------------------------------------
-$(PLATFORM_DIR)/.built: flow/rules/platform.tcl
+# The copy takes its track reserve from the rule script.
+$(PLATFORM_DIR)/.built: flow/rules/platform.tcl flow/rules/rules.tcl
 	tclsh flow/rules/platform.tcl $(STOCK_PLATFORM) $(PLATFORM_DIR)
 	touch $@
 
@@ -141,7 +142,7 @@ $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/results/9
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $($(1)_BLOCK_GDS)
 	$(call run_gds_merge,$(1),$(abspath $(BUILD))/$(1)/final,$(CELL_LEFS) $($(1)_BLOCK_LEFS),$(CELL_GDS) $($(1)_BLOCK_GDS),$(BUILD)/$(1)/logs/gds.log)
 
-$(BUILD)/$(1)/reports/layer_report.rpt: $(BUILD)/$(1)/results/9_final.odb scripts/layer_report.tcl
+$(BUILD)/$(1)/reports/layer_report.rpt: $(BUILD)/$(1)/results/9_final.odb scripts/layer_report.tcl flow/rules/rules.tcl $($(1)_SDC) $($(1)_BLOCK_LIBS)
 	$(call layout_environment,$(1)) REPORT_INPUT=$(abspath $(BUILD))/$(1)/results/9_final.odb REPORT_FILE=$(abspath $$@).new \
 	  $(call run_layout,scripts/layer_report.tcl,$(BUILD)/$(1)/logs/layer_report.log)
 	mv $$@.new $$@
@@ -160,15 +161,30 @@ endef
 $(eval $(call final_views,cwr_packer))
 $(eval $(call final_views,cwr))
 
-# The report must reject a layout that breaks the layer rules.
+# The report must reject a layout that breaks the layer rules, each count on
+# an input of its own: padding and reserved tracks on the first, clock layers
+# on the second.
+LAYER_CASE_SDC := $(abspath tests/cases/layer_report_case.sdc)
+
+# $(call layer_report_case,NAME)
+layer_report_case = \
+	if ( $(call layout_environment,cwr_packer) SDC_FILE=$(LAYER_CASE_SDC) REPORT_INPUT=$(abspath tests/cases/layer_report_$(1).def) \
+	     REPORT_FILE=$(abspath $(BUILD))/cases/layer_report_$(1).rpt \
+	     $(call run_layout,scripts/layer_report.tcl,$(BUILD)/cases/layer_report_$(1).log) ) > /dev/null; \
+	  then echo "the layer report passed tests/cases/layer_report_$(1).def"; exit 1; fi; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/cases/layer_report_$(1).rpt
+
 .PHONY: layer-report-case
 layer-report-case: $(PLATFORM_DIR)/.built
 	mkdir -p $(BUILD)/cases
-	if ( $(call layout_environment,cwr_packer) REPORT_INPUT=$(abspath tests/cases/layer_report_bad.def) \
-	     REPORT_FILE=$(abspath $(BUILD))/cases/layer_report.rpt \
-	     $(call run_layout,scripts/layer_report.tcl,$(BUILD)/cases/layer_report.log) ) > /dev/null; \
-	  then echo "the layer report passed a bad layout"; exit 1; fi
-	grep -E '^(PASS|FAIL)' $(BUILD)/cases/layer_report.rpt
+	$(call layer_report_case,bad)
+	grep -q '^FAIL padding: 2 ' $(BUILD)/cases/layer_report_bad.rpt
+	grep -q '^FAIL reserved_tracks: 2 ' $(BUILD)/cases/layer_report_bad.rpt
+	grep -q '^PASS clock_layers: ' $(BUILD)/cases/layer_report_bad.rpt
+	$(call layer_report_case,clock_layer)
+	grep -q '^FAIL clock_layers: 1 ' $(BUILD)/cases/layer_report_clock_layer.rpt
+	grep -q '^PASS padding: ' $(BUILD)/cases/layer_report_clock_layer.rpt
+	grep -q '^PASS reserved_tracks: ' $(BUILD)/cases/layer_report_clock_layer.rpt
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
@@ -221,11 +237,13 @@ TOP_ABSTRACT_DIR := $(abspath $(BUILD))/cwr/abstract
 write_top_views = $(call layout_environment,cwr) ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) VIEW_CORNER=$(1) \
 	$(call run_abstract,flow/cwr/views.tcl,$(BUILD)/cwr/logs/views_$(1).log)
 
-$(TOP_ABSTRACT_DIR)/cwr_slow.lib $(TOP_ABSTRACT_DIR)/cwr.lef &: $(BUILD)/cwr/results/9_final.odb flow/cwr/views.tcl $(cwr_SDC)
+# Each corner's session links the partition's view of the same corner.
+$(TOP_ABSTRACT_DIR)/cwr_slow.lib $(TOP_ABSTRACT_DIR)/cwr.lef &: $(BUILD)/cwr/results/9_final.odb flow/cwr/views.tcl $(cwr_SDC) \
+                                                               $(ABSTRACT_DIR)/cwr_packer_slow.lib
 	mkdir -p $(TOP_ABSTRACT_DIR)
 	$(call write_top_views,slow)
 
-$(TOP_ABSTRACT_DIR)/cwr_%.lib: $(BUILD)/cwr/results/9_final.odb flow/cwr/views.tcl $(cwr_SDC)
+$(TOP_ABSTRACT_DIR)/cwr_%.lib: $(BUILD)/cwr/results/9_final.odb flow/cwr/views.tcl $(cwr_SDC) $(ABSTRACT_DIR)/cwr_packer_%.lib
 	mkdir -p $(TOP_ABSTRACT_DIR)
 	$(call write_top_views,$*)
 
@@ -236,22 +254,49 @@ $(BUILD)/%/final/spef.done: $(BUILD)/%/results/9_final.odb flow/common/spef.tcl
 	  $(call run_layout,flow/common/spef.tcl,$(BUILD)/$*/logs/spef.log)
 	touch $@
 
+# The scan chain order of each level is traced through its final netlist, the
+# one handed over.
+define scan_chain_order
+$(BUILD)/$(1)/final/$(1)_scan_chains.txt: $(BUILD)/$(1)/final/$(1).v scripts/scan_chain_order.tcl $($(1)_BLOCK_LEFS)
+	$(call layout_environment,$(1)) NETLIST=$(abspath $(BUILD))/$(1)/final/$(1).v ORDER_FILE=$(abspath $$@).new \
+	  $(call run_layout,scripts/scan_chain_order.tcl,$(BUILD)/$(1)/logs/scan_chain_order.log)
+	mv $$@.new $$@
+	grep '^scan chain order' $(BUILD)/$(1)/logs/scan_chain_order.log
+endef
+$(foreach level,cwr_packer cwr,$(eval $(call scan_chain_order,$(level))))
+
+# The order must fail on a partition netlist with one scan input misrouted.
+.PHONY: scan-chain-order-case
+scan-chain-order-case: $(BUILD)/cwr_packer/final/cwr_packer.v $(PLATFORM_DIR)/.built
+	mkdir -p $(BUILD)/cases
+	sed -f tests/cases/scan_shift_wrong_si.sed $< > $(BUILD)/cases/scan_chain_order.v
+	if cmp -s $< $(BUILD)/cases/scan_chain_order.v; then echo "the case changed nothing"; exit 1; fi
+	if ( $(call layout_environment,cwr_packer) NETLIST=$(abspath $(BUILD))/cases/scan_chain_order.v \
+	     ORDER_FILE=$(abspath $(BUILD))/cases/scan_chains.txt \
+	     $(call run_layout,scripts/scan_chain_order.tcl,$(BUILD)/cases/scan_chain_order.log) ) > /dev/null; \
+	  then echo "the scan chain order passed a misrouted scan input"; exit 1; fi
+	grep -E '^FAIL' $(BUILD)/cases/scan_chain_order.log
+
 # $(call handoff_level,LEVEL,ABSTRACT_DIR)
 define handoff_level
 	rm -rf $(BUILD)/handoff/$(1)
 	mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/handoff/$(1)/
+	cp $(BUILD)/$(1)/final/$(1)_scan_chains.txt $(BUILD)/handoff/$(1)/
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(BUILD)/handoff/$(1)/
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(wildcard constraints/$(1)_func_case.sdc) $(BUILD)/handoff/$(1)/
+	cp flow/rules/rules.tcl $(BUILD)/handoff/$(1)/
 endef
 
 .PHONY: handoff handoff-cwr_packer handoff-cwr
 handoff: handoff-cwr_packer handoff-cwr
 
-handoff-cwr_packer: final-cwr_packer views-cwr_packer $(BUILD)/cwr_packer/final/spef.done
+handoff-cwr_packer: final-cwr_packer views-cwr_packer $(BUILD)/cwr_packer/final/spef.done \
+                    $(BUILD)/cwr_packer/final/cwr_packer_scan_chains.txt
 	$(call handoff_level,cwr_packer,$(ABSTRACT_DIR))
 
-handoff-cwr: final-cwr $(BUILD)/cwr/final/spef.done $(TOP_ABSTRACT_DIR)/cwr_slow.lib $(TOP_ABSTRACT_DIR)/cwr_typical.lib $(TOP_ABSTRACT_DIR)/cwr_fast.lib
+handoff-cwr: final-cwr $(BUILD)/cwr/final/spef.done $(TOP_ABSTRACT_DIR)/cwr_slow.lib $(TOP_ABSTRACT_DIR)/cwr_typical.lib \
+             $(TOP_ABSTRACT_DIR)/cwr_fast.lib $(BUILD)/cwr/final/cwr_scan_chains.txt
 	$(call handoff_level,cwr,$(TOP_ABSTRACT_DIR))
 
 # ------------------------------------------------------------------------------

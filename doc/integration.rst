@@ -15,7 +15,88 @@ M8 and M9. One track in four on M6 and M7 is left free over the whole block
 for chip routing. The encoder and modulator cluster sits in the notch at the
 block's north-west corner.
 
-2 Clocks and resets
+Figures below name the run that gave them. They come from the layouts of
+commit ``40df82a`` (partition) and ``91319ca`` (top) and will change when both
+levels are rebuilt for release. Each table keeps its figures in one column so
+that it can be brought up to date from the new runs.
+
+2 Hand-off views
+================
+
+``make handoff`` writes the views of each level into ``build/handoff/cwr``
+and ``build/handoff/cwr_packer`` from the committed sources and the routed
+databases. No view is kept in the repository. Each folder holds the files
+below (``LEVEL`` is ``cwr`` or ``cwr_packer``).
+
+============================== ==============================================
+File                           Content
+============================== ==============================================
+``LEVEL.gds``                  layout with the cells and, at the top, the
+                               partitions merged in
+``LEVEL.lef``                  abstract: pins, outline and obstructions
+``LEVEL_slow.lib``             timing model at SS, 0.63 V, 100 C
+``LEVEL_typical.lib``          timing model at TT
+``LEVEL_fast.lib``             timing model at FF
+``LEVEL.v``                    final netlist with the scan chains stitched
+``LEVEL.spef``                 parasitics of the final layout
+``LEVEL_func.sdc``             constraints in functional mode
+``LEVEL_shift.sdc``            constraints in scan shift mode
+``cwr_func_case.sdc``          top only: test controls held low, read after
+                               ``cwr_func.sdc`` for functional timing
+``LEVEL_scan_chains.txt``      scan chain order, traced through ``LEVEL.v``
+``rules.tcl``                  the rule script (section 7)
+============================== ==============================================
+
+2.1 Reading the LEF
+-------------------
+
+The top's ``SIZE`` is its bounding box, 608.256 x 239.616 um. The block
+itself is the L that the obstructions describe, and the notch (x 0 to
+329.472 um, y 129.024 to 239.616 um) belongs to the encoder and modulator
+cluster. The kit's technology LEF defines no OVERLAP layer, so the outline is
+given by the OBS rectangles on every layer, the long arm (0, 0 to 608.256,
+129.024) and the short arm (329.472, 129.024 to 608.256, 239.616). The same
+two rectangles stand in comment lines above the ``MACRO`` statement. Placement
+and overlap checks must take the L from them, not the rectangle from
+``SIZE``. On M6 and M7 the obstructions leave out a band of 0.096 um around
+each reserved track, which fits one wire of minimum width with its spacing.
+The codeword pins and ``sym_strobe`` lie on the notch's edges and are reached
+from inside the notch.
+
+The partition's LEF is a rectangle of 122.112 x 105.984 um with its supply
+pins on M6.
+
+2.2 Timing models
+-----------------
+
+Each Liberty view is written in a session with that corner alone, because a
+view written with several corners loaded takes the slow clock-to-output for
+every corner. The views are written from the functional constraints with
+every ``set_driving_cell`` left out, the clock ports' included, because the
+model would otherwise add the driver's delay to every arc. The chip's own
+drivers are therefore counted once, by the chip. The top's session of each
+corner links the partition's view of the same corner, so the top's arcs carry
+the partitions' timing. For example, ``cw0_data[0]`` rises 721 ps after
+``clk`` at SS and the smallest load in the top's view, of which 345 ps is the
+partition's own ``clk`` to ``cw_data[0]`` (views of ``make handoff`` on the
+layouts of section 1).
+
+The test controls are free in these constraints, so the views also hold the
+shift paths. For functional timing at the chip, ``scan_en`` and
+``test_mode`` must be held low by case analysis, as ``cwr_func_case.sdc``
+does.
+
+2.3 Constraints
+---------------
+
+The SDC files are those that the flow and sign-off read. Every exception
+carries its reason in a comment beside it. The port delays are set against
+the mean clock arrival at the block's registers through ``at_mean_arrival``
+from the sign-off command's SDC helper (``sdc.tcl``), which the files source.
+Where that helper is not installed, the delays can be set against the clock
+with the insertion delays of section 3.1 as the clock's latency.
+
+3 Clocks and resets
 ===================
 
 The clocks and resets that the chip provides are listed below.
@@ -32,11 +113,61 @@ Port           Requirement
 In scan shift both clocks run at 100 MHz from their own ports, with
 ``scan_en`` and ``test_mode`` at 1. In functional operation both are 0.
 
-3 Port timing
+3.1 Insertion delay and skew
+----------------------------
+
+The insertion delay is the clock's arrival at the registers after its port,
+with the block's own extracted parasitics. The top's figures cover its own
+registers, and the hierarchy's figures every register of the top and the six
+partitions, with each level's parasitics.
+
+=========================================== ======== ======== ======== ===================================
+Figure                                      SS       TT       FF       Run
+=========================================== ======== ======== ======== ===================================
+``clk`` mean insertion, top registers       548.5 ps 388.5 ps 296.7 ps top sign-off, layout ``91319ca``
+``cfg_clk`` mean insertion, top registers   167.4 ps 116.0 ps 86.8 ps  top sign-off, layout ``91319ca``
+Skew, top registers                         11.8 ps                    top sign-off, layout ``91319ca``
+``clk`` largest insertion, hierarchy        571.1 ps          309.5 ps ``make hierarchy-clocks``, same
+                                                                       layouts
+``clk`` skew, hierarchy                     85.5 ps           57.1 ps  ``make hierarchy-clocks``, same
+                                                                       layouts
+Partition ``clk`` insertion at its pin      246 ps                     partition sign-off, layout
+                                                                       ``40df82a``
+Partition ``clk`` skew                      39.1 ps                    partition sign-off, layout
+                                                                       ``40df82a``
+=========================================== ======== ======== ======== ===================================
+
+The limits are 100 ps of skew and 600 ps of insertion delay through the
+hierarchy.
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a synchronizer of
+its own domain inside the block. Every core reset is stretched to at least 16
+cycles of ``clk``. A reset of one domain alone does the following.
+
+============= ==================================================================
+Reset         Effect
+============= ==================================================================
+``rst_n``     The core registers, counters, FIFOs and buffers return to their
+              reset state and traffic in flight is lost. The register port
+              stays up, holds an access in flight and performs it after the
+              core leaves reset.
+``cfg_rst_n`` The register port returns to idle and an access in flight is
+              abandoned. The core and its traffic go on.
+============= ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``sN_axis_tready`` and ``cfg_ack`` go low one cycle before the logic enters
+reset and are released one cycle after it leaves reset, and ``cfg_ack`` is
+low while either domain is in reset.
+
+4 Port timing
 =============
 
 The budgets below are the block's share of each interface, taken from the
-mean clock arrival at the block's registers.
+mean clock arrival at the block's registers. In ``func`` they are as follows.
 
 ================= ============== =============== ==============
 Interface         Input delay    Output delay    Clock
@@ -45,16 +176,34 @@ Scheduler         390 ps         390 ps          ``clk``
 ``sym_strobe``    500 ps                         ``clk``
 Codeword          350 ps         350 ps          ``clk``
 Register port     5 ns           5 ns            ``cfg_clk``
+``scan_in``       97.7 ps                        ``clk``
+``scan_out``                     97.7 ps         ``clk``
+``scan_en``,      48.8 ps                        ``clk``
+``test_mode``
 ================= ============== =============== ==============
 
-4 Port placement
+The test ports are given a tenth of the period, and the test controls a
+twentieth, because their trees cross the L to every partition. In ``shift``
+both clocks have a period of 10 ns, and the budgets are as follows.
+
+========================================= ============== =============== ==============
+Interface                                 Input delay    Output delay    Clock
+========================================= ============== =============== ==============
+``scan_in``, ``scan_out``                 6 ns           6 ns            ``clk``
+Scheduler, strobe and codeword ports      6 ns           6 ns            ``clk``
+Register port                             5 ns           5 ns            ``cfg_clk``
+========================================= ============== =============== ==============
+
+Every input delay has a minimum of 0. Both resets are bounded only from their
+ports to the synchronizers' clear pins, at 500 ps.
+
+5 Port placement
 ================
 
 Ports on a west or east edge are on M4, and ports on a south edge are on M5.
-The block has no supply pins, since bumps feed its M9 mesh, as the
-specification gives in section 7.3.
+The block has no supply pins, since bumps feed its M9 mesh (section 8).
 
-4.1 Encoder pin order
+5.1 Encoder pin order
 ---------------------
 
 The codeword ports and ``sym_strobe`` face the encoder and modulator cluster
@@ -95,7 +244,7 @@ strobe   south M5    x 327.468
 5        east  M4    y 213.756        y 227.004
 ======== ===== ===== ================ ================
 
-4.2 Other ports
+5.2 Other ports
 ---------------
 
 The other ports lie on the outer edges, as listed below. The pin placer orders
@@ -111,7 +260,120 @@ Test                386   south                             M5    x 71.424 to 32
 ``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 325.472 to 333.472
 =================== ===== ================================= ===== =====================
 
-5 Start-up
+6 Scan
+======
+
+The block has 192 scan chains, each with its own ``scan_in`` and
+``scan_out`` port. Chains 0 to 22 hold ``clk`` flops of the top and chain 23
+its ``cfg_clk`` flops. Chains 24 to 191 pass straight through the top to the
+partitions, 28 to each, so that top chain 24 + 28 *n* + *j* is chain *j* of
+``u_packer``\ *n*. Each chain holds flops of one clock only and needs no
+lockup latch. The chains are listed below.
+
+========================= ======== =========== ================================
+Chains                    Count    Flops       Run
+========================= ======== =========== ================================
+Top, ``clk``              23       226 each    ``make handoff``, top layout
+                                               ``91319ca``
+Top, ``cfg_clk``          1        81          same
+Partition, per instance   28       230, the    ``make handoff``, partition
+                                   last 211    layout ``40df82a``
+========================= ======== =========== ================================
+
+The limit is 250 flops a chain. The 25 flops of the top's synchronizers are
+not scanned. Every scan flop has an inverted output only, so the value turns
+over at each flop. The chain order files give, for every flop, the polarity of
+the shifted value at its scan input against the chain's ``scan_in``, and the
+polarity at ``scan_out``. Through a partition the top's file names the
+partition's chain, whose polarity is in the partition's file.
+
+Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at up to
+100 MHz. In ``test_mode`` the top's synchronizers and reset pipeline are
+bypassed, so that the core, register and partition resets follow ``rst_n`` and
+``cfg_rst_n`` directly and the tester controls them. Each partition still
+registers its reset once, in a scan flop of its own. Clock gates are
+transparent while ``scan_en`` is high.
+
+7 Rule script
+=============
+
+The product's layout rules are one Tcl file, ``flow/rules/rules.tcl``, which
+is handed over as ``rules.tcl``. It is sourced in each layout session after
+the stock ASAP7 set-up is read. It only takes resources away from the stock
+set-up, so the kit's DRC and LVS decks still apply as they are. It restricts
+the following.
+
+============================ ================================================
+Rule                         Restriction
+============================ ================================================
+Reserved tracks              One track in four on M6 (horizontal) and M7
+                             (vertical) is removed from the track grid,
+                             centres at 0.208 + 0.256 *k* um, so that neither
+                             the router nor the grid generator uses it
+Padding                      Every core cell with five or more pins other
+                             than supplies, scan flops included, is found by
+                             query in the loaded libraries and padded by one
+                             site on each side
+Clock layers                 Clock nets above the leaf level route on M5 and
+                             M6 in the partition and on M6 and M7 at the top
+Signal layers                M2 to M6 in the partition, M2 to M7 at the top
+============================ ================================================
+
+The flow applies it as follows.
+
+* ``make platform`` copies the stock platform at build time and writes its
+  track file from the script's reserve (``rule_track_lines``). A flow that
+  keeps the stock platform calls ``apply_track_rule`` after the floorplan
+  instead, which lays M6 and M7 again with the reserve.
+* ``apply_padding_rule`` runs before every legalization: placement, clock
+  tree, repair and global routing.
+* ``apply_routing_rules LEVEL`` sets the signal and clock layers of the level
+  before global routing, and ``set_rule_wire_values LEVEL`` estimates the
+  clock trunk on the lowest clock layer.
+
+The layer report (``make layer-report-cwr_packer layer-report-cwr``) checks
+each routed database against the rules. It gives clock wire by layer, the
+padded cells that lack a free site on either side and the shapes on reserved
+tracks, and fails on any clock wire above the leaf level that runs off the
+clock layers farther than 6 um from a pin of its net.
+
+8 Supply
+========
+
+The block has one power domain with the nets ``VDD`` and ``VSS``, fed at
+bumps over its M9 mesh. Each rail's bumps stand where its own M8 and M9 straps
+cross, 40 um apart in both directions, and the two rails are offset by 20 um.
+Only centres inside the L carry a bump. Every bump has a 16 um pad and feeds
+the M9 strap beneath it at five points, at its centre and 3.2 and 6.4 um to
+either side along the strap.
+
+====== ========================== =====
+Rail   Bump centres (um)          Bumps
+====== ========================== =====
+VDD    (11.08 + 40i, 11.08 + 40j)    66
+VSS    (31.08 + 40i, 31.08 + 40j)    66
+====== ========================== =====
+
+The drops of the two levels add, so the static drop of 2% on each rail is
+shared between them, at 3.5 mW for each SRAM. The measured figures are
+listed below.
+
+========== ====== ============== ============== ===================================
+Level      Limit  VDD            VSS            Run
+========== ====== ============== ============== ===================================
+Partition  0.5%   0.37% (2.6 mV) 0.36% (2.5 mV) partition sign-off, layout
+                                                ``40df82a``
+Top        1.5%   11.5% (80.8    10.4% (72.5    top sign-off, layout ``91319ca``
+                  mV), open      mV), open
+========== ====== ============== ============== ===================================
+
+The partition's figure is taken from its 45 M6 supply pins of each net. The
+top's figure is not yet a measurement of the block: the analysis puts each
+partition's whole current on one node at its centre instead of its 45 supply
+pins, and the worst drop lies there (section 10). The top draws 231.6 mW
+with its six partitions, of which 225.4 mW is counted in the SRAMs.
+
+9 Start-up
 ==========
 
 After both resets the block sends nothing until it is configured and a strobe
@@ -126,3 +388,26 @@ has loaded the capacity counters. A typical start-up is the sequence below.
 
 The encoders fetch a symbol's codewords 2,600 cycles or more after the strobe
 that ends it, as the interface specification derives in section 6.3.
+
+10 Open
+=======
+
+The following items are open in the current layouts and are to be closed
+before release.
+
+* The top's static IR drop is not known (section 8). Until a figure with each
+  partition's current spread over its supply pins exists, the 1.5% share is
+  not shown to hold.
+* The top's layer report fails on clock wire off the clock layers. Eight
+  pieces of trunk wire on M5 and M3, at the west end of the long arm, end 7
+  to 16 um from their pins (farthest 16.3 um, on ``clknet_6_0__f_clk``), and
+  87.7% of the trunk wire lies on M6 and M7. The partition passes, with 96.2%
+  on M5 and M6.
+* The top misses setup in ``func`` by 1.6 ps on one scan input path, and 26
+  channel pins break the slew limit after detailed routing.
+* Flat timing across the hierarchy misses by 26.6 ps (setup, a path to
+  ``scan_out[0]``) at SS and by 6.8 ps (hold, at scheduler inputs) at FF.
+* The port enables' reset scheme is not accepted by the crossing check of
+  the sign-off command, and an RTL change is pending.
+* The handed-off SDC files need the sign-off command's SDC helper
+  (section 2.3).

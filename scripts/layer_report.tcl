@@ -31,30 +31,63 @@ proc um {value} { format %.3f [ord::dbu_to_microns $value] }
 # ------------------------------------------------------------------------------
 # Clock wire by layer
 # ------------------------------------------------------------------------------
-# A clock net is at the leaf level when it reaches a clock pin of a register, a
-# macro or a partition; clock gates are no registers.
-set clock_gate_masters {ICG*}
-set clock_pin_names    {CLK clk}
+# The timer finds the clock nets from the level's clocks. A clock net is at the
+# leaf level when one of its loads drives no clock net in turn: a register, a
+# macro or a partition. Nets that feed only buffers and clock gates are above it.
+read_timing_views slow
+read_constraints
+set clock_nets [sta::find_all_clk_nets]
+
+set clock_drivers {}
+foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set clock_drivers [[$iterm getInst] getName] 1 }
+    }
+}
 
 proc leaf_net {net} {
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] ni $::clock_pin_names || [$iterm getIoType] ne "INPUT"} continue
-        set master [[$iterm getInst] getMaster]
-        set gate 0
-        foreach pattern $::clock_gate_masters { if {[string match $pattern [$master getName]]} { set gate 1 } }
-        if {!$gate} { return 1 }
+        if {![$iterm isInputSignal]} continue
+        if {![dict exists $::clock_drivers [[$iterm getInst] getName]]} { return 1 }
     }
     return 0
+}
+
+# Clock layers of the level, from the rule script.
+lassign [split [rule_layer $level clock] -] lowest highest
+set clock_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set number [$layer getRoutingLevel]
+    if {$number >= [[$tech findLayer $lowest] getRoutingLevel] && $number <= [[$tech findLayer $highest] getRoutingLevel]} {
+        lappend clock_layers [$layer getName]
+    }
+}
+
+# A piece of wire off the clock layers counts as pin access while it ends
+# within the reach below of a pin of its own net, and as routing beyond it. The
+# routed partition's farthest access piece ends 5.6 um from its pin.
+set pin_reach [ord::microns_to_dbu 6.0]
+
+proc reach_from_pins {net x0 y0 x1 y1} {
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    set best ""
+    foreach box $boxes {
+        set reach [expr {max([$box xMin] - $x0, $x1 - [$box xMax], [$box yMin] - $y0, $y1 - [$box yMax], 0)}]
+        if {$best eq "" || $reach < $best} { set best $reach }
+    }
+    return $best
 }
 
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set lengths {}
-set clock_nets 0
 set leaf_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    incr clock_nets
+set off_layer {}
+set farthest 0
+foreach net $clock_nets {
     set kind [expr {[leaf_net $net] ? "leaf" : "trunk"}]
     if {$kind eq "leaf"} { incr leaf_nets }
     set wire [$net getWire]
@@ -62,35 +95,54 @@ foreach net [$block getNets] {
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
-        dict incr lengths "[[$shape getTechLayer] getName] $kind" [$shape getLength]
+        set name [[$shape getTechLayer] getName]
+        dict incr lengths "$name $kind" [$shape getLength]
+        if {$kind eq "leaf" || $name in $clock_layers} continue
+        set reach [reach_from_pins $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set farthest [expr {max($farthest, $reach)}]
+        if {$reach > $pin_reach} {
+            lappend off_layer [list $reach "[$net getName] on $name at ([um [$shape xMin]] [um [$shape yMin]]) ([um [$shape xMax]] [um [$shape yMax]]), [um $reach] um from its pins"]
+        }
     }
 }
-if {$clock_nets == 0} {
-    puts "FAIL clock nets: none found"
-    puts $report "FAIL clock nets: none found"
+set trunk_nets [expr {[llength $clock_nets] - $leaf_nets}]
+if {[llength $clock_nets] == 0 || $trunk_nets == 0} {
+    puts "FAIL clock nets: [llength $clock_nets] found, $trunk_nets above the leaf level"
+    puts $report "FAIL clock nets: [llength $clock_nets] found, $trunk_nets above the leaf level"
     incr failures
 }
 
 set line [format "%-6s %12s %12s" layer "trunk (um)" "leaf (um)"]
-puts $line
-puts $report "clock nets: $clock_nets, $leaf_nets at the leaf level\n$line"
+puts "clock nets: [llength $clock_nets], $trunk_nets above the leaf level\n$line"
+puts $report "clock nets: [llength $clock_nets], $trunk_nets above the leaf level\n$line"
+set trunk_total 0
+set trunk_on_layers 0
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set name [$layer getName]
     set trunk [expr {[dict exists $lengths "$name trunk"] ? [dict get $lengths "$name trunk"] : 0}]
     set leaf  [expr {[dict exists $lengths "$name leaf"]  ? [dict get $lengths "$name leaf"]  : 0}]
+    incr trunk_total $trunk
+    if {$name in $clock_layers} { incr trunk_on_layers $trunk }
     if {$trunk == 0 && $leaf == 0} continue
     set line [format "%-6s %12.1f %12.1f" $name [ord::dbu_to_microns $trunk] [ord::dbu_to_microns $leaf]]
     puts $line
     puts $report $line
 }
+set share [expr {$trunk_total ? 100.0 * $trunk_on_layers / $trunk_total : 0}]
+set off_layer [lsort -real -decreasing -index 0 $off_layer]
+set examples {}
+foreach entry $off_layer { lappend examples [lindex $entry 1] }
+result clock_layers [llength $off_layer] \
+    "pieces of clock wire above the leaf level off [join $clock_layers { and }] beyond [um $pin_reach] um of a pin (farthest [um $farthest] um, [format %.1f $share]% of that wire on [join $clock_layers { and }])" \
+    $examples
 
 # ------------------------------------------------------------------------------
 # Padding of cells with five or more signal pins
 # ------------------------------------------------------------------------------
 # Fill counts as free space; every other cell, taps and macros included, is a
 # neighbour.
-source $::env(PLATFORM_DIR)/openRoad/padded_masters.tcl
+set padded_masters [padded_masters_in_use]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 set rows {}
@@ -127,9 +179,8 @@ result padding [llength $unpadded] "of $padded_cells cells with five or more sig
 # ------------------------------------------------------------------------------
 # A shape is on a reserved track when it overlaps the band of one minimum
 # width around the track's centre.
-source $::env(PLATFORM_DIR)/openRoad/track_reserve.tcl
 set bands {}
-foreach {name axis first period} $track_reserve {
+foreach {name axis first period} [rule_track_reserve] {
     set layer [$tech findLayer $name]
     dict set bands $name [list $axis [ord::microns_to_dbu $first] [ord::microns_to_dbu $period] [expr {[$layer getWidth] / 2}]]
 }

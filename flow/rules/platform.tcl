@@ -15,34 +15,15 @@ file copy $stock $output
 # ------------------------------------------------------------------------------
 # Routing tracks with the chip reserve
 # ------------------------------------------------------------------------------
-# One track in four on M6 and M7 is left out of the grid, so that neither the
-# router nor the grid generator can use it. The reserve repeats every 0.256 um,
-# which divides the 2.304 um partition origin grid.
-set reserve_period 4
-set reserved_index 3
-
-# Each make_tracks call lays tracks in both directions, taking the LEF's pitch
-# for one that it is not given. Every call on M6 and M7 therefore names the
-# stock tracks across the preferred direction too, which repeats them harmlessly,
-# where a default would put a second grid beside the reserved tracks.
-proc tracks_without_reserve {layer axis offset pitch across} {
-    global reserve_period reserved_index
-    set lines {}
-    for {set index 0} {$index < $reserve_period} {incr index} {
-        if {$index == $reserved_index} continue
-        set start [format %.3f [expr {$offset + $index * $pitch}]]
-        set step  [format %.3f [expr {$reserve_period * $pitch}]]
-        lappend lines "make_tracks $layer -${axis}_offset $start -${axis}_pitch $step $across"
-    }
-    return $lines
-}
+# The reserve and the M6 and M7 track lines come from the rule script, which
+# the layout sessions source too.
+source [file join [file dirname [file normalize [info script]]] rules.tcl]
 
 set tracks [open $output/openRoad/make_tracks.tcl w]
 puts $tracks "# Stock tracks, with one track in four on M6 and M7 held back for chip routing"
 puts $tracks "make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080"
 puts $tracks "make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080"
-puts $tracks [join [tracks_without_reserve M7 x 0.016 0.064 "-y_offset 0.016 -y_pitch 0.064"] \n]
-puts $tracks [join [tracks_without_reserve M6 y 0.016 0.064 "-x_offset 0.012 -x_pitch 0.048"] \n]
+puts $tracks [join [rule_track_lines] \n]
 puts $tracks "make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048"
 puts $tracks "make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048"
 puts $tracks "make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036"
@@ -55,16 +36,16 @@ close $tracks
 set reserve [open $output/openRoad/track_reserve.tcl w]
 puts $reserve "# Reserved track centres: layer, axis, first centre and period in um"
 puts $reserve "set track_reserve {"
-puts $reserve "    M6 y [expr {0.016 + $reserved_index * 0.064}] [expr {$reserve_period * 0.064}]"
-puts $reserve "    M7 x [expr {0.016 + $reserved_index * 0.064}] [expr {$reserve_period * 0.064}]"
+foreach {layer axis first period} [rule_track_reserve] { puts $reserve "    $layer $axis $first $period" }
 puts $reserve "}"
 close $reserve
 
 # ------------------------------------------------------------------------------
 # Padded masters
 # ------------------------------------------------------------------------------
-# A core cell with five or more pins other than supplies gets one site of
-# padding on each side. The pin count is read from the cell LEFs.
+# The cells that the padding rule finds by query, listed from the cell LEFs
+# for reference. A core cell with five or more pins other than supplies gets
+# one site of padding on each side.
 proc padded_masters {lef_file} {
     set masters {}
     set channel [open $lef_file]
@@ -93,7 +74,7 @@ proc padded_masters {lef_file} {
                 set name [lindex $words 1]
                 if {$master eq ""} continue
                 if {$name eq $master} {
-                    if {$class eq "CORE" && $pins >= 5} { lappend masters $master }
+                    if {$class eq "CORE" && $pins >= $::rule_padded_pins} { lappend masters $master }
                     set master ""
                 } elseif {$name ne "" && $pin_use ni {POWER GROUND}} {
                     incr pins

@@ -1,6 +1,8 @@
 # ==============================================================================
-# rules.tcl                Layer and padding rules in the flow
+# rules.tcl                Layer, track and padding rules over stock ASAP7
 # ==============================================================================
+# Sourced in every layout session after the stock set-up is read. The rules only
+# take resources away from the stock set-up, so the kit's decks still apply.
 
 # ------------------------------------------------------------------------------
 # Layer plan by level
@@ -27,30 +29,59 @@ proc set_rule_wire_values {level} {
 }
 
 # ------------------------------------------------------------------------------
-# Placement padding
-# ------------------------------------------------------------------------------
-proc padded_masters_in_use {} {
-    source $::env(PLATFORM_DIR)/openRoad/padded_masters.tcl
-    set in_use {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[$master getName] in $padded_masters} { lappend in_use [$master getName] }
-        }
-    }
-    return $in_use
-}
-
-proc apply_padding_rule {} {
-    set_placement_padding -masters [padded_masters_in_use] -left 1 -right 1
-}
-
-# ------------------------------------------------------------------------------
 # Reserved tracks
 # ------------------------------------------------------------------------------
+# One track in four on M6 and M7 is left out of the grid, so that neither the
+# router nor the grid generator can use it. The reserve repeats every 0.256 um,
+# which divides the 2.304 um partition origin grid.
+set rule_reserve_period 4
+set rule_reserved_index 3
+
+# Layer, preferred axis, stock offset and pitch, and the stock tracks across.
+set rule_reserved_layers {
+    M7 x 0.016 0.064 {-y_offset 0.016 -y_pitch 0.064}
+    M6 y 0.016 0.064 {-x_offset 0.012 -x_pitch 0.048}
+}
+
+# Each make_tracks call lays tracks in both directions, taking the LEF's pitch
+# for one that it is not given. Every call on M6 and M7 therefore names the
+# stock tracks across the preferred direction too, which repeats them harmlessly,
+# where a default would put a second grid beside the reserved tracks.
+proc rule_track_lines {} {
+    set lines {}
+    foreach {layer axis offset pitch across} $::rule_reserved_layers {
+        for {set index 0} {$index < $::rule_reserve_period} {incr index} {
+            if {$index == $::rule_reserved_index} continue
+            set start [format %.3f [expr {$offset + $index * $pitch}]]
+            set step  [format %.3f [expr {$::rule_reserve_period * $pitch}]]
+            lappend lines "make_tracks $layer -${axis}_offset $start -${axis}_pitch $step $across"
+        }
+    }
+    return $lines
+}
+
+# Reserved track centres: layer, axis, first centre and period in um.
+proc rule_track_reserve {} {
+    set entries {}
+    foreach {layer axis offset pitch across} $::rule_reserved_layers {
+        lappend entries [list $layer $axis [expr {$offset + $::rule_reserved_index * $pitch}] [expr {$::rule_reserve_period * $pitch}]]
+    }
+    return [concat {*}[lsort -index 0 $entries]]
+}
+
+# Lays M6 and M7 again with the reserve, over the stock set-up's tracks.
+proc apply_track_rule {} {
+    set block [ord::get_db_block]
+    foreach {layer axis offset pitch across} $::rule_reserved_layers {
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        if {$grid ne "NULL"} { odb::dbTrackGrid_destroy $grid }
+    }
+    foreach line [rule_track_lines] { eval $line }
+}
+
 # Centres of the reserved tracks that cross the span from low to high, in um.
 proc reserved_track_centres {layer low high} {
-    source $::env(PLATFORM_DIR)/openRoad/track_reserve.tcl
-    foreach {name axis first period} $track_reserve {
+    foreach {name axis first period} [rule_track_reserve] {
         if {$name ne $layer} continue
         set centres {}
         set index [expr {int(ceil(($low - $first) / $period))}]
@@ -60,4 +91,30 @@ proc reserved_track_centres {layer low high} {
         return $centres
     }
     return {}
+}
+
+# ------------------------------------------------------------------------------
+# Placement padding
+# ------------------------------------------------------------------------------
+# Every core cell with five or more pins other than supplies, scan flops
+# included, gets one site of padding on each side.
+set rule_padded_pins 5
+
+proc padded_masters_in_use {} {
+    set padded {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![string match CORE* [$master getType]]} continue
+            set pins 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} { incr pins }
+            }
+            if {$pins >= $::rule_padded_pins} { lappend padded [$master getName] }
+        }
+    }
+    return $padded
+}
+
+proc apply_padding_rule {} {
+    set_placement_padding -masters [padded_masters_in_use] -left 1 -right 1
 }

@@ -3,7 +3,8 @@
 # ==============================================================================
 # A scan flop abuts a four-input gate, a signal wire runs on the reserved M6
 # track at y = 2.256 um and a supply strap on the reserved M7 track at
-# x = 2.256 um. The layer report must find two unpadded cells and two shapes.
+# x = 2.256 um. The layer report must find two unpadded cells and two shapes,
+# and its clock trunk on M5 is on a clock layer.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
