@@ -153,6 +153,24 @@ asynchronous reset. Each partition gets the core reset through a pipeline
 register at the top and one in the partition, and the top's own logic takes
 its reset delayed by the same stages.
 
+A raw reset clears only the two stages of a synchronizer, which are listed
+below. The stretch counter, the reset pipeline and the port enables have no
+asynchronous clear. They are cleared synchronously while the last stage of
+their synchronizer is low. That stage falls at the assertion, and it gates the
+port enables, the partitions' resets and the top's second pipeline stage, so
+that these act before the next clock edge, as an asynchronous clear did.
+
+============================================= =========== ============= =====================================
+Synchronizer                                  Clock       Cleared by    Feeds
+============================================= =========== ============= =====================================
+``core_sync1``, ``core_sync2``                ``clk``     ``rst_n``     stretch counter, reset pipeline,
+                                                                        ``core_enable``, gating of ``tready``
+                                                                        and of the partitions' resets
+``core_enable_sync1``, ``core_enable_in_cfg`` ``cfg_clk`` ``rst_n``     ``cfg_enable``, gating of ``cfg_ack``
+``cfg_sync1``, ``cfg_sync2``                  ``cfg_clk`` ``cfg_rst_n`` register port reset, ``cfg_enable``,
+                                                                        gating of ``cfg_ack``
+============================================= =========== ============= =====================================
+
 Every core reset is stretched to at least 16 cycles, which covers the reset
 pipeline and the credit round trip, and the top and every partition leave
 reset on the same edge. No credit is then in flight when the credit counters
@@ -173,10 +191,10 @@ Reset         Effect
 ============= ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
-``sN_axis_tready`` and ``cfg_ack`` are forced low by an enable flip-flop that
-the raw reset clears at once, one cycle before the logic enters reset, and are
-released one cycle after the logic leaves reset. ``cfg_ack`` is low while
-either domain is in reset.
+``sN_axis_tready`` and ``cfg_ack`` are forced low at the assertion of the raw
+reset, because the synchronizer stage that gates their enable flip-flop falls
+at once. They are released one cycle after the logic behind them leaves reset.
+``cfg_ack`` is low while either domain is in reset.
 
 4.3 Modes
 ---------
@@ -590,3 +608,12 @@ Level           Outline (um)                   Area (um2)   Derived from
                 329.472 x 110.592                            top logic at 60%,
                                                              section 6.2
 =============== ============================== ============ =========================
+
+The reset synchronizer was changed after the freeze, because the crossings
+check of the top failed its item ``reset/rst_n``: the port enables
+(``core_enable``, ``cfg_enable``) and the stretch stage (``released``) were
+cleared straight from the raw resets, and a raw reset may only reach plain
+two-stage synchronizer chains. These registers are now cleared through the
+synchronizers' last stages (section 4.2). The ports still close at the
+assertion and open on the same cycle as before, so the partition and the
+other RTL are unchanged.

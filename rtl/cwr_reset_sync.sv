@@ -40,18 +40,26 @@ module cwr_reset_sync
 
   assign stretch_done = stretch_count == STRETCH_WIDTH'(STRETCH_CYCLES);
 
+  // Synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_sync1 <= 1'b0;
       core_sync2 <= 1'b0;
+    end else begin
+      core_sync1 <= 1'b1;
+      core_sync2 <= core_sync1;
+    end
+  end
+
+  // Stretch and reset pipeline
+  always_ff @(posedge clk) begin
+    if (!core_sync2) begin
       stretch_count <= '0;
       released <= 1'b0;
       top_pipe <= 1'b0;
       packer_pipe <= '0;
     end else begin
-      core_sync1 <= 1'b1;
-      core_sync2 <= core_sync1;
-      if (core_sync2 && !stretch_done) begin
+      if (!stretch_done) begin
         stretch_count <= stretch_count + STRETCH_WIDTH'(1);
       end
       released <= stretch_done;
@@ -63,28 +71,27 @@ module cwr_reset_sync
   // Second stage of the top's own reset, matching the register that each
   // partition puts behind its reset input.
   always_ff @(posedge clk) begin
-    top_stage <= top_pipe;
+    top_stage <= top_pipe & core_sync2;
   end
 
-  // Scheduler ports close at once on the raw reset and open one cycle after
-  // the logic behind them leaves reset. The enable also reads the cleared
-  // pipeline stage, so a reset pulse shorter than a cycle can't reopen it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Scheduler ports open one cycle after the logic behind them leaves reset
+  always_ff @(posedge clk) begin
+    if (!core_sync2) begin
       core_enable <= 1'b0;
     end else begin
       core_enable <= top_pipe & top_stage;
     end
   end
 
-  // Assertions of the core logic wait until its reset has acted. The second
-  // stage has no reset and can start high, while the first is cleared by the
-  // raw reset before any edge, so both are required.
-  assign core_check_enable = top_pipe & top_stage;
+  // Only the synchronizer sees the raw reset, and its last stage falls with
+  // it. Gating the pipeline outputs with that stage closes the ports and
+  // starts the partitions' reset at the assertion, as an asynchronous clear
+  // would, and covers the cycle before the registers behind are cleared.
+  assign core_check_enable = core_sync2 & top_pipe & top_stage;
 
   assign core_rst_n = test_mode ? rst_n : top_stage;
-  assign packer_rst_n = test_mode ? {CHANNELS{rst_n}} : packer_pipe;
-  assign core_port_enable = core_enable;
+  assign packer_rst_n = test_mode ? {CHANNELS{rst_n}} : packer_pipe & {CHANNELS{core_sync2}};
+  assign core_port_enable = core_enable & core_sync2;
 
   // ==========================================================================
   // Register clock domain
@@ -94,7 +101,6 @@ module cwr_reset_sync
   logic cfg_sync2;
   logic core_enable_sync1;
   logic core_enable_in_cfg;
-  logic either_rst_n;
   logic cfg_enable;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
@@ -118,19 +124,13 @@ module cwr_reset_sync
     end
   end
 
-  // The acknowledge closes on either raw reset and opens once both domains
-  // are out of reset.
-  assign either_rst_n = rst_n & cfg_rst_n;
-
-  always_ff @(posedge cfg_clk or negedge either_rst_n) begin
-    if (!either_rst_n) begin
-      cfg_enable <= 1'b0;
-    end else begin
-      cfg_enable <= cfg_sync2 & core_enable_in_cfg;
-    end
+  // The acknowledge opens once both domains are out of reset, and closes at
+  // once on either raw reset through the last stages of its synchronizers.
+  always_ff @(posedge cfg_clk) begin
+    cfg_enable <= cfg_sync2 & core_enable_in_cfg;
   end
 
   assign cfg_logic_rst_n = test_mode ? cfg_rst_n : cfg_sync2;
-  assign cfg_port_enable = cfg_enable;
+  assign cfg_port_enable = cfg_enable & cfg_sync2 & core_enable_in_cfg;
 
 endmodule
