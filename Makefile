@@ -390,10 +390,15 @@ flat_environment = $(call layout_environment,cwr) TIMING_MODE=$(1) TIMING_CORNER
 	TOP_SPEF=$(abspath $(TOP_FINAL).spef) PARTITION_SPEF=$(abspath $(PARTITION_FINAL).spef)
 
 # One session for each mode and corner: setup at the slow one, hold at the fast.
+# Port delays are referenced as in the top's sign-off run of the same mode and
+# corner, whose resolved constraints the report reads.
+port_delay_sdc = $(BUILD)/signoff/cwr/timing/$(1)/$(if $(filter slow,$(2)),SS,FF)/effective.sdc
+
 define flat_timing_report
-$(HIERARCHY)/timing_$(1)_$(2).rpt: $(FLAT_INPUTS) constraints/cwr_$(1).sdc scripts/flat_timing.tcl
+$(HIERARCHY)/timing_$(1)_$(2).rpt: $(FLAT_INPUTS) constraints/cwr_$(1).sdc scripts/flat_timing.tcl $(call port_delay_sdc,$(1),$(2))
 	mkdir -p $(HIERARCHY)/logs
 	$(call flat_environment,$(1),$(2)) REPORT_FILE=$(abspath $(HIERARCHY))/timing_$(1)_$(2).rpt.new \
+	  PORT_DELAY_SDC=$(abspath $(call port_delay_sdc,$(1),$(2))) \
 	  $(call run_layout,scripts/flat_timing.tcl,$(HIERARCHY)/logs/timing_$(1)_$(2).log)
 	mv $$@.new $$@
 endef
@@ -442,6 +447,7 @@ utilization: $(BUILD)/cwr_packer/reports/utilization.rpt $(BUILD)/cwr/reports/ut
 hierarchy-cases: $(FLAT_INPUTS) $(PLATFORM_DIR)/.built
 	mkdir -p $(HIERARCHY)/cases
 	if ( $(call flat_environment,func,slow) EXTRA_SDC=$(abspath tests/cases/flat_timing_slow_copy.sdc) \
+	     PORT_DELAY_SDC=$(abspath $(call port_delay_sdc,func,slow)) \
 	     REPORT_FILE=$(abspath $(HIERARCHY))/cases/timing.rpt \
 	     $(call run_layout,scripts/flat_timing.tcl,$(HIERARCHY)/cases/timing.log) ) > /dev/null; \
 	  then echo "flat timing passed a slow partition copy"; exit 1; fi
@@ -478,7 +484,8 @@ latency-netlist-case: $(BUILD)/cwr/final/cwr.v $(BUILD)/cwr_packer/final/cwr_pac
 # ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
-# One whole run at a time. The top's run needs the partition's, on the same GDS.
+# The top's run reads the partition's verdict, on the same GDS, so it starts
+# only once the partition's run has ended.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff-cwr_packer signoff-cwr signoff
@@ -494,26 +501,37 @@ power-sources: $(BUILD)/cwr/results/2_pdn.odb scripts/power_sources.py
 signoff-cwr: final-cwr power-sources
 	signoff run signoff/cwr.toml --out $(BUILD)/signoff/cwr -j $(SIGNOFF_CORES)
 
-# Every step of both levels, partition first, goes on after a failure so that
-# all are judged; the summary counts them.
-SIGNOFF_STEPS := final-cwr_packer views-cwr_packer layer-report-cwr_packer image-cwr_packer signoff-cwr_packer \
-                 scan-shift-cwr_packer scan-shift-case \
-                 final-cwr layer-report-cwr image-cwr signoff-cwr scan-shift-cwr handoff \
-                 flat-timing hierarchy-clocks vt-share utilization hierarchy-cases \
-                 latency-netlist latency-netlist-case
+# The partition is built first. Its sign-off run then goes beside the top's
+# build and sign-off, which need only its layout and views. Every step goes on
+# after a failure so that all are judged, and the summary counts them.
+SIGNOFF_FIRST_STEPS     := final-cwr_packer views-cwr_packer
+SIGNOFF_PARTITION_STEPS := signoff-cwr_packer layer-report-cwr_packer image-cwr_packer \
+                           scan-shift-cwr_packer scan-shift-case scan-chain-order-case
+SIGNOFF_TOP_STEPS       := final-cwr layer-report-cwr image-cwr partition-signoff-ended signoff-cwr scan-shift-cwr handoff \
+                           flat-timing hierarchy-clocks vt-share utilization hierarchy-cases \
+                           latency-netlist latency-netlist-case
+PARTITION_SIGNOFF_CORES ?= 6
+
+.PHONY: partition-signoff-ended
+partition-signoff-ended:
+	@for second in $$(seq 0 10 7200); do test -f $(BUILD)/signoff/steps/partition.ended && exit 0; sleep 10; done; \
+	echo "the partition's sign-off run had not ended after two hours"; exit 1
 
 signoff:
 	@mkdir -p $(BUILD)/signoff/steps
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/steps/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/signoff/steps/$$step.log; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
+	@start=$$(date +%s); \
+	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/signoff/steps $(SIGNOFF_FIRST_STEPS) > $(BUILD)/signoff/steps/first.out; first_failed=$$?; \
+	cat $(BUILD)/signoff/steps/first.out; \
+	rm -f $(BUILD)/signoff/steps/partition.ended; \
+	( MAKE="$(MAKE) SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES)" scripts/run_steps.sh $(BUILD)/signoff/steps \
+	  $(SIGNOFF_PARTITION_STEPS) > $(BUILD)/signoff/steps/partition.out; status=$$?; \
+	  touch $(BUILD)/signoff/steps/partition.ended; exit $$status ) & partition=$$!; \
+	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/signoff/steps $(SIGNOFF_TOP_STEPS) > $(BUILD)/signoff/steps/top.out; top_failed=$$?; \
+	wait $$partition; partition_failed=$$?; \
+	cat $(BUILD)/signoff/steps/partition.out $(BUILD)/signoff/steps/top.out; \
+	failed=$$((first_failed + partition_failed + top_failed)); \
+	total=$(words $(SIGNOFF_FIRST_STEPS) $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS)); \
+	echo "$$((total - failed)) passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
@@ -559,7 +577,7 @@ check-cases:
 CI_SLOW_STEPS     := signoff-inputs-cwr
 CI_COVERAGE_STEPS := coverage-cwr_packer coverage-cwr
 CI_FAST_STEPS     := signoff-inputs-cwr_packer place-cwr_packer equivalence-cwr_packer \
-                     early-cwr_packer early-cwr check-floorplan check-floorplan-case \
+                     early-cwr_packer early-cwr check-floorplan check-floorplan-case layer-report-case \
                      latency-check reset-x-check check-cases
 
 .PHONY: ci

@@ -410,7 +410,32 @@ North margin                    329.472 to 608.256      235.008 to 239.616      
 
 The south channel carries the crossbar buses and table links of ``u_packer0``
 to ``u_packer3``, and the middle channel those of ``u_packer4`` and
-``u_packer5``. Codeword buses leave each partition's west edge and run through
+``u_packer5``.
+
+The south channel's mouth, where it leaves the top logic at x = 71.4 um, is
+the most crowded cut of the top. Its tracks and the nets that cross it in the
+routed top of the first whole sign-off run are listed below. The horizontal
+layers give 685 tracks in the channel's 11.52 um, of which global routing
+counts 440 once its adjustments, cells and supply straps are taken off.
+
+============================ ========== ============================================
+Layer                        Tracks     Use
+============================ ========== ============================================
+M2                           320        cell pins and short links, 228 nets cross
+M4                           240        204 nets cross
+M6                           125        135 free tracks less 10 supply straps,
+                                        113 nets cross
+Global routing capacity      440        20 gcells of 0.57 um
+============================ ========== ============================================
+
+The demand is 545 nets: 226 bits of table read data from ``u_packer0`` to
+``u_packer3``, 162 crossbar bits, 78 table write, address and handshake bits,
+46 scan nets and 33 others. Global routing places all 545 in the mouth, 24%
+over its adjusted capacity, because the only other way east is the middle
+channel. Detailed routing cannot fit them, and leads about 30 nets up over
+``u_packer0`` on M7 and back through the middle channel, 300 um of wire for
+70 um of distance, which is the cause of the top's slew misses (run record
+9). Codeword buses leave each partition's west edge and run through
 the vertical channels and the middle channel to the notch. Tap cells and the
 top's own M6 straps keep 1.08 um from every partition.
 
@@ -424,7 +449,10 @@ Scheduler               west edge of the long arm        M4    up to 2 um below 
                                                                arm's top
 Register                south edge                       M5    under the top logic
 Test                    south edge                       M5    from the top logic to 8 um
-                                                               short of the inner corner
+                                                               short of the inner corner;
+                                                               those of ``u_packer2`` to
+                                                               ``u_packer5`` from 8 um past
+                                                               it to the east end
 ``clk``, ``rst_n``      south edge, below the inner      M5    within 4 um of the inner
                         corner                                 corner
 Codeword, strobe        notch, south and east edges      M5,   encoder pin order

@@ -23,7 +23,9 @@ proc report_stage {stage} {
     set figures [dict merge [cell_summary] [list \
         setup_wns_ps [worst_slack -max -corner slow] \
         setup_tns_ps [total_negative_slack -max -corner slow] \
-        hold_wns_ps  [worst_slack -min -corner fast]]]
+        hold_wns_ps  [worst_slack -min -corner fast] \
+        slew_violations [sta::max_slew_violation_count] \
+        cap_violations  [sta::max_capacitance_violation_count]]]
     set out [open $file w]
     puts $out "stage $stage"
     dict for {name value} $figures {
@@ -31,6 +33,7 @@ proc report_stage {stage} {
     }
     close $out
     report_checks -path_delay max -corner slow -group_path_count 5 -format full >> $file
+    report_check_types -max_slew -max_capacitance -violators >> $file
     report_checks -path_delay min -corner fast -group_path_count 5 -format full >> $file
     puts "report $stage: $figures"
     return $figures

@@ -131,13 +131,32 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins on the outer edges
 # ------------------------------------------------------------------------------
 # Scheduler ports on the west edge of the long arm; register port, test ports
-# and the core clock and reset along the south edge, the last below the inner
-# corner.
+# and the core clock and reset along the south edge, the clock and reset below
+# the inner corner.
 set logic_end [expr {$logic_units * $unit}]
 set_io_pin_constraint -pin_names [ports_matching $scheduler_patterns]  -region left:0-[expr {$long_arm - 2}]
 set_io_pin_constraint -pin_names [ports_matching $register_patterns]   -region bottom:0-$logic_end
-set_io_pin_constraint -pin_names [ports_matching $test_patterns]       -region bottom:$logic_end-[expr {$notch_width - 8}]
 set_io_pin_constraint -pin_names [ports_matching $core_clock_patterns] -region bottom:[expr {$notch_width - 4}]-[expr {$notch_width + 4}]
+
+# Scan ports that reach only partitions east of the inner corner stand east
+# of the clock, below them. From the west range their wires crossed up to
+# 300 um of the long arm and missed setup in func (run record 10).
+set east_test {}
+set west_test {}
+foreach name [ports_matching $test_patterns] {
+    set blocks 0
+    set west 0
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} { set west 1; continue }
+        incr blocks
+        if {[lindex [$inst getOrigin] 0] < [ord::microns_to_dbu $notch_width]} { set west 1 }
+    }
+    if {$blocks && !$west} { lappend east_test $name } else { lappend west_test $name }
+}
+puts "test ports: [llength $west_test] west of the inner corner, [llength $east_test] east"
+set_io_pin_constraint -pin_names $west_test -region bottom:$logic_end-[expr {$notch_width - 8}]
+set_io_pin_constraint -pin_names $east_test -region bottom:[expr {$notch_width + 8}]-[expr {$die_width - 2}]
 
 set codeword_ports {}
 for {set channel 0} {$channel < 6} {incr channel} {
@@ -146,7 +165,7 @@ for {set channel 0} {$channel < 6} {incr channel} {
     lappend codeword_ports $group
 }
 # Codeword ports go to the notch below; place_pins only parks them here.
-set_io_pin_constraint -pin_names [concat {*}$codeword_ports $strobe_port] -region bottom:[expr {$notch_width + 8}]-[expr {$die_width - 2}]
+set_io_pin_constraint -pin_names [concat {*}$codeword_ports $strobe_port] -region top:[expr {$notch_width + 8}]-[expr {$die_width - 2}]
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2
 
 # ------------------------------------------------------------------------------
