@@ -594,3 +594,20 @@ ci:
 	total=$$(( $(words $(CI_SLOW_STEPS) $(CI_COVERAGE_STEPS) $(CI_FAST_STEPS)) )); \
 	echo "$$((total - failed)) passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Cell counts
+# ------------------------------------------------------------------------------
+define cell_count_report
+$(BUILD)/$(1)/reports/cell_count.rpt: $(BUILD)/$(1)/results/9_final.odb scripts/cell_count.tcl
+	mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	$(call layout_environment,$(1)) REPORT_INPUT=$(abspath $(BUILD))/$(1)/results/9_final.odb \
+	  REPORT_FILE=$(abspath $(BUILD))/$(1)/reports/cell_count.rpt.new \
+	  $(call run_layout,scripts/cell_count.tcl,$(BUILD)/$(1)/logs/cell_count.log)
+	mv $$@.new $$@
+	cat $$@
+
+.PHONY: cell-count-$(1)
+cell-count-$(1): $(BUILD)/$(1)/reports/cell_count.rpt
+endef
+$(foreach level,cwr_packer cwr,$(eval $(call cell_count_report,$(level))))

@@ -516,6 +516,81 @@ the top's free M6 tracks. The layer report of each routed database gives clock
 wire by layer, the padded cells that lack a free site on either side and the
 shapes on reserved tracks, and the last two must be zero.
 
+6.4 Cell count of the top level
+-------------------------------
+
+The top level was planned at 16,000 cells of its own. Its synthesis gives
+28,954 standard cells beside the six partitions, and its routed database holds
+47,731. The plan therefore takes the top at 29,000 synthesized cells and about
+48,000 placed, and the block at 149,000 synthesized cells in all. The
+floorplan does not move, since section 6.2 sizes the top-logic region from the
+synthesized netlist itself. The sign-off ceiling of 32,000 synthesized cells,
+twice the old plan, is kept, and the current netlist lies 9.5% under it.
+
+The synthesized netlist is flat, and only its registers keep the names of
+their units. The count by unit below therefore comes from a second synthesis
+of the same RTL and constraints in which every module is kept while logic is
+still optimised across the borders. It gives 28,899 cells, 55 fewer than the
+flat netlist, with the same 5,304 registers and 222 clock gates. Cells that
+the optimisation leaves between units are counted as glue.
+
+====================== ======== ======= ========== =========== ========
+Unit                   Cells    Share   Registers  Clock gates Logic
+====================== ======== ======= ========== =========== ========
+``cwr_alloc``            14,626   50.6%      1,330          36   13,260
+``cwr_regs``              5,971   20.7%      2,034         147    3,790
+``cwr_ingress`` x4        3,789   13.1%      1,356          24    2,409
+``cwr_xbar``              1,883    6.5%        384           6    1,493
+``cwr_rba``                 158    0.5%         96           8       54
+``cwr_cfg_port``            158    0.5%         83           1       74
+``cwr_reset_sync``           43    0.1%         21           0       22
+Glue between units        2,271    7.9%          0           0    2,271
+Total                    28,899  100.0%      5,304         222   23,373
+====================== ======== ======= ========== =========== ========
+
+The allocator and the register file alone take 20,597 cells, more than the
+whole old plan. The allocator forms the charge of each port's next frame on
+every channel in one cycle, which takes 24 products of the 11-bit length and
+an 8-bit cost (19-bit multipliers), beside 24 capacity counters of 21 bits
+whose adders also admit each charge, and the 4x6 round-robin arbiter. The
+register file holds the cost table (6 channels x 16 profiles x 8 bits) and the
+reload values (24 x 20 bits) in flip-flops, with the status counters and the
+table link, 2,034 registers behind one read multiplexer. Each ingress port
+(947 cells) keeps the six costs of its frame's profile, looked up from that
+table. The crossbar, with its six 4:1 multiplexers, launch registers and
+credit counters, takes 1,883 cells.
+
+The layout adds 18,777 cells. The routed database of the top, counted by kind
+with the project's cell-count script, is listed below. Cells are told apart by
+the names that each layout step gives them, and otherwise by master.
+
+============================== ========= ========= ==========
+Kind                           Cells     Share     Area (um2)
+============================== ========= ========= ==========
+Logic, registers                   5,304    11.1%     1,941.6
+Logic, combinational              23,154    48.5%     2,559.9
+Logic, restructured in repair        267     0.6%        30.9
+Logic, tie cells                       4     0.0%         0.2
+Port buffers                       1,096     2.3%        79.5
+Repair buffers                    13,400    28.1%     1,243.6
+Hold buffers                       3,557     7.5%       279.4
+Clock buffers                        727     1.5%       110.3
+Clock gates                          222     0.5%        99.6
+Cells counted                     47,731   100.0%     6,345.1
+Tap cells                          7,904                230.5
+Fill cells                       694,168             19,927.2
+============================== ========= ========= ==========
+
+Repair buffers are the largest addition, and 11,617 of them repair slew. Of
+these, 6,580 stand in the channels, on the crossbar, table-link and codeword
+nets that run up to 500 um to the partitions, and 5,037 in the top-logic
+region, where synthesis leaves 21 nets of up to 127 register pins each for
+layout to buffer. The rest are 1,713 buffers of timing repair and 70 on long
+wires. Of the hold buffers, 3,390 stand in the top-logic region. Placement
+puts 1,096 port buffers on the 1,098 port bits. Fill and tap cells are not
+counted, and the flow places no decap cells. The stage reports give 47,727
+cells, since they leave out the four tie cells.
+
 7 Power
 =======
 
