@@ -40,9 +40,10 @@ endef
 # ------------------------------------------------------------------------------
 # Place and route: laypnr
 # ------------------------------------------------------------------------------
+# The routed top's repair uses the router's own command, kept in a hook.
 # $(call run_layout,SCRIPT,LOG)
 define run_layout
-	laypnr -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	ROUTE_REPAIR_HOOK=$(abspath tools/route_repair.tcl) laypnr -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
 
