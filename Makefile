@@ -103,7 +103,7 @@ $(BUILD)/$(1)/results/6_groute.odb: $(BUILD)/$(1)/results/5_eco.odb flow/$(1)/gr
 $(BUILD)/$(1)/results/7_droute.odb: $(BUILD)/$(1)/results/6_groute.odb flow/$(1)/droute.tcl
 	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/droute.tcl,$(BUILD)/$(1)/logs/7_droute.log)
 
-$(BUILD)/$(1)/results/8_route_eco.odb: $(BUILD)/$(1)/results/7_droute.odb flow/$(1)/route_eco.tcl
+$(BUILD)/$(1)/results/8_route_eco.odb: $(BUILD)/$(1)/results/7_droute.odb flow/$(1)/route_eco.tcl tools/route_repair.tcl
 	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/route_eco.tcl,$(BUILD)/$(1)/logs/8_route_eco.log)
 
 $(BUILD)/$(1)/results/9_final.odb: $(BUILD)/$(1)/results/8_route_eco.odb flow/$(1)/final.tcl

@@ -15,9 +15,7 @@ report_stage 8_route_eco_before
 # ------------------------------------------------------------------------------
 # Nets left in violation
 # ------------------------------------------------------------------------------
-# Markers between a port on the notch and the notch itself are the router's
-# own count (the die outside the L is an obstruction to it) and no wire mends
-# them. Nets that meet each other are routed again from fresh guides.
+# Nets that meet each other are routed again from fresh guides.
 proc nets_in_violation {report} {
     set names {}
     set file [open $report]
@@ -45,20 +43,11 @@ if {[llength $rerouted]} {
 # ------------------------------------------------------------------------------
 # Repair of what routing left
 # ------------------------------------------------------------------------------
-# Only a miss opens the routes again, since each detailed route of the touched
-# nets costs minutes. Repair here has so far found nothing to gain (run 7).
-set setup_miss [expr {[worst_slack -max -corner slow] < 0}]
-set hold_miss  [expr {[worst_slack -min -corner fast] < 0}]
-if {$setup_miss || $hold_miss} {
-    global_route -start_incremental
-    if {$setup_miss} { repair_timing -setup -repair_tns 100 }
-    unset_dont_use {HB*}
-    if {$hold_miss} { repair_timing -hold -hold_margin $routed_hold_margin }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/8_route_eco_drc.rpt \
-        -bottom_routing_layer M2 -top_routing_layer [rule_layer $::env(DESIGN_NAME) top] -verbose 1
-}
+# A repair followed by a reroute of the touched nets lost 28 to 80 ps of setup
+# on this top, so each round of repair is kept only where it gains (run
+# record 9).
+source $::env(ROUTE_REPAIR_HOOK)
+repair_routed_design $routed_hold_margin [rule_layer $::env(DESIGN_NAME) top]
 
 save_stage 8_route_eco
 
