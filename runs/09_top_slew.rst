@@ -53,10 +53,19 @@ changed nothing at global route (usage stayed at 532 against 265 tracks) and
 made detailed routing slower. The repair on routed data closed some pins and
 opened others on the same detours. None of the three is kept.
 
-The detours can only go by lowering the demand at the mouth. The table read
-data (226 of the 545 nets) is the largest share. It is read by the register
-port through a handshake and has time to spare, so it could take the middle
-channel, or be combined per bit in the south channel before it reaches the
-top logic. Both need either a per-net route rule or a placement of the read
-multiplexer near the partitions, and neither was tried. The slew row stays in
-the pending list with the release run's figure.
+A fourth route, with the east scan ports of record 10 and the flow's global
+route unchanged, ended detailed routing at -68.9 ps and 21 slew pins, its
+worst paths again crossbar and table nets that went round the mouth. The
+figures of these runs spread widely from one placement to the next, so none
+of the changes can be credited with less than some 50 ps.
+
+The route repair stage keeps the rounds of repair on routed data, which never
+lose since each round is taken back where it does, and drops the plain repair
+and reroute that lost 28 to 80 ps. The detours can only go by lowering the
+demand at the mouth. The table read data (226 of the 545 nets) is the largest
+share. It is read by the register port through a handshake and has time to
+spare, so it could take the middle channel, or be combined per bit in the
+south channel before it reaches the top logic. Both need either a per-net
+route rule or a placement of the read multiplexer near the partitions, and
+neither was tried. The slew row stays in the pending list with the release
+run's figure.
