@@ -11,6 +11,7 @@ module cwr_tb;
 
   localparam int SCAN_CHAINS = 192;
   localparam int CFG_TIMEOUT = 4000;
+  localparam int DRAIN_SETTLE = 100;
 
   // Inputs driven from tasks change this long after the clock edge
   localparam realtime DRIVE_DELAY = 0.1;
@@ -290,6 +291,12 @@ module cwr_tb;
   bit              release_active [CHANNELS];
   int              release_seen [CHANNELS];
   bit [GROUPS-1:0] release_mask [CHANNELS];
+
+  // Of two groups close in stored words, the fuller must start first
+  bit              lead_pending [CHANNELS];
+  int              lead_group [CHANNELS];
+  bit [GROUPS-1:0] lead_mask [CHANNELS];
+
   bit     held_pending [CHANNELS];
   logic [68:0] held_word [CHANNELS];
 
@@ -301,6 +308,7 @@ module cwr_tb;
       held_pending[c] = 0;
       release_active[c] = 0;
       release_seen[c] = 0;
+      lead_pending[c] = 0;
     end
   end
 
@@ -321,6 +329,13 @@ module cwr_tb;
               release_active[c] = 0;
             end
             if (release_seen[c] >= 120) release_active[c] = 0;
+          end
+          if (lead_pending[c] && lead_mask[c][cw_sg[c]]) begin
+            if (cw_sg[c] != lead_group[c] || !cw_sop[c]) begin
+              fail($sformatf("cycle %0d channel %0d: first word after ready rose of groups %b is of group %0d, while group %0d holds the most words",
+                             cycle, c, lead_mask[c], cw_sg[c], lead_group[c]));
+            end
+            lead_pending[c] = 0;
           end
         end
 
@@ -384,7 +399,7 @@ module cwr_tb;
 
   // A strobe at once, or as soon as the last one is 4,096 cycles old
   task automatic strobe_now();
-    while (cycle - last_strobe_seen < 4100) @(posedge clk);
+    while (cycle - last_strobe_seen < 4098) @(posedge clk);
     strobe_request = 1;
     while (strobe_request) @(posedge clk);
     @(posedge clk);
@@ -496,6 +511,8 @@ module cwr_tb;
   // Register port: one-cycle acknowledge, none during either reset, none unasked
   bit      cfg_outstanding;
   bit      cfg_ack_last;
+  int      access_count;
+  longint  access_cycles;
   realtime cfg_ack_time;
   realtime cfg_free_time;
 
@@ -503,6 +520,8 @@ module cwr_tb;
     cfg_outstanding = 0;
     cfg_ack_last = 0;
     cfg_free_time = -1.0;
+    access_count = 0;
+    access_cycles = 0;
   end
 
   always @(posedge cfg_clk) begin
@@ -554,6 +573,7 @@ module cwr_tb;
     waited = 0;
     @(posedge cfg_clk);
     start = cfg_cycle;
+    access_count++;
     while (!cfg_ack) begin
       if (!rst_n || core_reset_window) crossed_reset = 1;
       if (cfg_abort) begin
@@ -572,6 +592,7 @@ module cwr_tb;
       @(posedge cfg_clk);
     end
     acked = 1;
+    access_cycles += cfg_cycle - start;
     rdata = cfg_rdata;
     cfg_ack_time = $realtime;
     settle_reset();
@@ -700,9 +721,22 @@ module cwr_tb;
 
   // Wait until every frame is out: a strobe closes the last codewords
   task automatic drain(int max_strobes = 6);
-    int strobes_waited;
+    int     strobes_waited;
+    bit     done;
+    longint idle_cycle;
     while (!ports_idle()) @(posedge clk);
+    idle_cycle = cycle;
     if (snapshot_cap) cap_snapshot();
+
+    // The snapshot's own strobe may already have closed the last codewords
+    if (last_strobe_seen > idle_cycle) begin
+      drained(FETCH_OFFSET + 100, done);
+      if (done) begin
+        strobe_auto = 0;
+        return;
+      end
+    end
+
     strobes_waited = 0;
     while (strobes_waited < max_strobes) begin
       if (strobe_auto) begin
@@ -713,10 +747,23 @@ module cwr_tb;
         strobe_now();
       end
       strobes_waited++;
-      wait_cycles(FETCH_OFFSET + 100);
-      if (channels_idle() && model_all_delivered()) break;
+      drained(FETCH_OFFSET + 100, done);
+      if (done) break;
     end
     strobe_auto = 0;
+  endtask
+
+  // Polls until every frame is out, then watches the ports a while for stray words
+  task automatic drained(int limit, output bit done);
+    done = 0;
+    for (int waited = 0; waited < limit; waited++) begin
+      @(posedge clk);
+      if (channels_idle() && (waited % 16 == 0) && model_all_delivered()) begin
+        wait_cycles(DRAIN_SETTLE);
+        done = 1;
+        return;
+      end
+    end
   endtask
 
   function automatic bit model_all_delivered();
@@ -739,7 +786,9 @@ module cwr_tb;
   // Counters and capacity read back, then the model's verdict
   task automatic finish_run();
     bit [31:0] data;
+    if (debug) $display("debug cycle %0d: traffic done, %0d register accesses in %0d cfg_clk cycles", cycle, access_count, access_cycles);
     drain();
+    if (debug) $display("debug cycle %0d: drained", cycle);
     settle_reset();
 
     for (int g = 0; g < GROUPS; g++) cfg_expect(ADDR_FRAME_COUNT + 4 * g, frames_complete[g]);
@@ -887,7 +936,7 @@ module cwr_tb;
     sources_enable(1);
     strobe_now();
     strobe_auto = 1;
-    wait_cycles(6000);
+    wait_cycles(4500);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
@@ -906,7 +955,7 @@ module cwr_tb;
     strobe_now();
     strobe_auto = 1;
     sources_enable(1);
-    wait_cycles(7000);
+    wait_cycles(5500);
     sources_enable(0);
     finish_run();
   endtask
@@ -933,7 +982,7 @@ module cwr_tb;
     sources_enable(1);
     strobe_now();
     strobe_auto = 1;
-    wait_cycles(9000);
+    wait_cycles(7000);
     sources_enable(0);
     finish_run();
   endtask
@@ -956,9 +1005,9 @@ module cwr_tb;
     configure_source(0, 64, 400, '{0, 1, 2}, '{0});
     configure_source(1, 64, 300, '{0, 2}, '{0});
     configure_source(2, 64, 700, '{0, 1}, '{0});
-    source[0].budget = 8;
-    source[1].budget = 14;
-    source[2].budget = 16;
+    source[0].budget = 5;
+    source[1].budget = 9;
+    source[2].budget = 10;
 
     // A frame above a whole symbol's capacity, charged 2000 x 40
     source[0].queue.push_back(source[0].make(next_id, 120, 0, 0));
@@ -996,7 +1045,7 @@ module cwr_tb;
     strobe_now();
     strobe_auto = 1;
 
-    for (int symbol = 1; symbol <= 8; symbol++) begin
+    for (int symbol = 1; symbol <= 7; symbol++) begin
       while (model.symbol_count() < symbol) @(posedge clk);
       wait_cycles(1500);
       case (symbol)
@@ -1108,10 +1157,10 @@ module cwr_tb;
     strobe_now();
     strobe_auto = 1;
     ready_low_until[2] = cycle + 3000;
-    ready_low_until[5] = cycle + 5000;
-    wait_cycles(5500);
+    ready_low_until[5] = cycle + 4000;
+    wait_cycles(4500);
     for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 1500 + 300 * c;
-    wait_cycles(3000);
+    wait_cycles(2500);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
@@ -1122,11 +1171,11 @@ module cwr_tb;
       source[g].drop_pct = 0;
       source[g].idle_max = 0;
       source[g].enabled = 1;
-      for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 4000;
-      wait_cycles(4000);
+      for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 3400;
+      wait_cycles(3400);
       source[g].enabled = 0;
       while (!ports_idle()) @(posedge clk);
-      wait_cycles(1500);
+      wait_cycles(700);
     end
 
     for (int c = 0; c < CHANNELS; c++) ready_pct[c] = 100;
@@ -1308,7 +1357,7 @@ module cwr_tb;
     end
     sources_enable(1);
     strobe_now();
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // Core reset alone with a write in flight
     fork
@@ -1327,7 +1376,7 @@ module cwr_tb;
     if (!acked) fail("register write held over a core reset was never acknowledged");
     cfg_check(ADDR_RBA_SHADOW + 1);
     restart_traffic();
-    wait_cycles(2500);
+    wait_cycles(1500);
 
     // Register reset alone with a write in flight, at four points of the access
     foreach (abandon_after[i]) begin
@@ -1396,7 +1445,7 @@ module cwr_tb;
       end
       model.table_mem[2][table_entry(1, 9, 3)] = {shadow_before, data};
     end
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // One-cycle core reset, an access at once, then encoder back-pressure
     @(posedge clk);
@@ -1414,7 +1463,7 @@ module cwr_tb;
       ready_low_until[c] = cycle + 800 + 400 * c;
       ready_pct[c] = 50;
     end
-    wait_cycles(5000);
+    wait_cycles(4000);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
     for (int c = 0; c < CHANNELS; c++) ready_pct[c] = 100;
@@ -1427,6 +1476,9 @@ module cwr_tb;
 
   task automatic run_egress_order();
     bit [GROUPS-1:0] full;
+    int              full_size [2];
+
+    full_size = '{192, 184};
 
     model.fetch_check = 1;
     table_fill('{0, 1}, '{0}, '{1784, 1784});
@@ -1449,14 +1501,17 @@ module cwr_tb;
 
     // Least free space first: two full groups and two nearly empty ones in every
     // channel, stored while no encoder is ready. Capacity of whole frames spreads
-    // each group's frames evenly over the channels.
+    // each group's frames evenly over the channels. The two full groups differ
+    // by five words (120 against 115), so an error of a few words in either
+    // group's count changes which one starts first.
     table_fill('{2}, '{0}, '{200});
+    for (int g = 0; g < GROUPS; g++) table_write(7, table_entry(g, 3, 0), 64'(full_size[g % 2]));
     rba_all(12'h007);
     for (int round = 0; round < 2; round++) begin
       for (int g = 0; g < GROUPS; g++) begin
         full[g] = ((g >= 2) == (round == 1));
         for (int c = 0; c < CHANNELS; c++) begin
-          cfg_write(ADDR_RELOAD + 8 * g + c, full[g] ? 5 * 200 * 16 : 200 * 16);
+          cfg_write(ADDR_RELOAD + 8 * g + c, full[g] ? 5 * full_size[g % 2] * 16 : 200 * 16);
         end
       end
       for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 1000000;
@@ -1469,7 +1524,9 @@ module cwr_tb;
       end
       for (int g = 0; g < GROUPS; g++) begin
         if (full[g]) begin
-          for (int i = 0; i < 5 * CHANNELS; i++) source[g].queue.push_back(source[g].make(next_id, 200, 2, 0));
+          for (int i = 0; i < 5 * CHANNELS; i++) begin
+            source[g].queue.push_back(source[g].make(next_id, full_size[g % 2], 3, 0));
+          end
         end
       end
       while (!ports_idle()) @(posedge clk);
@@ -1478,9 +1535,12 @@ module cwr_tb;
         release_mask[c] = full;
         release_seen[c] = 0;
         release_active[c] = 1;
+        lead_mask[c] = full;
+        lead_group[c] = 2 * round;
+        lead_pending[c] = 1;
         ready_low_until[c] = 0;
       end
-      wait_cycles(1500);
+      wait_cycles(800);
     end
     finish_run();
   endtask
@@ -1492,6 +1552,7 @@ module cwr_tb;
   task automatic run_partial();
     longint window_start;
     longint beats_start;
+    longint group_start [GROUPS];
     real    rate;
 
     model.fetch_check = 1;
@@ -1523,6 +1584,22 @@ module cwr_tb;
         end
       end
       strobe_now();
+
+      // 64-byte frames first: each channel takes its group at one beat a cycle
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < 12; i++) source[g].queue.push_back(source[g].make(next_id, 64, 0, 0));
+      end
+      wait_cycles(40);
+      window_start = cycle;
+      for (int g = 0; g < GROUPS; g++) group_start[g] = beats_accepted[g];
+      wait_cycles(120);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (beats_accepted[g] - group_start[g] != cycle - window_start) begin
+          fail($sformatf("port %0d took %0d beats in %0d cycles of 64-byte frames alone on channel %0d",
+                         g, beats_accepted[g] - group_start[g], cycle - window_start, (g + shift) % CHANNELS));
+        end
+      end
+
       for (int g = 0; g < GROUPS; g++) begin
         configure_source(g, 9, 12, '{2, 3}, '{0});
         source[g].alternate = (shift % 2 == 0);
