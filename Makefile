@@ -507,7 +507,8 @@ signoff-cwr: final-cwr power-sources
 SIGNOFF_FIRST_STEPS     := final-cwr_packer views-cwr_packer
 SIGNOFF_PARTITION_STEPS := signoff-cwr_packer layer-report-cwr_packer image-cwr_packer \
                            scan-shift-cwr_packer scan-shift-case scan-chain-order-case
-SIGNOFF_TOP_STEPS       := final-cwr layer-report-cwr image-cwr partition-signoff-ended signoff-cwr scan-shift-cwr handoff \
+SIGNOFF_TOP_STEPS       := final-cwr layer-report-cwr image-cwr partition-signoff-ended signoff-cwr ir-flat ir-flat-case \
+                           cell-count-cwr scan-shift-cwr handoff \
                            flat-timing hierarchy-clocks vt-share utilization hierarchy-cases \
                            latency-netlist latency-netlist-case
 PARTITION_SIGNOFF_CORES ?= 6
@@ -611,3 +612,30 @@ $(BUILD)/$(1)/reports/cell_count.rpt: $(BUILD)/$(1)/results/9_final.odb scripts/
 cell-count-$(1): $(BUILD)/$(1)/reports/cell_count.rpt
 endef
 $(foreach level,cwr_packer cwr,$(eval $(call cell_count_report,$(level))))
+
+# ------------------------------------------------------------------------------
+# Flat static drop
+# ------------------------------------------------------------------------------
+# The top's grid with each partition's current spread along its M6 pins, plus
+# the partition's own drop, held to the block's 2% on each rail. It reads the
+# power of both sign-off runs.
+IR_FLAT_POWER     ?= $(BUILD)/signoff/cwr/power/instances.tsv
+IR_FLAT_PARTITION ?= $(BUILD)/signoff/cwr_packer/report.json
+IR_FLAT_CASE      := tests/cases/ir_flat_weak_grid
+
+.PHONY: ir-flat ir-flat-case
+ir-flat: $(BUILD)/cwr/results/9_final.odb
+	mkdir -p $(BUILD)/ir-flat
+	python3 scripts/ir_flat.py --def $(BUILD)/cwr/results/9_final.def --lef $(cwr_BLOCK_LEFS) \
+	  --instances $(IR_FLAT_POWER) --partition-report $(IR_FLAT_PARTITION) --sources signoff/cwr.toml \
+	  --report $(BUILD)/ir-flat/cwr.rpt
+
+# The check must reject a grid whose M7 runs reach 20 um to one M8 strap.
+ir-flat-case:
+	mkdir -p $(BUILD)/cases
+	if python3 scripts/ir_flat.py --def $(IR_FLAT_CASE)/top.def --lef $(IR_FLAT_CASE)/partition.lef \
+	     --instances $(IR_FLAT_CASE)/instances.tsv --partition-report $(IR_FLAT_CASE)/partition_report.json \
+	     --sources $(IR_FLAT_CASE)/sources.toml --report $(BUILD)/cases/ir_flat.rpt > /dev/null; \
+	  then echo "the flat drop check passed a weak grid"; exit 1; fi
+	grep -q '^FAIL drop/' $(BUILD)/cases/ir_flat.rpt
+	grep -E '^(PASS|FAIL)' $(BUILD)/cases/ir_flat.rpt

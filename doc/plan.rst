@@ -597,12 +597,17 @@ cells, since they leave out the four tie cells.
 The block has one power domain, with the nets ``VDD`` and ``VSS``. Each
 partition carries its own grid up to M6, with its supply pins on M6. The top
 adds M7 landing straps and an M8 and M9 mesh, fed at a bump array. The straps
-on M6 and M7 are one track wide and stand on free tracks, power on the first
-track after a reserved one and ground two tracks further, 0.272 and 0.400 um
-past each grid line. The grid generator places no via on a strap of minimum
-width, and a wider strap would break spacing to a wire on the reserved track
-beside it, so the flow draws these straps itself and joins them with
-single-cut vias. A via is placed only where its metal lies inside both shapes.
+on M6, and the top's M7 straps outside the partitions, are one track wide and
+stand on free tracks, power on the first track after a reserved one and
+ground two tracks further, 0.272 and 0.400 um past each grid line. The grid
+generator places no via on a strap of minimum width, and a wider strap there
+would break spacing to a wire on the reserved track beside it, so the flow
+draws these straps itself and joins them with single-cut vias. Over each
+partition the top's M7 straps instead fill the three free tracks of one
+reserve group, at 0.16 um, a width of the layer's table. The reserved tracks
+on either side stay empty, and a wire on the next group's first track keeps
+0.096 um from the strap, above the 0.072 um that wide M7 needs. A via is
+placed only where its metal lies inside both shapes.
 
 7.1 Partition
 -------------
@@ -631,7 +636,7 @@ straps of each net.
 -------------
 
 The top's grid is listed below. The top has no supply pins, since the bumps
-feed it.
+feed it. Pitches are those of each rail.
 
 ====== ========== ========== ===================================================
 Layer  Width (um) Pitch (um) Use
@@ -642,30 +647,56 @@ M5     0.12       5.4        vertical straps, ``VDD`` and ``VSS`` 0.072 um apart
 M6     0.032      2.304      horizontal straps in the top logic and channels,
                              cut 1.08 um clear of every partition, on the same
                              tracks as the partitions' M6 pins
-M7     0.032      2.304      vertical straps over the whole L, landing on the
-                             top's M6 straps and on the partitions' M6 pins
-M8     1.6        40         horizontal mesh, ``VDD`` at y 11.08 + 40j um and
-                             ``VSS`` at y 31.08 + 40j um
-M9     1.6        40         vertical mesh, ``VDD`` at x 11.08 + 40i um and
-                             ``VSS`` at x 31.08 + 40i um
+M7     0.16       2.304      vertical straps over each partition, ``VDD`` in
+                             reserve group 3 (1.104 um past each grid line) and
+                             ``VSS`` in group 4 (1.360 um), landing on the
+                             partitions' M6 pins
+M7     0.032      2.304      vertical straps in the top logic and channels, on
+                             the M6 straps' tracks, landing on the top's M6
+                             straps
+M8     1.152      4.608      horizontal straps over every second M6 row of their
+                             rail, ``VDD`` at y 2.576 + 4.608j um and ``VSS`` at
+                             y 5.008 + 4.608j um
+M9     1.8        5.714      vertical straps, seven to a bump pitch, ``VDD`` at
+                             x 11.08 + 40i + 40k/7 um and ``VSS`` 20 um further,
+                             rounded to 4 nm
 ====== ========== ========== ===================================================
 
-The pitches of M8 and M9 are those of each rail, so the two rails alternate
-every 20 um. M8 straps in the short arm start at the notch's east edge, and M9
-straps west of it end at the top of the long arm. VIA67 joins M7 to M6 at every
-crossing, VIA78 is spread at 0.2 um over every crossing of M8 and M7, and VIA89
-at 0.4 um over every crossing of M9 and M8. Over a partition the top draws
-supply on M7 to M9 only, since the partition's view blocks M1 to M6. The
-current outline has 263 M7 straps, 6 M8 straps and 15 M9 straps of each net.
+M8 and M9 carry power only, so their straps are sized for the drop alone. An
+M8 strap of 1.152 um keeps the 1.0 um spacing of wide M8 to the other rail's
+strap 2.176 um away. The M9 rails interleave at 2.857 um, so that one strap of
+each rail lies under each of its bump columns, 20 um apart; at 1.8 um they keep
+1.05 um apart and stay below the 1.805 um width at which a via would need two
+cuts. M8 straps in the short arm start at the notch's east edge, and M9 straps
+west of it end at the top of the long arm.
+
+The vias are arrays at a fixed pitch, centred on each crossing, as listed
+below. The pitches keep the deck's cut spacing: 45 nm between V6 cuts, 46 nm
+between V7 cuts, and 0.114 um or more between V8 cuts.
+
+======= ================ ===================== =============================
+Via     Pitch (um)       Cuts at a crossing    Crossings
+======= ================ ===================== =============================
+VIA67   0.08 across M7   2 on wide M7, 1 on    M7 with the top's M6 straps
+                         one-track M7          and the partitions' M6 pins
+VIA78   0.08 x 0.16      2 x 7                 M7 with M8
+VIA89   0.4              5 x 3                 M8 with M9
+======= ================ ===================== =============================
+
+The top logic and channels draw 3 mA, so their M7 straps stay one track wide
+and take 2 of the 27 free tracks in each 2.304 um, as the first grid did. Over
+a partition the wide straps take 6. Global routing of the current netlist left
+no overflow with this grid. The current
+outline has 318 wide and 581 one-track M7 straps, 52 ``VDD`` and 51 ``VSS``
+M8 straps and 106 M9 straps of each net.
 
 7.3 Bumps
 ---------
 
-Each rail's bumps stand where its own M8 and M9 straps cross, so that they are
-40 um apart in both directions on each rail and the two rails are offset by
-20 um in x and y. Only centres inside the L carry a bump. The bumps are
-listed below, with the counts of the current outline from the grid stage's
-log.
+Each rail's bumps stand on its own M9 straps, 40 um apart in both directions,
+and the two rails are offset by 20 um in x and y. Only centres inside the L
+carry a bump. The bumps are listed below, with the counts of the current
+outline from the grid stage's log.
 
 ====== ========================== =====
 Rail   Bump centres (um)          Bumps
@@ -693,6 +724,42 @@ Partition  0.5%  its M6 supply pins to its cells and SRAMs
 Top        1.5%  the bumps to the top's cells and the partitions' M6 pins
 Block      2.0%  the bumps to every cell and SRAM, on each rail
 ========== ===== ============================================================
+
+The top's share is 10.5 mV at 0.7 V. The block draws 232 mW, or 331 mA on
+each rail, of which each partition takes 37.6 mW (53.7 mA) by its own sign-off
+run and the top's cells 3 mA. Each rail's 66 bumps then carry 5.0 mA each.
+The sheet figures below use 0.38 ohm a square on M6, 0.40 on M7 to M9, and
+8.2, 8.2 and 6.3 ohm a cut on V6, V7 and V8.
+
+A mesh of 1.6 um straps every 40 um on each rail covers 4% of each layer, or
+10 ohm a square for the rail, and 40 um of one strap is 10 ohm. Its one-track
+M7 straps (12.5 ohm/um) carried each partition's current up to 20 um to an M8
+strap. That grid read 50.6 mV on ``VDD`` with the partitions' current spread
+over their pins, five times the share. The grid of section 7.2 is sized term
+by term from the path that a partition's current takes, as listed below.
+
+====================== ============================================ =========
+Term                   Estimate                                     Drop (mV)
+====================== ============================================ =========
+Pin to M7              2,340 crossings a partition, 23 uA each           0.1
+                       through two V6 cuts (4.1 ohm)
+M7 to M8               at most 2.304 um of 0.16 um M7 (2.5 ohm/um);      0.2
+                       a strap gathers 45 uA over one M8 pitch,
+                       into 14 V7 cuts (0.6 ohm)
+M8 and M9 to the bump  25% of M8 (1.60 ohm a square) across, 31.5%       1.4
+                       of M9 (1.27) along; 5.0 mA spread from the
+                       pad (about 4 um) to the 22.6 um radius of a
+                       40 um cell, I Rs (ln(b/a) - 1/2) / 2 pi
+Along the pad's strap  5.0 mA gathered on 1.8 um of M9 over the          1.0
+                       pad's 12.8 um of source points
+Top, estimated                                                           2.7
+====================== ============================================ =========
+
+The block's drop is checked on the routed layout with each partition's current
+spread along its M6 pins by length, joined to the top's M6 to M9 grid, and the
+partition's own drop from its sign-off run added to the worst point of its
+pins. The top's cells are joined at the nearest top M6 strap, so their drop
+below M6 is not counted there. The check holds the sum to 2% on each rail.
 
 8 RTL freeze
 ============

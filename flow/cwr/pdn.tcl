@@ -95,70 +95,182 @@ foreach net {VDD VSS} rows [list $power_rows $ground_rows] {
 }
 
 # ------------------------------------------------------------------------------
+# Wide straps and via arrays
+# ------------------------------------------------------------------------------
+# Centres of one reserve group, the three free tracks between two reserved
+# ones, in every period; group 0 follows the first reserved track.
+proc reserve_group_centres {layer group low high period} {
+    source $::env(PLATFORM_DIR)/openRoad/track_reserve.tcl
+    foreach {name axis reserved size} $track_reserve {
+        if {$name ne $layer} continue
+        set first [expr {$reserved + ($group + 0.5) * $size}]
+        set start [expr {$first + ceil(($low - $first) / $period) * $period}]
+        set centres {}
+        for {set centre $start} {$centre + $size / 2 <= $high} {set centre [expr {$centre + $period}]} {
+            lappend centres [format %.3f $centre]
+        }
+        return $centres
+    }
+    error "no reserve on $layer"
+}
+
+# Vias at a fixed pitch (um), one value or {x y}, centred on every crossing of
+# two shape lists. Unlike join_shapes the pitch is kept exact, because an even
+# spread over a narrow crossing can set cuts closer than the deck allows.
+proc join_arrays {net_name upper lower via_name pitch} {
+    set via [[ord::get_db_tech] findVia $via_name]
+    lassign [via_reach $via [$via getTopLayer]]    upper_x upper_y
+    lassign [via_reach $via [$via getBottomLayer]] lower_x lower_y
+    set swire [supply_wire $net_name]
+    lassign [lmap value [lrange [concat $pitch $pitch] 0 1] { ord::microns_to_dbu $value }] step_x step_y
+    set count 0
+    foreach top $upper {
+        lassign $top tx0 ty0 tx1 ty1
+        foreach bottom $lower {
+            lassign $bottom bx0 by0 bx1 by1
+            if {max($tx0, $bx0) >= min($tx1, $bx1) || max($ty0, $by0) >= min($ty1, $by1)} continue
+            set x0 [expr {max($tx0 + $upper_x, $bx0 + $lower_x)}]
+            set x1 [expr {min($tx1 - $upper_x, $bx1 - $lower_x)}]
+            set y0 [expr {max($ty0 + $upper_y, $by0 + $lower_y)}]
+            set y1 [expr {min($ty1 - $upper_y, $by1 - $lower_y)}]
+            if {$x0 > $x1 || $y0 > $y1} continue
+            set columns [expr {($x1 - $x0) / $step_x + 1}]
+            set rows    [expr {($y1 - $y0) / $step_y + 1}]
+            set first_x [expr {($x0 + $x1 - ($columns - 1) * $step_x) / 2}]
+            set first_y [expr {($y0 + $y1 - ($rows - 1) * $step_y) / 2}]
+            for {set column 0} {$column < $columns} {incr column} {
+                for {set row 0} {$row < $rows} {incr row} {
+                    odb::dbSBox_create $swire $via [expr {$first_x + $column * $step_x}] [expr {$first_y + $row * $step_y}] STRIPE
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# ------------------------------------------------------------------------------
 # M7 landing straps
 # ------------------------------------------------------------------------------
-# Vertical, one track wide on free tracks, over the whole L; they land on the
-# top's M6 straps and on the partitions' M6 supply pins.
-lassign [strap_pair_centres M7 $core_left $core_right $origin_grid] power_columns ground_columns
-foreach net {VDD VSS} columns [list $power_columns $ground_columns] {
-    set segments [lmap x $columns { list $core_bottom [column_top $x] $x }]
-    draw_strap_segments $net M7 0.032 $segments
+# Vertical. Over each partition they fill one reserve group (0.16 um, a width
+# of the layer's table). The power group covers the middle of the partitions'
+# pins, 1.143 um past a grid line, where the sign-off solver feeds them. The
+# top logic and channels, whose cells draw about 1% of the current, keep
+# one-track straps, so that their routing loses no more of M7 than before. Two
+# cuts at 0.08 um join each wide crossing with M6, since the deck wants 45 nm
+# between V6 cuts.
+set landing_width     0.16
+set power_group       3
+set ground_group      4
+set landing_cut_pitch 0.08
+
+set block_boxes [lmap box $partition_boxes { lmap value $box sign {-1 -1 1 1} { expr {$value - $sign * $partition_halo} } }]
+set crosswise_boxes [lmap box $block_boxes { lassign $box x0 y0 x1 y1; list $y0 $x0 $y1 $x1 }]
+
+set wide_power  [reserve_group_centres M7 $power_group  $core_left $core_right $origin_grid]
+set wide_ground [reserve_group_centres M7 $ground_group $core_left $core_right $origin_grid]
+lassign [strap_pair_centres M7 $core_left $core_right $origin_grid] narrow_power narrow_ground
+foreach net {VDD VSS} wide [list $wide_power $wide_ground] narrow [list $narrow_power $narrow_ground] {
+    set wide_segments {}
+    foreach x $wide {
+        foreach box $block_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x - $landing_width / 2 >= $x0 && $x + $landing_width / 2 <= $x1} { lappend wide_segments [list $y0 $y1 $x] }
+        }
+    }
+    set narrow_segments {}
+    foreach x $narrow {
+        foreach span [open_spans $x $core_bottom [column_top $x] $crosswise_boxes] {
+            lassign $span low high
+            if {$high - $low > 1.0} { lappend narrow_segments [list $low $high $x] }
+        }
+    }
+    draw_strap_segments $net M7 $landing_width $wide_segments
+    draw_strap_segments $net M7 0.032 $narrow_segments
     set upper [strap_shapes $net M7]
-    set to_top  [join_shapes $net $upper [strap_shapes $net M6] VIA67 1000]
-    set to_pins [join_shapes $net $upper [block_supply_shapes $net M6] VIA67 1000]
-    puts "$net: [llength $segments] M7 straps, $to_top vias to top M6, $to_pins vias to partition pins"
+    set to_top  [join_arrays $net $upper [strap_shapes $net M6] VIA67 $landing_cut_pitch]
+    set to_pins [join_arrays $net $upper [block_supply_shapes $net M6] VIA67 $landing_cut_pitch]
+    puts "$net: [llength $wide_segments] wide and [llength $narrow_segments] one-track M7 straps, $to_top vias to top M6, $to_pins vias to partition pins"
 }
 
 # ------------------------------------------------------------------------------
 # M8 and M9 mesh
 # ------------------------------------------------------------------------------
-# Power and ground alternate every half bump pitch, so that each rail has a
-# strap under every bump of its own on both layers.
-set mesh_width 1.6
-set half_pitch [expr {$bump_pitch / 2}]
+# M8 straps lie over every second M6 row of their rail, so that no M7 run from
+# a partition pin to an M8 strap of its rail exceeds one row (2.304 um). Their
+# width keeps the 1.0 um spacing of wide M8 to the other rail 2.176 um away.
+set row_width     1.152
+set row_cut_pitch {0.08 0.16}
+
+lassign [strap_pair_centres M6 $core_bottom $core_top $origin_grid] power_rows ground_rows
+foreach net {VDD VSS} rows [list $power_rows $ground_rows] phase {0 1} {
+    set segments {}
+    foreach y [lmap {even odd} $rows { expr {$phase ? $odd : $even} }] {
+        if {$y eq "" || $y - $row_width / 2 < $core_bottom || $y + $row_width / 2 > $core_top} continue
+        lappend segments [list [row_start $y] $core_right $y]
+    }
+    draw_strap_segments $net M8 $row_width $segments
+    set to_m7 [join_arrays $net [strap_shapes $net M8] [strap_shapes $net M7] VIA78 $row_cut_pitch]
+    puts "$net: [llength $segments] M8 straps, $to_m7 vias to M7"
+}
+
+# M9 straps of each rail stand seven to a bump pitch, one of them under each
+# bump column of the rail, and the rails interleave at 20 um, an odd multiple
+# of the half pitch. At 1.8 um they keep 1.05 um apart and stay under the
+# 1.805 um width that would call for two cuts a via.
+set column_width     1.8
+set column_count     7
+set column_cut_pitch 0.4
 
 foreach net {VDD VSS} phase {0 1} {
-    set rows {}
-    for {set y [expr {$core_bottom + $half_pitch / 2 + $phase * $half_pitch}]} {$y < $core_top - 1} {set y [expr {$y + $bump_pitch}]} {
-        lappend rows [list [row_start $y] $core_right $y]
+    set first [expr {$core_left + $bump_pitch / 4 + $phase * $bump_pitch / 2}]
+    set first [expr {$first - ceil(($first - $core_left) / $bump_pitch) * $bump_pitch}]
+    set segments {}
+    for {set base $first} {$base < $core_right} {set base [expr {$base + $bump_pitch}]} {
+        for {set k 0} {$k < $column_count} {incr k} {
+            set x [expr {round(($base + $k * $bump_pitch / $column_count) * 250) / 250.0}]
+            if {$x - $column_width / 2 < $core_left || $x + $column_width / 2 > $core_right} continue
+            lappend segments [list $core_bottom [column_top $x] $x]
+        }
     }
-    set columns {}
-    for {set x [expr {$core_left + $half_pitch / 2 + $phase * $half_pitch}]} {$x < $core_right - 1} {set x [expr {$x + $bump_pitch}]} {
-        lappend columns [list $core_bottom [column_top $x] $x]
-    }
-    draw_strap_segments $net M8 $mesh_width $rows
-    draw_strap_segments $net M9 $mesh_width $columns
-    set to_m7 [join_shapes $net [strap_shapes $net M8] [strap_shapes $net M7] VIA78 0.2]
-    set to_m8 [join_shapes $net [strap_shapes $net M9] [strap_shapes $net M8] VIA89 0.4]
-    puts "$net: [llength $rows] M8 and [llength $columns] M9 straps, $to_m7 vias to M7, $to_m8 vias M8 to M9"
+    draw_strap_segments $net M9 $column_width $segments
+    set to_m8 [join_arrays $net [strap_shapes $net M9] [strap_shapes $net M8] VIA89 $column_cut_pitch]
+    puts "$net: [llength $segments] M9 straps, $to_m8 vias to M8"
 }
 
 # ------------------------------------------------------------------------------
 # Bump sources
 # ------------------------------------------------------------------------------
-# Bumps of each rail stand where its M8 and M9 straps cross, so each rail's
-# bumps are one bump pitch apart in both directions. Each bump feeds the grid at
-# five points over its pad on the M9 strap beneath it.
+# Each rail's bumps stand one bump pitch apart in both directions, the rails
+# 20 um apart, at every centre inside the L. Each bump feeds the grid at five
+# points over its pad on the M9 strap beneath it.
 set sources [open $::env(REPORTS_DIR)/power_sources.toml w]
 puts $sources "\[power.sources\]"
-foreach net {VDD VSS} {
+foreach net {VDD VSS} phase {0 1} {
+    set columns [strap_shapes $net M9]
     set points {}
-    foreach row [strap_shapes $net M8] {
-        set y [ord::dbu_to_microns [expr {([lindex $row 1] + [lindex $row 3]) / 2}]]
-        foreach column [strap_shapes $net M9] {
-            set x [ord::dbu_to_microns [expr {([lindex $column 0] + [lindex $column 2]) / 2}]]
-            if {$x < [ord::dbu_to_microns [lindex $row 0]] || $x > [ord::dbu_to_microns [lindex $row 2]]} continue
-            if {$y < [ord::dbu_to_microns [lindex $column 1]] || $y > [ord::dbu_to_microns [lindex $column 3]]} continue
+    set count 0
+    for {set y [expr {$core_bottom + $bump_pitch / 4 + $phase * $bump_pitch / 2}]} {$y < $core_top - 1} {set y [expr {$y + $bump_pitch}]} {
+        for {set x [expr {$core_left + $bump_pitch / 4 + $phase * $bump_pitch / 2}]} {$x < $core_right - 1} {set x [expr {$x + $bump_pitch}]} {
+            if {$x < [row_start $y] || $y > [column_top $x]} continue
+            set column {}
+            foreach shape $columns {
+                lassign [lmap value $shape { ord::dbu_to_microns $value }] x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1} { set column [list $y0 $y1] }
+            }
+            if {$column eq ""} { error "no M9 $net strap under the bump at $x $y" }
+            lassign $column low high
+            incr count
             foreach offset [list [expr {-$bump_pad * 0.4}] [expr {-$bump_pad * 0.2}] 0 [expr {$bump_pad * 0.2}] [expr {$bump_pad * 0.4}]] {
                 set point_y [expr {$y + $offset}]
-                if {$point_y > [ord::dbu_to_microns [lindex $column 1]] && $point_y < [ord::dbu_to_microns [lindex $column 3]]} {
+                if {$point_y > $low && $point_y < $high} {
                     lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
                 }
             }
         }
     }
     puts $sources "$net = \[[join $points {, }]\]"
-    puts "$net: [expr {[llength $points] / 5}] bumps"
+    puts "$net: $count bumps"
 }
 close $sources
 
