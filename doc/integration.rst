@@ -249,14 +249,19 @@ strobe   south M5    x 327.468
 
 The other ports lie on the outer edges, as listed below. The pin placer orders
 the pins within each range, so their order is not fixed. The register port
-includes ``cfg_clk`` and ``cfg_rst_n``.
+includes ``cfg_clk`` and ``cfg_rst_n``. The east test ports are the ``scan_in`` and
+``scan_out`` ports of the chains of ``u_packer2`` to ``u_packer5``, chains 80
+to 191; the west ones are the top's own chains, those of ``u_packer0`` and
+``u_packer1``, ``scan_en`` and ``test_mode``.
 
 =================== ===== ================================= ===== =====================
 Ports               Pins  Edge                              Layer Range (um)
 =================== ===== ================================= ===== =====================
 Scheduler           208   west, long arm                    M4    y 0 to 127.024
 Register            81    south, below the top logic        M5    x 0 to 71.424
-Test                386   south                             M5    x 71.424 to 321.472
+Test, west          162   south                             M5    x 71.424 to 321.472
+Test, east          224   south, below ``u_packer2`` to     M5    x 337.472 to 606.256
+                          ``u_packer5``
 ``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 325.472 to 333.472
 =================== ===== ================================= ===== =====================
 

@@ -24,12 +24,26 @@ partition, sign-off      whole run    +29.0    0        +8.1     0        0     
 top, logic region        placement    +17.9    0        n/a      n/a      n/a   35,565
 top, logic region        route eco    -31.8    -33      +8.1     0        842   47,727
 top, sign-off            whole run    -1.6     -2       +8.1     0        0     47,731
+top, reset crossing      synthesis    +2.0     0        n/a      n/a      n/a   28,937
+top, slew margin         detailed     -176.9   -1,281   +8.8     0        879   48,065
+top, mouth capacity cut  detailed     -43.4    -159     +8.8     0        988   46,111
+top, routed repair       route eco    -82.2    -376     +8.7     0        842   48,126
+top, east scan ports     detailed     -68.9    -173     +8.0     0        871   46,777
+top, notch obstruction   route eco    -142.5   -1,018   +8.8     0        0     53,028
+top, grid v1 (wide M7)   route eco    -206.9   -2,199   +8.2     0        842   52,063
+top, grid v2             global route -54.5    -357     +8.3     0        n/a   49,305
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
 reserved tracks taken by a second M6 grid, a supply via overhanging a strap
 end, the SRAM clock leaf, the top's channel overflow, the partition's scan
-chain count, the top-logic region, and the top's first route. The top's DRC
+chain count, the top-logic region, and the top's first route. Records 8 to 14
+give the top's grid and static drop, its slew after detailed routing, the
+flat timing reference and the east scan ports, the reset crossing, the notch
+port markers, the surviving mutants and bench time, and the top's cell count.
+Every detailed route before the notch obstruction counts 842 notch markers in
+its DRC column; the rest are real, and the route repair stage clears them.
+The release run is record 15. The top's DRC
 count is the router's own, of which all 842 markers lie between the notch
 ports and the notch (record 7). Sign-off excerpts are in ``signoff/`` here,
 and ``signoff.csv`` holds the recorded figures.
