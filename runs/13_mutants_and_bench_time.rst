@@ -161,3 +161,90 @@ Gate-level runs were not repeated, and the mutant check's own time (1,292 s
 against 825 s before) reflects the machine's load rather than the bench, so it
 was not compared. Mutant 9 stays a survivor by its nature, and a bench can
 never kill it.
+
+Mutant 8 after the reset synchronizer change
+--------------------------------------------
+
+The synchronizer change recorded in "Raw resets kept to the synchronizer
+chains" moved the draw by one. Mutant 9 above is now number 10, with the same
+line, instance and change, and stays a survivor for the same reason. The new
+mutant 8 holds ``u_reset_sync.cfg_enable`` at 1. That register delays the rise
+of the acknowledge enable (``cfg_sync2 & core_enable_in_cfg``) by one
+register-clock cycle, so the mutant opens the register port one cycle earlier.
+It is left as a survivor, because everything that it changes at the ports is
+allowed by sections 7.1 and 8.1 of the Crummock-CWR interface specification.
+
+After a core reset that lasts over a core clock edge, ``core_enable`` is
+cleared while ``rst_n`` is low and rises again 18 core cycles after the
+release, and two more register-clock edges bring it into the register clock.
+The core clears its acknowledge level at the second core edge after the
+assertion, and the register clock's synchronizer drops it at most two
+register-clock edges later. No acknowledge of the cut access is then left when either
+version opens the port, and the mutant only lets the acknowledge of the access
+repeated after the release out one register-clock cycle earlier.
+
+A pulse of ``rst_n`` that ends before the next core edge leaves
+``core_enable`` high for the rest of that cycle, since it is now cleared
+synchronously. A register-clock edge in that window makes
+``core_enable_in_cfg`` high for exactly one cycle during the core reset, and
+``cfg_enable`` is what keeps the port closed then. With the mutant the port
+opens for that cycle. An acknowledge of the cut access still in the
+synchronizer is taken by the register port at the edge that closes the port
+again, so ``cfg_ack`` stays low. The port then sees ``cfg_req`` still high and
+starts the access anew, and the core performs it once more after the release.
+
+Only the cycle of ``cfg_ack`` after a core reset and ``cfg_rdata`` in the
+acknowledge cycle of a write differ at the ports. Section 8.1 asks that
+``cfg_ack`` stay low while the core is in reset and that the held access be
+performed after the release, again if it was performed before. The bound of
+12 cycles in section 7.1 can't apply to an access held over a reset, and
+``cfg_rdata`` is defined for reads only. Every register write can be repeated
+without effect, so the extra performance leaves the same state. A check that
+catches the mutant would need a rule that the specification does not give,
+such as the exact cycle of the first acknowledge after a core reset or the
+read data of a write, so the bench was not changed.
+
+This was confirmed by simulating the block with and without the mutant, apart
+from the bench. Each made 3,000 accesses, alternately a write and a read of
+``RBA_SHADOW[1]``, each cut by a core reset pulse of 300 ps or 3 ns placed in
+50 ps steps over the first 75 ns of the access. Neither version acknowledged
+while the core was in reset, and every read returned the same data in both.
+The results are listed below.
+
+======================================================  ==========
+Accesses, against the original                          Count
+======================================================  ==========
+Acknowledged in the same cycle                          1,400
+Acknowledged one register-clock cycle earlier           1,586
+Acknowledged three cycles later (300 ps pulses only)    14
+Writes whose ``cfg_rdata`` held the written value       7
+Longest access, original and mutant                     12 and 13
+======================================================  ==========
+
+The resets run's one-cycle core reset lasts over a core edge, so it never
+reaches the second case. A pulse shorter than a core cycle would reach it, but
+could only be checked against the rules above, which the mutant keeps.
+
+The mutant run on the new synchronizer with this bench is compared below with
+the run on the same RTL with the bench before these changes.
+
+===============================  ===============  ===============
+Figure                           Before           After
+===============================  ===============  ===============
+Mutants caught, all              27 of 30         28 of 30
+Mutants caught, control          19 of 20         20 of 20
+Survivors                        8, 10, 27, 105   8, 10
+rtl_simulation_s, top            not recorded     36.5
+===============================  ===============  ===============
+
+::
+
+   PASS  bench        16 of 16 items passed, 457 s
+   PASS  mutants      2 of 2 items passed, 1331 s
+           note: survivor 8 (all): rtl/cwr_reset_sync.sv:129: u_reset_sync.cfg_enable stuck at 1
+           note: survivor 10 (all): rtl/cwr_packer_align.sv:90: u_packer3.u_cw.command_complete
+           inverted in 'here[g] & command_complete', in the logic of u_packer3.u_align.spills
+
+The coverage runs were not repeated on the new synchronizer, since the bench
+did not change.
+
