@@ -3,7 +3,7 @@ cwr,bench_backtoback_port0_beats_per_cycle,1
 cwr,bench_backtoback_port1_beats_per_cycle,1
 cwr,bench_backtoback_port2_beats_per_cycle,1
 cwr,bench_backtoback_port3_beats_per_cycle,1
-cwr,bench_cycles,25028
+cwr,bench_cycles,18635
 cwr,bench_fetch_offset_worst_cycles,732
 cwr,bench_ingress_beats_per_cycle,4
 cwr,bench_partial_beats_per_cycle,1
@@ -24,7 +24,7 @@ cwr_packer,bench_backtoback_port0_beats_per_cycle,1
 cwr_packer,bench_backtoback_port1_beats_per_cycle,1
 cwr_packer,bench_backtoback_port2_beats_per_cycle,1
 cwr_packer,bench_backtoback_port3_beats_per_cycle,1
-cwr_packer,bench_cycles,25028
+cwr_packer,bench_cycles,18635
 cwr_packer,bench_fetch_offset_worst_cycles,732
 cwr_packer,bench_ingress_beats_per_cycle,4
 cwr_packer,bench_partial_beats_per_cycle,1
