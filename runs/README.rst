@@ -32,6 +32,9 @@ top, east scan ports     detailed     -68.9    -173     +8.0     0        871   
 top, notch obstruction   route eco    -142.5   -1,018   +8.8     0        0     53,028
 top, grid v1 (wide M7)   route eco    -206.9   -2,199   +8.2     0        842   52,063
 top, grid v2             global route -54.5    -357     +8.3     0        n/a   49,305
+partition, release 1.0   whole run    +29.0    0        +8.1     0        0     21,760
+top, release 1.0         route eco    +2.2     0        +8.6     0        15    46,292
+top, release 1.0         whole run    -1.7     -2       +6.9     0        30    46,296
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:

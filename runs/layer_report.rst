@@ -88,3 +88,17 @@ end of the long arm (x below 64 um), six on M5 and two on M3, on nets of the
 these nets, so the pieces come from detailed routing. Their cause has not been
 looked into, and the rule is open for the rebuilt top. The earlier report
 passed the top because it only listed the clock wire by layer.
+
+Release 1.0 (layout of commit ``8cdd291``), top::
+
+   clock nets: 886, 316 above the leaf level
+   layer    trunk (um)    leaf (um)
+   M2             87.6       1459.5
+   M3            241.0       3570.6
+   M4            200.9       3276.7
+   M5            169.6        893.0
+   M6           2448.9        186.0
+   M7           2764.9        103.0
+   FAIL clock_layers: 65 pieces of clock wire above the leaf level off M6 and M7 beyond 6.000 um of a pin (farthest 28.325 um, 88.2% of that wire on M6 and M7), such as clknet_3_0__f_clk on M5 at (74.976 0.052) (75.000 0.065), 28.325 um from its pins; clknet_3_0__f_clk on M5 at (74.976 0.068) (75.000 0.696), 28.309 um from its pins; clknet_3_0__f_clk on M5 at (74.016 0.672) (74.040 1.052), 27.705 um from its pins; clknet_3_0__f_clk on M4 at (74.016 0.672) (75.000 0.696), 27.705 um from its pins; clknet_3_0__f_clk on M5 at (74.016 1.055) (74.040 1.068), 27.322 um from its pins
+   PASS padding: 0 of 14044 cells with five or more signal pins lack a site on each side
+   PASS reserved_tracks: 0 shapes on reserved tracks (M6 0, M7 0)
