@@ -101,3 +101,11 @@ The sign-off run was not repeated on the new layout. The top's abstract view
 still covers the whole bounding box, notch and notch pins included, with
 obstructions on every layer, so a parent could not reach these pins through
 it. That is left open.
+
+Release 1.0 showed the cost of the setback. With the obstruction set back on
+M4 and M5, the router brought 14 wires of notch ports and their neighbours to
+the notch edge, and sign-off's routing check, which draws the notch exactly,
+counted each as a spacing marker against it. Before the setback it found
+none. The setback is therefore taken out again: the router's 842 notch
+markers return, and are false for the reasons above, while sign-off's count
+goes back to the layout of the first sign-off run.

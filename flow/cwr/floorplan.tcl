@@ -219,29 +219,4 @@ for {set channel 3} {$channel < 6} {incr channel} {
     }
 }
 
-# ------------------------------------------------------------------------------
-# Notch obstruction on the pin layers
-# ------------------------------------------------------------------------------
-# The router takes the notch for wide metal. A pin that ends on the notch edge
-# touches it and misses the wide-metal spacing, two markers a pin that no wire
-# mends. On the two pin layers the notch obstruction is set back from its pin
-# edge by exactly that spacing, so that metal may reach the edge, not cross it.
-foreach obstruction [$block getObstructions] {
-    if {![$obstruction isSystemReserved]} continue
-    set box   [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {[$layer getName] ni [list $horizontal_pin_layer $vertical_pin_layer]} continue
-    set setback [$layer getSpacing [expr {min([$box getDX], [$box getDY])}]]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
-    if {[$layer getName] eq $horizontal_pin_layer} {
-        set x_max [expr {$x_max - $setback}]
-    } else {
-        set y_min [expr {$y_min + $setback}]
-    }
-    odb::dbObstruction_destroy $obstruction
-    set obstruction [odb::dbObstruction_create $block $layer $x_min $y_min $x_max $y_max]
-    $obstruction setIsSystemReserved 1
-    puts [format "notch obstruction on %s set back %.3f um" [$layer getName] [ord::dbu_to_microns $setback]]
-}
-
 save_stage 1_floorplan
