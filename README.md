@@ -133,8 +133,11 @@ with the release run's figure.
   `u_reset_sync.cfg_enable` stuck at 1, which only moves the first register
   acknowledge after a core reset by one cycle, a behaviour that the
   specification does not fix (record 13).
-- Case P1 of the design review (short frames that each close a codeword) is
-  open.
+- Case P1 of the design review is open: frames of 9 to 12 bytes of one group
+  on one channel, each closing a codeword, take 0.75 beats per cycle on that
+  channel (0.83 at 17 to 20 bytes, 0.87 at 25), measured in a unit run; with
+  such lengths mixed in, the sustained run gives 3.97 to 3.99 beats per
+  cycle.
 - The hand-off SDC files source the sign-off command's SDC helper.
 
 ## Release 1.0
