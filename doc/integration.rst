@@ -368,15 +368,19 @@ Level      Limit  VDD            VSS            Run
 ========== ====== ============== ============== ===================================
 Partition  0.5%   0.37% (2.6 mV) 0.36% (2.5 mV) partition sign-off, layout
                                                 ``40df82a``
-Top        1.5%   11.5% (80.8    10.4% (72.5    top sign-off, layout ``91319ca``
-                  mV), open      mV), open
+Top        1.5%   1.87% (13.1    1.86% (13.0    release 1.0, top sign-off, layout
+                  mV), open      mV), open      ``8cdd291``
+Both       2%     0.83% (5.81    0.75% (5.23    release 1.0, ``make ir-flat``
+levels            mV)            mV)
 ========== ====== ============== ============== ===================================
 
 The partition's figure is taken from its 45 M6 supply pins of each net. The
-top's figure is not yet a measurement of the block: the analysis puts each
-partition's whole current on one node at its centre instead of its 45 supply
-pins, and the worst drop lies there (section 10). The top draws 231.6 mW
-with its six partitions, of which 225.4 mW is counted in the SRAMs.
+sign-off command enters each partition's current into the top grid through
+the one cut beside the middle of each supply pin, so its top figure is
+pessimistic by that concentration. The project's own check spreads each
+partition's current along its pins and adds the partition's own drop; it
+gives the figures of both levels together, against the block's 2%. The top
+draws 233.2 mW with its six partitions (release 1.0).
 
 9 Start-up
 ==========
@@ -397,22 +401,16 @@ that ends it, as the interface specification derives in section 6.3.
 10 Open
 =======
 
-The following items are open in the current layouts and are to be closed
-before release.
+The block is not signed off. Release 1.0 (commit ``8cdd291``) leaves the
+items below open at the top level; the README's open list gives each with
+its cause and the attempts made.
 
-* The top's static IR drop is not known (section 8). Until a figure with each
-  partition's current spread over its supply pins exists, the 1.5% share is
-  not shown to hold.
-* The top's layer report fails on clock wire off the clock layers. Eight
-  pieces of trunk wire on M5 and M3, at the west end of the long arm, end 7
-  to 16 um from their pins (farthest 16.3 um, on ``clknet_6_0__f_clk``), and
-  87.7% of the trunk wire lies on M6 and M7. The partition passes, with 96.2%
-  on M5 and M6.
-* The top misses setup in ``func`` by 1.6 ps on one scan input path, and 26
-  channel pins break the slew limit after detailed routing.
-* Flat timing across the hierarchy misses by 26.6 ps (setup, a path to
-  ``scan_out[0]``) at SS and by 6.8 ps (hold, at scheduler inputs) at FF.
-* The port enables' reset scheme is not accepted by the crossing check of
-  the sign-off command, and an RTL change is pending.
+* 10 shorts and 2 DRC markers at the mouth of the south channel, so the
+  top's SPEF and hand-off views were not written in the release.
+* Setup misses by 1.7 ps at SS on two crossbar endpoints, and 23 pins break
+  the slew limit (worst 0.49 ns).
+* The sign-off command's static drop of 1.87% against the top's 1.5% share.
+* The layer report fails on 65 pieces of clock trunk off M6 and M7 at the
+  mouth of the south channel.
 * The handed-off SDC files need the sign-off command's SDC helper
   (section 2.3).
