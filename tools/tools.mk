@@ -40,10 +40,11 @@ endef
 # ------------------------------------------------------------------------------
 # Place and route: laypnr
 # ------------------------------------------------------------------------------
-# The routed top's repair uses the router's own command, kept in a hook.
+# The routed top's repair and the clock nets' layers use the router's own
+# commands, kept in hooks.
 # $(call run_layout,SCRIPT,LOG)
 define run_layout
-	ROUTE_REPAIR_HOOK=$(abspath tools/route_repair.tcl) laypnr -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	ROUTE_REPAIR_HOOK=$(abspath tools/route_repair.tcl) NET_ROUTING_HOOK=$(abspath tools/net_routing.tcl) laypnr -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
 
