@@ -7,6 +7,7 @@
     "rtl/cwr_sram_256x64.sv",
     "rtl/cwr_reset_sync.sv",
     "rtl/cwr_cfg_port.sv",
+    "rtl/cwr_link_merge.sv",
     "rtl/cwr_regs.sv",
     "rtl/cwr_rba.sv",
     "rtl/cwr_charge.sv",

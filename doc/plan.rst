@@ -77,6 +77,8 @@ Unit                   Level     Function
                                  launch registers, credit counters
 ``cwr_cfg_port``       top       register port, 4-phase handshake into the core
 ``cwr_regs``           top       register file, status counters, table link
+``cwr_link_merge`` x6  top       one channel's stage of the table read-data
+                                 merge, placed beneath its partition
 ``cwr_reset_sync``     top       reset synchronizers, stretch and pipeline
 ``cwr_packer_ingress`` partition input register, ingress FIFO, credit return
 ``cwr_packer_table``   partition capacity table SRAM, lookup and table link
@@ -413,29 +415,35 @@ to ``u_packer3``, and the middle channel those of ``u_packer4`` and
 ``u_packer5``.
 
 The south channel's mouth, where it leaves the top logic at x = 71.4 um, is
-the most crowded cut of the top. Its tracks and the nets that cross it in the
-routed top of the first whole sign-off run are listed below. The horizontal
-layers give 685 tracks in the channel's 11.52 um, of which global routing
-counts 440 once its adjustments, cells and supply straps are taken off.
+the most crowded cut of the top. The horizontal layers give 685 tracks in the
+channel's 11.52 um, of which global routing counts 440 once its adjustments,
+cells and supply straps are taken off. The tracks and the nets that cross the
+mouth in the routed top are listed below, before and after the table read
+data was merged along the channels (run records 9 and 16).
 
-============================ ========== ============================================
-Layer                        Tracks     Use
-============================ ========== ============================================
-M2                           320        cell pins and short links, 228 nets cross
-M4                           240        204 nets cross
-M6                           125        135 free tracks less 10 supply straps,
-                                        113 nets cross
+============================ ========== ================== ==================
+Layer                        Tracks     Nets, release 1.0  Nets, merged data
+============================ ========== ================== ==================
+M2                           320        230                207
+M4                           240        209                179
+M6                           125        121                111
+All                          685        559                495
 Global routing capacity      440        20 gcells of 0.57 um
-============================ ========== ============================================
+============================ ========== ================== ==================
 
-The demand is 545 nets: 226 bits of table read data from ``u_packer0`` to
-``u_packer3``, 162 crossbar bits, 78 table write, address and handshake bits,
-46 scan nets and 33 others. Global routing places all 545 in the mouth, 24%
-over its adjusted capacity, because the only other way east is the middle
-channel. Detailed routing cannot fit them, and leads about 30 nets up over
-``u_packer0`` on M7 and back through the middle channel, 300 um of wire for
-70 um of distance, which is the cause of the top's slew misses (run record
-9). Codeword buses leave each partition's west edge and run through
+M6 has 135 free tracks less 10 supply straps. Every partition once drove its
+64 bits of read data to the top logic, so the mouth carried 226 of them
+besides 162 crossbar bits, 78 table write, address and handshake bits, 46
+scan nets and 33 others. Global routing placed them all in the mouth, 24%
+over its capacity, and detailed routing led about 30 nets over
+``u_packer0`` on M7 and back through the middle channel, which caused the
+slew misses. Each channel's ``cwr_link_merge`` stage now stands 4 um beneath
+its partition's read-data pins, and the stages of a row form a chain from its
+east end, so that every cut of a channel carries one word of read data. The
+mouth's remaining demand lies above the global router's count but within the
+raw tracks, and detailed routing fits it without a detour.
+
+Codeword buses leave each partition's west edge and run through
 the vertical channels and the middle channel to the notch. Tap cells and the
 top's own M6 straps keep 1.08 um from every partition.
 
@@ -787,3 +795,16 @@ two-stage synchronizer chains. These registers are now cleared through the
 synchronizers' last stages (section 4.2). The ports still close at the
 assertion and open on the same cycle as before, so the partition and the
 other RTL are unchanged.
+
+The table read-data multiplexer of ``cwr_regs`` was changed after the freeze,
+because the mouth of the south channel carried 545 nets against 440 tracks
+of global-routing capacity, which caused the top's slew misses, the shorts
+that routed repair left there and the clock trunk pieces off M6 and M7 (run
+records 9 and 15). Every partition's 64 bits of read data ran to the top
+logic. The read data is now an OR of each channel's data gated by its select,
+built by one kept ``cwr_link_merge`` stage a channel. The stages of
+``u_packer3`` to ``u_packer0`` form a chain along the south channel and those
+of ``u_packer5`` and ``u_packer4`` one along the middle channel, and layout
+places each stage beneath its partition's read-data pins (section 6.2). The
+function is the same multiplexer, so no register, port or cycle changes, and
+the partition is unchanged (run record 16).

@@ -424,21 +424,58 @@ module cwr_regs
   // ==========================================================================
 
   logic [CHANNELS-1:0]  link_ack;
-  logic [63:0]          link_data [CHANNELS];
+  logic [CHANNELS-1:0]  link_select;
+  logic [63:0]          link_chain [CHANNELS];
+  logic [63:0]          link_merged;
   logic [2:0]           table_channel;
   logic                 table_write;
   logic                 table_read;
   logic                 table_access;
   logic [CHANNELS-1:0]  table_targets;
 
+  assign table_channel = table_index[10:8];
+  assign link_channel = (table_channel < 3'(CHANNELS)) ? table_channel : 3'd0;
+
+  // Read data of the channel that was asked. Partitions stand in rows along
+  // the channels (channels 0 to 3 along the south channel, 4 and 5 along the
+  // middle one), and each row's stages form a chain from its east end, so
+  // that one word of read data passes along each row. LINK_ROW_END marks the
+  // channel at the east end of each row.
+  localparam logic [CHANNELS-1:0] LINK_ROW_END = CHANNELS'(6'b101000);
+
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      link_data[c] = tbl_rdata[c*64 +: 64];
+      link_select[c] = (link_channel == 3'(c));
     end
   end
 
-  assign table_channel = table_index[10:8];
-  assign link_channel = (table_channel < 3'(CHANNELS)) ? table_channel : 3'd0;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_link_merge
+    logic [63:0] chain_in;
+
+    if (c == CHANNELS - 1) begin : g_last
+      assign chain_in = '0;
+    end else begin : g_next
+      assign chain_in = LINK_ROW_END[c] ? '0 : link_chain[c+1];
+    end
+
+    cwr_link_merge u_merge (
+      .select    (link_select[c]),
+      .data      (tbl_rdata[c*64 +: 64]),
+      .chain_in  (chain_in),
+      .chain_out (link_chain[c])
+    );
+  end
+
+  // The head of each row, at its west end, is channel 0 or the channel after
+  // a row's east end.
+  always_comb begin
+    link_merged = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c == 0 || LINK_ROW_END[(c+CHANNELS-1)%CHANNELS]) begin
+        link_merged = link_merged | link_chain[c];
+      end
+    end
+  end
   assign table_write = write & hit_table & (table_register == 3'd2);
   assign table_read = ~write & hit_table & (table_register == 3'd4);
 
@@ -494,7 +531,7 @@ module cwr_regs
     if (!rst_n) begin
       table_rdata <= '0;
     end else begin
-      table_rdata <= link_data[link_channel];
+      table_rdata <= link_merged;
     end
   end
 

@@ -33,6 +33,84 @@ $channel_blockage setSoft
 puts [format "top logic kept west of x = %.3f um" [ord::dbu_to_microns [top_logic_east_edge]]]
 
 # ------------------------------------------------------------------------------
+# Table read-data stages beside their partitions
+# ------------------------------------------------------------------------------
+# Each channel's stage of the read-data merge is a kept module. Its cells
+# stand in the channel right beneath the read-data pins of its partition, so
+# that the stages of a row form a chain along the channel and each cut of the
+# channel carries one word of read data (design plan, section 6.2). They are
+# held there through global placement and legalized with the rest.
+set merge_depth 4.0
+
+proc merge_stage_cells {} {
+    set stages [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {g_link_merge\\?\[(\d+)\\?\]\.u_merge[./]} [$inst getName] -> channel]} {
+            dict lappend stages $channel $inst
+        }
+    }
+    return $stages
+}
+
+# The x of the partition pin that a cell reads, else the mean x of the
+# partition's read-data pins.
+proc merge_target_x {inst partition} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $partition && [string match tbl_rdata* [[$other getMTerm] getName]]} {
+                lassign [$other getAvgXY] found x y
+                return $x
+            }
+        }
+    }
+    set sum 0
+    set count 0
+    foreach iterm [$partition getITerms] {
+        if {![string match tbl_rdata* [[$iterm getMTerm] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum $x
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+proc hold_merge_stages {depth} {
+    set block [ord::get_db_block]
+    set stages [merge_stage_cells]
+    if {[dict size $stages] != 6} {
+        error "found read-data merge stages for [dict size $stages] channels, expected 6"
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set held 0
+    dict for {channel insts} $stages {
+        set partition [$block findInst u_packer$channel]
+        if {$partition eq "NULL"} { error "no partition u_packer$channel" }
+        set edge [[$partition getBBox] yMin]
+        set y [expr {$edge - [ord::microns_to_dbu $depth]}]
+        set y [expr {$y - $y % $row_height}]
+        foreach inst $insts {
+            set x [merge_target_x $inst $partition]
+            set x [expr {$x - $x % $site_width}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+        puts [format "read-data stage %d: %d cells held at y = %.3f um" $channel [llength $insts] \
+            [ord::dbu_to_microns $y]]
+    }
+    return $held
+}
+
+proc release_merge_stages {} {
+    dict for {channel insts} [merge_stage_cells] {
+        foreach inst $insts { $inst setPlacementStatus PLACED }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Port nets shared with the top logic
 # ------------------------------------------------------------------------------
 # A codeword control bit runs between its partition and a port a few microns
@@ -99,10 +177,12 @@ proc buffer_bare_inputs {buffer_cell} {
 # Global placement and scan stitching
 # ------------------------------------------------------------------------------
 # The top's own chains take the scan ports that do not pass to a partition.
+hold_merge_stages $merge_depth
 global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains $scan_chain_limit
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 odb::dbBlockage_destroy $channel_blockage
+release_merge_stages
 save_stage 3_1_global
 
 # ------------------------------------------------------------------------------
