@@ -114,3 +114,26 @@ P2   high     A codeword size that is not a multiple of 8  Codeword sizes are ta
               100-byte codewords the latency grew to 27,
               36 and 44 cycles at depths 16, 24 and 32.
 ==== ======== ============================================ ============================================== ===========================================
+
+5 Read-data merge
+=================
+
+The merge of the table read data along the channels (plan, section 8) was
+read against the requirements and the plan, and its routed top traced, by a
+reader who had no part in it. The cases below were found. Function, the
+single-cycle read path and the clock-layer naming held.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix or reason for none                         Covered by
+==== ======== ============================================ ============================================== ===========================================
+M1   medium   Placement holds the stages only through      None in release 1.1. Holding the stages        run record 16, a trace of the routed DEF
+              global placement. Repair then rebuilds 88 of through repair would take back about 36 nets
+              stage 0's cells, 27 of them west of the      at the mouth, which now routes without a
+              south channel's mouth, so 100 of the mouth's detour.
+              495 nets touch a stage where 64 would do.
+M2   low      The plan still called the synthesized        Plan sections 6.2 and 6.4 corrected.           plan, sections 6.2 and 6.4
+              netlist flat and gave two counts for the
+              mouth without naming their layouts.
+M3   low      Run record 16 gave the cells of two runs as  Each figure now names its run.                 run record 16
+              one.
+==== ======== ============================================ ============================================== ===========================================

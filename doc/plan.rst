@@ -432,16 +432,20 @@ Global routing capacity      440        20 gcells of 0.57 um
 ============================ ========== ================== ==================
 
 M6 has 135 free tracks less 10 supply straps. Every partition once drove its
-64 bits of read data to the top logic, so the mouth carried 226 of them
-besides 162 crossbar bits, 78 table write, address and handshake bits, 46
+64 bits of read data to the top logic, and on the first sign-off layout 226
+of the four partitions' 256 bits crossed the mouth, among 545 nets counted
+there, besides 162 crossbar bits, 78 table write, address and handshake bits, 46
 scan nets and 33 others. Global routing placed them all in the mouth, 24%
 over its capacity, and detailed routing led about 30 nets over
 ``u_packer0`` on M7 and back through the middle channel, which caused the
-slew misses. Each channel's ``cwr_link_merge`` stage now stands 4 um beneath
-its partition's read-data pins, and the stages of a row form a chain from its
-east end, so that every cut of a channel carries one word of read data. The
-mouth's remaining demand lies above the global router's count but within the
-raw tracks, and detailed routing fits it without a detour.
+slew misses. Each channel's ``cwr_link_merge`` stage is now held 4 um beneath
+its partition's read-data pins through global placement, and the stages of a
+row form a chain from its east end, so that each cut of a channel carries
+about one word of read data. Repair later rebuilds part of the stage beneath
+``u_packer0`` west of the mouth, so 100 of the mouth's nets touch a stage
+where 64 would do (run record 16). The mouth's remaining demand lies above
+the global router's count but within the raw tracks, and detailed routing
+fits it without a detour.
 
 Codeword buses leave each partition's west edge and run through
 the vertical channels and the middle channel to the notch. Tap cells and the
@@ -527,16 +531,17 @@ shapes on reserved tracks, and the last two must be zero.
 6.4 Cell count of the top level
 -------------------------------
 
-The top level was planned at 16,000 cells of its own. Its synthesis gives
-28,954 standard cells beside the six partitions, and its routed database holds
+The top level was planned at 16,000 cells of its own. Its synthesis gave
+28,954 standard cells beside the six partitions, and its routed database held
 47,731. The plan therefore takes the top at 29,000 synthesized cells and about
 48,000 placed, and the block at 149,000 synthesized cells in all. The
 floorplan does not move, since section 6.2 sizes the top-logic region from the
 synthesized netlist itself. The sign-off ceiling of 32,000 synthesized cells,
-twice the old plan, is kept, and the current netlist lies 9.5% under it.
+twice the old plan, is kept, and the netlist of release 1.1 (30,275 cells)
+lies 5.4% under it.
 
-The synthesized netlist is flat, and only its registers keep the names of
-their units. The count by unit below therefore comes from a second synthesis
+The synthesized netlist is flat but for the six read-data merge stages, and
+only its registers keep the names of their units. The count by unit below therefore comes from a second synthesis
 of the same RTL and constraints in which every module is kept while logic is
 still optimised across the borders. It gives 28,899 cells, 55 fewer than the
 flat netlist, with the same 5,304 registers and 222 clock gates. Cells that
@@ -568,36 +573,39 @@ table link, 2,034 registers behind one read multiplexer. Each ingress port
 table. The crossbar, with its six 4:1 multiplexers, launch registers and
 credit counters, takes 1,883 cells.
 
-The layout adds 18,777 cells. The routed database of the top, counted by kind
-with the project's cell-count script, is listed below. Cells are told apart by
-the names that each layout step gives them, and otherwise by master.
+The table read data was later merged along the channels (section 8), which
+adds six kept merge stages of 66 cells and brings the synthesized netlist to
+30,275 cells. The count by unit above is of the netlist before that change.
+The layout adds 17,221 cells. The routed database of the top in release 1.1,
+counted by kind with the project's cell-count script, is listed below. Cells
+are told apart by the names that each layout step gives them, and otherwise
+by master.
 
 ============================== ========= ========= ==========
 Kind                           Cells     Share     Area (um2)
 ============================== ========= ========= ==========
-Logic, registers                   5,304    11.1%     1,941.6
-Logic, combinational              23,154    48.5%     2,559.9
-Logic, restructured in repair        267     0.6%        30.9
+Logic, registers                   5,304    11.2%     1,937.5
+Logic, combinational              25,442    53.6%     2,751.9
+Logic, restructured in repair        309     0.7%        31.4
 Logic, tie cells                       4     0.0%         0.2
-Port buffers                       1,096     2.3%        79.5
-Repair buffers                    13,400    28.1%     1,243.6
-Hold buffers                       3,557     7.5%       279.4
-Clock buffers                        727     1.5%       110.3
-Clock gates                          222     0.5%        99.6
-Cells counted                     47,731   100.0%     6,345.1
+Port buffers                       1,096     2.3%        79.2
+Repair buffers                    10,744    22.6%       943.7
+Hold buffers                       3,823     8.0%       296.4
+Clock buffers                        552     1.2%        85.9
+Clock gates                          222     0.5%        93.9
+Cells counted                     47,496   100.0%     6,219.9
 Tap cells                          7,904                230.5
-Fill cells                       694,168             19,927.2
+Fill cells                       698,243             20,052.4
 ============================== ========= ========= ==========
 
-Repair buffers are the largest addition, and 11,617 of them repair slew. Of
-these, 6,580 stand in the channels, on the crossbar, table-link and codeword
-nets that run up to 500 um to the partitions, and 5,037 in the top-logic
-region, where synthesis leaves 21 nets of up to 127 register pins each for
-layout to buffer. The rest are 1,713 buffers of timing repair and 70 on long
-wires. Of the hold buffers, 3,390 stand in the top-logic region. Placement
-puts 1,096 port buffers on the 1,098 port bits. Fill and tap cells are not
-counted, and the flow places no decap cells. The stage reports give 47,727
-cells, since they leave out the four tie cells.
+Repair buffers are the largest addition. Before the merge, 13,400 of them
+stood in the layout, of which 6,580 were in the channels on the crossbar,
+table-link and codeword nets that run up to 500 um to the partitions, and
+5,037 in the top-logic region, where synthesis leaves 21 nets of up to 127
+register pins each for layout to buffer. With one word of read data in each
+channel, 2,656 fewer are needed. Placement puts 1,096 port buffers on the
+1,098 port bits. Fill and tap cells are not counted, and the flow places no
+decap cells. The stage reports leave out the four tie cells.
 
 7 Power
 =======

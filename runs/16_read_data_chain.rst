@@ -21,8 +21,8 @@ data gated by its select, in one kept ``cwr_link_merge`` stage a channel
 (design plan, section 8). The stages of ``u_packer3`` to ``u_packer0`` form a
 chain that runs west along the south channel, and those of ``u_packer5`` and
 ``u_packer4`` one along the middle channel. Placement holds each stage's 66
-cells 4 um beneath its partition's read-data pins through global placement
-and lets legalization move them after. Every cut of a channel then carries
+cells 4 um beneath its partition's read-data pins through global placement,
+and lets repair and legalization move them after. Every cut of a channel then carries
 one word of read data.
 
 The same runs showed the layer report failing on clock wire off M6 and M7.
@@ -67,10 +67,54 @@ Routed cells                          46,292           47,492
 
 The mouth still carries 495 nets, more than the 440 tracks that global
 routing counts, because the scan and crossbar nets of the four south
-partitions pass it as before. The router now fits them on the mouth's 685
+partitions pass it as before. A trace of the routed DEF through buffers
+shows that 100 of the 495 touch a merge stage, not 64: placement holds the
+stages only through global placement, and the repair after it rebuilt 88 of
+stage 0's cells as AND and OR pairs, 27 of them west of the mouth. Stages 1
+to 5 stay in place (66 and 68 read-data nets at x = 400 and 150 um, 64 at
+the middle channel's mouth). Holding the stages through repair would take
+back about 36 nets at the mouth. It is not done in this run. The router now fits them on the mouth's 685
 raw tracks without a detour. Route repair trades about 8 ps of setup for
 slew and capacitance margins on the nets into the partitions. Detailed
 routing took under a minute and the route eco stage 30 s, against 30 and 52
 minutes in release 1.0.
 
-The sign-off figures of this layout are given below once its run ends.
+A whole top sign-off of this layout was run before the partition's own run
+had ended, so its power counted no partition, its drop read 0.32% and 0.50%,
+and its levels check found no judged partition GDS. A second run over size,
+placement, bench, slack, exceptions, power, IR and routing, with the
+partition's run in place, recorded the figures in ``signoff.csv``. Together
+they give the lines below.
+
+::
+
+   FAIL  slack        42 of 43 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row cwr:slack:setup/func/SS: remove the row
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row cwr:electrical:slew/*: remove the row
+   FAIL  lvs          7 of 8 items passed
+           fail pending/shorts: nothing fails under the pending row cwr:lvs:shorts: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/rule/M4.S.2: nothing fails under the pending row cwr:drc:rule/M4.S.2: remove the row
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 1.8714 % (at most 1.5), 13.1 mV at u_packer4 (395.127, 182.288)
+
+Every other check passed, and the rows that these runs found empty were
+removed. The figures are listed below against release 1.0.
+
+============================== ================ ================
+Figure (top sign-off)          Release 1.0      This layout
+============================== ================ ================
+Setup at SS, ``func``          -1.7 ps          +18.5 ps
+Hold at FF                     +6.9 ps          +9.9 ps
+Slew pins over the limit       23 (0.49 ns)     0
+Shorts, routing markers        10, 30           0, 0
+Clock skew, insertion          15.6, 537.6 ps   15.2, 531.1 ps
+Wire length                    657,536 um       544,005 um
+Power, six partitions in       233.2 mW         232.7 mW
+Static drop, VDD and VSS       1.87%, 1.86%     1.87%, 1.86%
+Synthesized, placed cells      28,931, 46,296   30,275, 47,496
+============================== ================ ================
+
+The drop is unchanged, since the grid and the partitions' current are. Its
+row stays pending for the reason given in record 8.
