@@ -368,9 +368,9 @@ Level      Limit  VDD            VSS            Run
 ========== ====== ============== ============== ===================================
 Partition  0.5%   0.37% (2.6 mV) 0.36% (2.5 mV) partition sign-off, layout
                                                 ``40df82a``
-Top        1.5%   1.87% (13.1    1.86% (13.0    release 1.0, top sign-off, layout
-                  mV), open      mV), open      ``8cdd291``
-Both       2%     0.83% (5.81    0.75% (5.23    release 1.0, ``make ir-flat``
+Top        1.5%   1.87% (13.1    1.86% (13.0    release 1.1, top sign-off, layout
+                  mV), open      mV), open      ``0259ad4``
+Both       2%     0.83% (5.81    0.75% (5.23    release 1.1, ``make ir-flat``
 levels            mV)            mV)
 ========== ====== ============== ============== ===================================
 
@@ -380,7 +380,7 @@ the one cut beside the middle of each supply pin, so its top figure is
 pessimistic by that concentration. The project's own check spreads each
 partition's current along its pins and adds the partition's own drop; it
 gives the figures of both levels together, against the block's 2%. The top
-draws 233.2 mW with its six partitions (release 1.0).
+draws 232.7 mW with its six partitions (release 1.1).
 
 9 Start-up
 ==========
@@ -401,16 +401,13 @@ that ends it, as the interface specification derives in section 6.3.
 10 Open
 =======
 
-The block is not signed off. Release 1.0 (commit ``8cdd291``) leaves the
-items below open at the top level; the README's open list gives each with
-its cause and the attempts made.
+The block is not signed off. In release 1.1 (commit ``0259ad4``) the
+partition passes its whole sign-off run, and the top passes every check but
+the static drop, whose pending row is marked as a fault of the sign-off
+command's analysis. The items below stay open.
 
-* 10 shorts and 2 DRC markers at the mouth of the south channel, so the
-  top's SPEF and hand-off views were not written in the release.
-* Setup misses by 1.7 ps at SS on two crossbar endpoints, and 23 pins break
-  the slew limit (worst 0.49 ns).
 * The sign-off command's static drop of 1.87% against the top's 1.5% share.
-* The layer report fails on 65 pieces of clock trunk off M6 and M7 at the
-  mouth of the south channel.
+  The project's own analysis of both levels, with each partition's current
+  spread along its pins, reads 0.83% on VDD and 0.75% on VSS against 2%.
 * The handed-off SDC files need the sign-off command's SDC helper
   (section 2.3).

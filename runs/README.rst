@@ -37,6 +37,8 @@ top, release 1.0         route eco    +2.2     0        +8.6     0        15    
 top, release 1.0         whole run    -1.7     -2       +6.9     0        30    46,296
 top, read-data chain     global route +19.6    0        +9.5     0        n/a   47,333
 top, read-data chain     route eco    +9.0     0        +10.1    0        842   47,492
+partition, release 1.1   whole run    +29.0    0        +8.1     0        0     21,760
+top, release 1.1         whole run    +18.5    0        +9.9     0        0     47,496
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
@@ -49,7 +51,8 @@ port markers, the surviving mutants and bench time, and the top's cell count.
 Every detailed route before the notch obstruction counts 842 notch markers in
 its DRC column; the rest are real, and the route repair stage clears them.
 The release run is record 15, and record 16 merges the table read data
-along the channels, which cleared the south channel's mouth. The top's DRC
+along the channels, which cleared the south channel's mouth. Record 17 is
+release 1.1, whose top fails only the static drop of the sign-off command. The top's DRC
 count is the router's own, of which all 842 markers lie between the notch
 ports and the notch (record 7). Sign-off excerpts are in ``signoff/`` here,
 and ``signoff.csv`` holds the recorded figures.

@@ -10,19 +10,20 @@ CRC-24 and stream them to the LDPC encoders. The top level `cwr` is an L of
 
 ![cwr, routed, M6 and M7](doc/images/cwr.png)
 
-**This design is not signed off.** Release 1.0 (tag `v1.0`, commit
-`8cdd291`) was built from a clean checkout by one `make signoff` run. The
-partition passes every check of its whole sign-off run but `record`, whose one
-failure is the bench's cycle count after the bench was shortened (the figures
-are recorded again at `d8d8660`). The top level fails crossings, LVS, slack,
-electrical and IR drop, listed under Open below with their causes and the
-attempts made, and its layer report fails on clock wire off the clock layers.
-The RTL froze at commit `7e7cf50`; the reset synchronizer changed after it for
-the crossings check (design plan, section 8).
+**This design is not signed off.** Release 1.1 (tag `v1.1`, commit
+`0259ad4`) was built from a clean checkout by one `make signoff` run. The
+partition gives SIGNOFF PASS. The top level passes every check of its
+sign-off run but the static IR drop, whose row in `signoff/pending` starts
+with `tool:`, so its verdict is SIGNOFF OPEN: the command's analysis enters
+each partition's current through the one cut beside the middle of each
+supply pin. The project's own drop check of both levels, with that current
+spread along the pins, passes and stands in for it. The RTL froze at commit
+`7e7cf50`; the reset synchronizer and the table read-data multiplexer changed
+after it (design plan, section 8).
 
 ## Targets and results
 
-Every figure is from the release run at commit `8cdd291` (record 15 in
+Every figure is from the release 1.1 run at commit `0259ad4` (record 17 in
 `runs/`, excerpts in `runs/signoff/`) unless its row names another run.
 
 | Target | Goal | Measured | Run |
@@ -38,26 +39,26 @@ Every figure is from the release run at commit `8cdd291` (record 15 in
 | Partition DRC, LVS, routing | clean | pass, 0 router markers | same run |
 | Partition utilization | 53% at start | 53.6% at start, 52.1% routed | floorplan log, `make utilization` |
 | Partition cells | at most 40,000 | 17,943 synthesized, 21,760 placed | same run |
-| Top setup at SS, hold at FF | at least 0 | -1.7 ps (2 crossbar endpoints into `u_packer5`), +6.9 ps | whole sign-off of `cwr` |
-| Top slew | at most 0.32 ns | 23 pins over, worst 0.49 ns at SS | same run |
-| Top cells | at most 32,000 | 28,931 synthesized, 46,296 routed | synthesis and final netlist of `cwr`; by kind and unit in the plan, section 6.4 |
-| Top static IR drop | 1.5% | 1.87% on VDD, 1.86% on VSS | same run; the command's figure |
+| Top setup at SS, hold at FF | at least 0 | +18.5 ps, +9.9 ps | whole sign-off of `cwr` |
+| Top slew, capacitance, fanout | Liberty and SDC limits | pass, 0 pins over | same run |
+| Top cells | at most 32,000 | 30,275 synthesized, 47,496 routed | same run; by kind and unit in the plan, section 6.4 |
+| Top static IR drop | 1.5% | 1.87% on VDD, 1.86% on VSS (pending, `tool:`) | same run; the command's figure |
 | Static IR drop, both levels, current spread over the partition pins | 2% | 0.83% on VDD, 0.75% on VSS | `make ir-flat`, the project's own check |
-| Top power | | 233.2 mW, six partitions included | same run |
-| Top clock skew, insertion (own registers) | 100 ps, 600 ps | 15.6 ps, 537.6 ps | same run |
-| Cells of both levels | about 136,000 | 136,389 | same run |
-| Top DRC, LVS, routing | clean | fail: 10 shorts (LVS and routing), 14 wires against the notch obstruction, 2 M4 spacing markers | same run |
-| Flat timing, `func` | at least 0 | not run: the top SPEF was not written, as the extractor refuses a layout with shorts (on the first sign-off layout: setup -4.0 ps at SS, hold +8.1 ps at FF, record 10) | `make flat-timing` |
-| Flat timing, `shift` | at least 0 | not run, as above (first sign-off layout: setup +196.4 ps, hold +8.1 ps) | `make flat-timing` |
-| Skew through the hierarchy | 100 ps | not run, as above (first sign-off layout: 85.5 ps at SS, 57.1 ps at FF) | `make hierarchy-clocks` |
-| Insertion through the hierarchy | 600 ps | not run, as above (first sign-off layout: 571.1 ps at SS, 309.5 ps at FF) | `make hierarchy-clocks` |
-| SLVT share | at most 35% of cells | 0.7% partition, 16.8% top, 4.9% flat | `make vt-share` |
+| Top power | | 232.7 mW, six partitions included | same run |
+| Top clock skew, insertion (own registers) | 100 ps, 600 ps | 15.2 ps, 531.1 ps | same run |
+| Cells of both levels | about 136,000 | 137,733 (47,496 at the top) | same run |
+| Top DRC, LVS, routing | clean | pass; the flow's router still counts its 842 false notch markers (record 12) | same run |
+| Flat timing, `func` | at least 0 | setup +8.0 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
+| Flat timing, `shift` | at least 0 | setup +164.2 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
+| Skew through the hierarchy | 100 ps | 78.1 ps at SS, 46.2 ps at FF | `make hierarchy-clocks` |
+| Insertion through the hierarchy | 600 ps | 561.8 ps at SS, 306.7 ps at FF | `make hierarchy-clocks` |
+| SLVT share | at most 35% of cells | 0.7% partition, 13.9% top, 4.2% flat | `make vt-share` |
 | Top utilization | | 23.2% of the L's free core | `make utilization` |
 | Scan chains | at most 250 flops | 28 chains of at most 230 a partition; 192 chains, 43,805 flops, all pass | `make scan-shift-cwr_packer scan-shift-cwr` |
-| Coverage | 90% lines and branches | 99.2% and 98.2% (partition), 99.3% and 98.6% (top) | whole sign-off runs |
-| Mutants | the limits' bars | pass at both levels: partition 96.7% and 95%, top 93.3% and 100% (2 survivors, record 13) | whole sign-off runs |
-| Bench time | 40 s | 34.6 s (partition), 36.9 s (top) | whole sign-off runs |
-| Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | partition 0, 0, pass; top 0, 0, fail (65 pieces off M6 and M7, up to 28.3 um) | `make layer-report-cwr_packer layer-report-cwr` |
+| Coverage | 90% lines and branches | pass at both levels | whole sign-off runs |
+| Mutants | the limits' bars | pass at both levels, 2 survivors at the top (record 13) | whole sign-off runs |
+| Bench time | 40 s | pass at both levels | whole sign-off runs |
+| Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | 0, 0, pass at both levels | `make layer-report-cwr_packer layer-report-cwr` |
 
 ## Use
 
@@ -74,7 +75,7 @@ layer reports, the scan shift simulations, the scan chain order, the flat
 drop check, the cell count, the hierarchy reports and the latency check on
 the final netlists, and gathers the hand-off views (GDS, LEF, Liberty of each
 corner, netlist, SPEF, SDC by mode, scan chain order and the rule script) of
-both levels under `build/handoff`. The release run took about 3 hours with
+both levels under `build/handoff`. The release run took 2 hours 15 minutes with
 `TOOL_THREADS=8`. The flat drop check needs Python's numpy and scipy.
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -84,51 +85,20 @@ tools, their versions and which step each runs are in
 
 ## Open
 
-Each item below is a row of `signoff/pending` or a project check that fails,
-with the release run's figure.
+Each item below is a row of `signoff/pending` or a known limit of the design.
 
-- Top LVS and routing: 10 shorts between signal nets at the mouth of the
-  south channel, left by the last rounds of the routed-timing repair. Routing
-  their 22 nets again on the release database left 16 markers in the same
-  place and cost 17 ps (record 15), so the flow was not changed. The mouth is
-  too full to close (next item).
-- Top slew: 23 pins up to 0.49 ns against 0.32 ns at SS, on crossbar and table
-  nets that detailed routing leads from the mouth of the south channel round
-  through the middle channel. The mouth carries 545 nets against 440 tracks of
-  global-routing capacity (plan, section 6.2). A slew margin at global route,
-  a capacity cut at the mouth and rounds of repair on routed data were tried
-  (record 9); lowering the demand there, for example by moving the table read
-  data, was not.
-- Top setup: -1.7 ps at SS on two crossbar endpoints into `u_packer5`, on the
-  same detours. The scan input misses are gone with the east scan ports
-  (record 10).
-- Top IR drop: the sign-off command reads 1.87% on VDD, 1.86% on VSS against 1.5%, at the one
-  cut beside the middle of each partition supply pin where its analysis
-  enters each partition's current (row marked `tool:`). The project's own
-  check, with the current spread along the pins and the partition's own drop
-  added, reads 0.83% on VDD, 0.75% on VSS against the block's 2% (record 8). The grid was
-  redesigned for this drop, which cost setup time at global route.
-- Top crossings: the register clock's scan chain now ends on
-  `u_cfg_port.command_addr`, which a qualified entry took before the scan
-  output's static entry. The entry now names every register port flop and
-  stands first; a crossings run on the release layout passes 8 of 8 at commit
-  `38b9b4d`.
-- Top routing: 14 wires within spacing of the notch obstruction that
-  sign-off draws, since the flow's setback of that obstruction on M4 and M5
-  (record 12) let the router bring wires to the notch edge. The setback is
-  removed after the release; the router's own 842 notch markers, shown false
-  in record 12, come back with it. DRC has 2 M4 spacing markers at the mouth.
-- The top's SPEF was not written, because the extractor refuses a layout with
-  shorts, so the hand-off views, flat timing and hierarchy clock reports did
-  not run in the release; the table gives their figures on the first sign-off
-  layout.
-- The top's record and levels checks: the partition's record failure above,
-  and the top's wire length and excepted endpoints, which moved with the new
-  grid and are not yet recorded again.
-- Top layer report: 65 pieces of clock trunk off M6 and M7, up to 28.3 um
-  from their pins, on `clknet_3_0__f_clk` at the mouth of the south channel.
-- Partition record: the bench's cycle count moved after the bench was
-  shortened; recorded again at `d8d8660`.
+- Top IR drop: the sign-off command reads 1.87% on VDD and 1.86% on VSS
+  against 1.5%, at the one cut beside the middle of each partition supply pin
+  where its analysis enters each partition's current (row marked `tool:`,
+  tried again under the command's version 1.6d with the same figures). The
+  project's own check, with the current spread along the pins and the
+  partition's own drop added, reads 0.83% on VDD and 0.75% on VSS against
+  the block's 2% (record 8).
+- Design review M1: placement holds the read-data merge stages only through
+  global placement, and repair rebuilds part of the stage beneath
+  `u_packer0` west of the south channel's mouth, so 100 of the mouth's 495
+  nets touch a stage where 64 would do. The mouth routes without a detour,
+  so this was left for a later layout (record 16).
 - Mutants: the top's run leaves the align mutant, shown equivalent, and
   `u_reset_sync.cfg_enable` stuck at 1, which only moves the first register
   acknowledge after a core reset by one cycle, a behaviour that the
@@ -140,14 +110,16 @@ with the release run's figure.
   cycle.
 - The hand-off SDC files source the sign-off command's SDC helper.
 
-## Release 1.0
+## Releases
 
-Release 1.0 holds the RTL of both levels, the testbench, the constraints of
-both modes, the layout flow with its rule script, and the project's checks,
-at commit `8cdd291`. `make signoff` rebuilds from it the routed databases,
-GDS and hand-off views of both levels that the table above measures. The
-block is not signed off: the partition passes all but the record of its
-shortened bench, and the top's open items are listed above.
+Release 1.1 (tag `v1.1`, commit `0259ad4`) holds the RTL of both levels, the
+testbench, the constraints of both modes, the layout flow with its rule
+script, and the project's checks. `make signoff` rebuilds from it the routed
+databases, GDS and hand-off views of both levels that the table above
+measures. It follows release 1.0 (tag `v1.0`, commit `8cdd291`, record 15),
+whose top failed slack, slew, LVS and routing at the mouth of the south
+channel. The table read data is now merged along the channels, which cleared
+that mouth (record 16).
 
 Documents: `doc/plan.rst` (specification and plan), `doc/interface.rst`,
 `doc/design_review.rst`, `doc/integration.rst`; runs in `runs/`.
