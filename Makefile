@@ -194,7 +194,7 @@ layer-report-case: $(PLATFORM_DIR)/.built
 # written in a session of its own.
 TOP_LAYOUT_GOALS := floorplan-cwr pdn-cwr place-cwr clock-cwr eco-cwr groute-cwr route-cwr final-cwr \
                     layer-report-cwr image-cwr signoff-cwr check-floorplan-cwr views-cwr_packer signoff-cwr_packer signoff \
-                    scan-shift-cwr handoff handoff-cwr handoff-cwr_packer \
+                    scan-shift-cwr handoff handoff-cwr handoff-cwr_packer handoff-sdc handoff-sdc-check handoff-sdc-case \
                     flat-timing hierarchy-clocks vt-share utilization hierarchy-cases \
                     latency-netlist latency-netlist-case
 PARTITION_VIEW_STAGE ?= $(if $(filter $(TOP_LAYOUT_GOALS),$(MAKECMDGOALS)),9_final,3_place)
@@ -277,6 +277,14 @@ scan-chain-order-case: $(BUILD)/cwr_packer/final/cwr_packer.v $(PLATFORM_DIR)/.b
 	  then echo "the scan chain order passed a misrouted scan input"; exit 1; fi
 	grep -E '^FAIL' $(BUILD)/cases/scan_chain_order.log
 
+# The SDC of each mode is written as plain SDC (next section). The top's
+# functional case settings get a file of their own, read after the mode's.
+cwr_func_CASE := constraints/cwr_func_case.sdc
+
+# $(call handoff_sdc_names,LEVEL,MODE)
+handoff_sdc_names = $(1)_$(2) $(if $($(1)_$(2)_CASE),$(1)_$(2)_case)
+handoff_sdc_files = $(foreach mode,func shift,$(foreach name,$(call handoff_sdc_names,$(1),$(mode)),$(BUILD)/$(1)/sdc/$(name).sdc))
+
 # $(call handoff_level,LEVEL,ABSTRACT_DIR)
 define handoff_level
 	rm -rf $(BUILD)/handoff/$(1)
@@ -284,7 +292,7 @@ define handoff_level
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(BUILD)/handoff/$(1)/
 	cp $(BUILD)/$(1)/final/$(1)_scan_chains.txt $(BUILD)/handoff/$(1)/
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(BUILD)/handoff/$(1)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(wildcard constraints/$(1)_func_case.sdc) $(BUILD)/handoff/$(1)/
+	cp $(call handoff_sdc_files,$(1)) $(BUILD)/handoff/$(1)/
 	cp flow/rules/rules.tcl $(BUILD)/handoff/$(1)/
 endef
 
@@ -292,12 +300,82 @@ endef
 handoff: handoff-cwr_packer handoff-cwr
 
 handoff-cwr_packer: final-cwr_packer views-cwr_packer $(BUILD)/cwr_packer/final/spef.done \
-                    $(BUILD)/cwr_packer/final/cwr_packer_scan_chains.txt
+                    $(BUILD)/cwr_packer/final/cwr_packer_scan_chains.txt $(call handoff_sdc_files,cwr_packer)
 	$(call handoff_level,cwr_packer,$(ABSTRACT_DIR))
 
 handoff-cwr: final-cwr $(BUILD)/cwr/final/spef.done $(TOP_ABSTRACT_DIR)/cwr_slow.lib $(TOP_ABSTRACT_DIR)/cwr_typical.lib \
-             $(TOP_ABSTRACT_DIR)/cwr_fast.lib $(BUILD)/cwr/final/cwr_scan_chains.txt
+             $(TOP_ABSTRACT_DIR)/cwr_fast.lib $(BUILD)/cwr/final/cwr_scan_chains.txt $(call handoff_sdc_files,cwr)
 	$(call handoff_level,cwr,$(TOP_ABSTRACT_DIR))
+
+# ------------------------------------------------------------------------------
+# Hand-off SDC
+# ------------------------------------------------------------------------------
+# The constraints reference each port delay to a register that the sign-off
+# command's SDC helper picks on the layout. The hand-off gets each mode as
+# plain SDC instead, written from a final timing session with the references
+# resolved.
+HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/handoff_common.tcl
+
+define handoff_sdc
+$(foreach name,$(call handoff_sdc_names,$(1),$(2)),$(BUILD)/$(1)/sdc/$(name).sdc) &: $(BUILD)/$(1)/results/9_final.odb \
+    constraints/$(1)_$(2).sdc $($(1)_$(2)_CASE) $(HANDOFF_SDC_SCRIPTS) $($(1)_LAYOUT_VIEWS)
+	mkdir -p $(BUILD)/$(1)/sdc
+	$(call layout_environment,$(1)) SDC_FILE=constraints/$(1)_$(2).sdc CASE_SDC=$($(1)_$(2)_CASE) \
+	  HANDOFF_MODE=$(2) HANDOFF_DIR=$(abspath $(BUILD))/$(1)/sdc \
+	  $(call run_layout,scripts/handoff_sdc.tcl,$(BUILD)/$(1)/logs/handoff_sdc_$(2).log)
+	grep '^figures ' $(BUILD)/$(1)/logs/handoff_sdc_$(2).log
+endef
+$(foreach level,cwr_packer cwr,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-case
+handoff-sdc: $(call handoff_sdc_files,cwr_packer) $(call handoff_sdc_files,cwr)
+
+# Each mode is read back into a fresh session on the handed-over netlist and
+# SPEF, the top's with the partition's views as its flow reads them. Worst
+# setup and hold at both corners must match the session that wrote the file,
+# and the final report's figures in func, within 0.1 ps.
+# $(call handoff_sdc_check,LEVEL,MODE,SDC_FILES,REPORT)
+handoff_sdc_check = $(call layout_environment,$(1)) \
+	CHECK_NETLIST=$(abspath $(BUILD))/handoff/$(1)/$(1).v CHECK_SPEF=$(abspath $(BUILD))/handoff/$(1)/$(1).spef \
+	CHECK_SDC="$(3)" CHECK_FIGURES="$(foreach name,$(call handoff_sdc_names,$(1),$(2)),$(abspath $(BUILD))/$(1)/sdc/$(name).figures)" \
+	FLOW_LOG=$(if $(filter func,$(2)),$(abspath $(BUILD))/$(1)/logs/9_final.log) REPORT_FILE=$(abspath $(4)) \
+	$(call run_layout,scripts/handoff_sdc_check.tcl,$(basename $(4)).log)
+
+handoff_sdc_report = $(BUILD)/$(1)/sdc/$(1)_$(2)_check.rpt
+handoff_sdc_read   = $(foreach name,$(call handoff_sdc_names,$(1),$(2)),$(abspath $(BUILD))/handoff/$(1)/$(name).sdc)
+
+# $(call handoff_sdc_step,LEVEL,MODE), one shell statement that counts a failure
+handoff_sdc_step = \
+	( $(call handoff_sdc_check,$(1),$(2),$(call handoff_sdc_read,$(1),$(2)),$(call handoff_sdc_report,$(1),$(2))) ) \
+	  || failed=$$((failed + 1)); grep -E '^(PASS|FAIL)' $(call handoff_sdc_report,$(1),$(2));
+
+# Every mode is read back even after a failure, and the target fails if one
+# did.
+handoff-sdc-check: handoff
+	failed=0; \
+	$(call handoff_sdc_step,cwr_packer,func) \
+	$(call handoff_sdc_step,cwr_packer,shift) \
+	$(call handoff_sdc_step,cwr,func) \
+	$(call handoff_sdc_step,cwr,shift) \
+	test $$failed -eq 0
+
+# The check must fail on the partition's functional SDC with one input delay
+# dropped, which leaves the slack as it was, and with the port delays'
+# reference registers stripped, which moves it.
+# $(call handoff_sdc_case,NAME,FAILURE)
+define handoff_sdc_case
+	sed -f tests/cases/$(1).sed $(BUILD)/handoff/cwr_packer/cwr_packer_func.sdc > $(BUILD)/cases/$(1).sdc
+	if cmp -s $(BUILD)/handoff/cwr_packer/cwr_packer_func.sdc $(BUILD)/cases/$(1).sdc; then echo "tests/cases/$(1).sed changed nothing"; exit 1; fi
+	if ( $(call handoff_sdc_check,cwr_packer,func,$(abspath $(BUILD))/cases/$(1).sdc,$(BUILD)/cases/$(1).rpt) ) > /dev/null; \
+	  then echo "the SDC check passed $(BUILD)/cases/$(1).sdc"; exit 1; fi
+	grep -E '^FAIL' $(BUILD)/cases/$(1).rpt
+	grep -qE '^FAIL $(2)' $(BUILD)/cases/$(1).rpt
+endef
+
+handoff-sdc-case: handoff-cwr_packer
+	mkdir -p $(BUILD)/cases
+	$(call handoff_sdc_case,handoff_sdc_dropped_delay,inputs without delay after .*xb_valid)
+	$(call handoff_sdc_case,handoff_sdc_no_reference,(setup|hold) (SS|FF) after )
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed partition
@@ -508,7 +586,7 @@ SIGNOFF_FIRST_STEPS     := final-cwr_packer views-cwr_packer
 SIGNOFF_PARTITION_STEPS := signoff-cwr_packer layer-report-cwr_packer image-cwr_packer \
                            scan-shift-cwr_packer scan-shift-case scan-chain-order-case
 SIGNOFF_TOP_STEPS       := final-cwr layer-report-cwr image-cwr partition-signoff-ended signoff-cwr ir-flat ir-flat-case \
-                           cell-count-cwr scan-shift-cwr handoff \
+                           cell-count-cwr scan-shift-cwr handoff handoff-sdc-check handoff-sdc-case \
                            flat-timing hierarchy-clocks vt-share utilization hierarchy-cases \
                            latency-netlist latency-netlist-case
 PARTITION_SIGNOFF_CORES ?= 6

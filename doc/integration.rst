@@ -39,8 +39,9 @@ File                           Content
 ``LEVEL_fast.lib``             timing model at FF
 ``LEVEL.v``                    final netlist with the scan chains stitched
 ``LEVEL.spef``                 parasitics of the final layout
-``LEVEL_func.sdc``             constraints in functional mode
-``LEVEL_shift.sdc``            constraints in scan shift mode
+``LEVEL_func.sdc``             constraints in functional mode, plain SDC
+                               (section 2.3)
+``LEVEL_shift.sdc``            constraints in scan shift mode, plain SDC
 ``cwr_func_case.sdc``          top only: test controls held low, read after
                                ``cwr_func.sdc`` for functional timing
 ``LEVEL_scan_chains.txt``      scan chain order, traced through ``LEVEL.v``
@@ -89,12 +90,93 @@ does.
 2.3 Constraints
 ---------------
 
-The SDC files are those that the flow and sign-off read. Every exception
-carries its reason in a comment beside it. The port delays are set against
-the mean clock arrival at the block's registers through ``at_mean_arrival``
-from the sign-off command's SDC helper (``sdc.tcl``), which the files source.
-Where that helper is not installed, the delays can be set against the clock
-with the insertion delays of section 3.1 as the clock's latency.
+The SDC files are plain SDC, written by ``make handoff`` from the
+constraints that the flow and sign-off read. Those constraints set each port
+delay against the clock pin of the register whose clock arrives nearest the
+clock's mean arrival, which the sign-off command's SDC helper
+(``at_mean_arrival``) finds on the layout. ``scripts/handoff_sdc.tcl`` loads
+the level's routed database with the Liberty of both corners, reads the
+constraints of one mode as the flow's final stage does, extracts the
+parasitics and writes the constraints out again. Each port delay then names
+its register with ``-reference_pin``, and no file sources a helper, sets a
+variable or branches. The writer lists ports and pins one by one. Every
+exception and case setting keeps the comment of its source command above it,
+and the script stops where one has no comment or is not written.
+``cwr_func_case.sdc`` holds the case settings alone and is read after
+``cwr_func.sdc``.
+
+The reference registers of the release 1.1 layout are listed below. Each
+clock has the same register in both modes.
+
+============== =========== ==================================================================
+Level          Clock       Reference pin
+============== =========== ==================================================================
+``cwr_packer`` ``clk``     ``u_ingress.g_entry[21].entry[0]$_DFF_P_/CLK``
+``cwr``        ``clk``     ``g_ingress[0].u_ingress.g_entry[1].entry_bytes[0]$_DFF_P_/CLK``
+``cwr``        ``cfg_clk`` ``u_cfg_port.command_wdata[13]$_DFF_P_/CLK``
+============== =========== ==================================================================
+
+The final stage chooses the register with both corners loaded, and the files
+keep that choice for both. The sign-off runs time one corner in each
+session, where the helper can choose another register. On the release 1.1
+hand-off views the clock arrives at those registers within 4.0 ps of the
+arrival at the files' register of the same corner (midway between early and
+late, measured once by hand in a session set up as the check below).
+
+2.4 Constraint check
+--------------------
+
+``make handoff-sdc-check`` reads each hand-off file into a fresh session of
+the layout tool's timer on the handed-over netlist and SPEF, with the kit's
+Liberty of both corners and, at the top, the partition's view of each corner
+as the top's flow reads them. The top's functional file is read alone and
+then with ``cwr_func_case.sdc``. Worst setup and hold slack at SS and FF must
+lie within 0.1 ps of the session that wrote the file and, in ``func``, of the
+final stage's report. The check also fails on a command that is not SDC, a
+variable, a nested command other than an object query, an object that is not
+found, a driver with a load but no parasitics and an unconstrained endpoint.
+The ports without input or output delay must be those of the writing
+session, which are ``rst_n`` and ``cfg_rst_n`` at the top, bounded by a
+maximum delay instead.
+
+``make handoff-sdc-case`` runs the check on two spoiled copies of
+``cwr_packer_func.sdc``, and it must fail on both. With the maximum input
+delay of ``xb_valid`` dropped every slack stays as it was, and the check
+fails on the port without delay. With every ``-reference_pin`` stripped the
+worst setup slack at SS falls from 21.0 ps to -194.1 ps. Both targets are
+steps of ``make signoff``.
+
+The figures of the check run on the build of the release 1.1 layout are
+listed below, in ps. The final stage reports setup at SS and hold at FF of
+``func`` only, 21.001 and 8.968 ps in the partition and 8.999 and 10.091 ps at
+the top, which equal the writing session's. No read-back figure differs from
+its reference by 0.001 ps or more.
+
+============== ============ ====== ========== ========== ========== ==========
+Level          Mode         Corner Setup,     Setup,     Hold,      Hold,
+                                   written    read back  written    read back
+============== ============ ====== ========== ========== ========== ==========
+``cwr_packer`` ``func``     SS     21.001     21.001     29.139     29.139
+``cwr_packer`` ``func``     FF     198.170    198.170    8.968      8.968
+``cwr_packer`` ``shift``    SS     3642.980   3642.980   29.139     29.139
+``cwr_packer`` ``shift``    FF     3807.545   3807.545   8.968      8.968
+``cwr``        ``func``     SS     8.999      8.999      26.039     26.039
+``cwr``        ``func``     FF     262.707    262.707    10.091     10.091
+``cwr``        ``func``,    SS     8.999      8.999      26.039     26.039
+               case
+``cwr``        ``func``,    FF     262.707    262.707    10.091     10.091
+               case
+``cwr``        ``shift``    SS     164.178    164.178    26.039     26.039
+``cwr``        ``shift``    FF     313.519    313.519    10.091     10.091
+============== ============ ====== ========== ========== ========== ==========
+
+The check reads the files in the layout tool's timer only. OpenSTA 3.1
+(``sta``), run once by hand on the same views, reads every file and times
+the paths from the ``clk`` input ports with the ``func`` files, the case file
+included. With ``scan_en`` and ``test_mode`` held at 1, however, it gives the
+two ``clk`` reference registers, which sit behind clock gates, no rising
+clock arrival, so with either ``shift`` file it times no path from a ``clk``
+input port.
 
 3 Clocks and resets
 ===================
@@ -409,5 +491,6 @@ command's analysis. The items below stay open.
 * The sign-off command's static drop of 1.87% against the top's 1.5% share.
   The project's own analysis of both levels, with each partition's current
   spread along its pins, reads 0.83% on VDD and 0.75% on VSS against 2%.
-* The handed-off SDC files need the sign-off command's SDC helper
-  (section 2.3).
+* In OpenSTA 3.1 the ``shift`` SDC files of both levels time no path from a
+  ``clk`` input port, because their reference registers lose the rising clock
+  under the shift case settings (section 2.4).

@@ -59,6 +59,7 @@ Every figure is from the release 1.1 run at commit `0259ad4` (record 17 in
 | Mutants | the limits' bars | pass at both levels, 2 survivors at the top (record 13) | whole sign-off runs |
 | Bench time | 40 s | pass at both levels | whole sign-off runs |
 | Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | 0, 0, pass at both levels | `make layer-report-cwr_packer layer-report-cwr` |
+| Hand-off SDC read back, both levels and modes | worst setup and hold at SS and FF within 0.1 ps of the final timing, no unconstrained endpoint | under 0.001 ps apart, none | `make handoff-sdc-check`, build of the release 1.1 layout |
 
 ## Use
 
@@ -75,7 +76,9 @@ layer reports, the scan shift simulations, the scan chain order, the flat
 drop check, the cell count, the hierarchy reports and the latency check on
 the final netlists, and gathers the hand-off views (GDS, LEF, Liberty of each
 corner, netlist, SPEF, SDC by mode, scan chain order and the rule script) of
-both levels under `build/handoff`. The release run took 2 hours 15 minutes with
+both levels under `build/handoff`. The SDC files are written as plain SDC from
+a final timing session and read back on the hand-off views
+(`make handoff-sdc-check`). The release run took 2 hours 15 minutes with
 `TOOL_THREADS=8`. The flat drop check needs Python's numpy and scipy.
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -108,7 +111,8 @@ Each item below is a row of `signoff/pending` or a known limit of the design.
   channel (0.83 at 17 to 20 bytes, 0.87 at 25), measured in a unit run; with
   such lengths mixed in, the sustained run gives 3.97 to 3.99 beats per
   cycle.
-- The hand-off SDC files source the sign-off command's SDC helper.
+- In OpenSTA 3.1 the hand-off SDC files of the shift mode time no path from a
+  `clk` input port (integration notes, section 2.4).
 
 ## Releases
 
