@@ -667,6 +667,10 @@ M7     0.16       2.304      vertical straps over each partition, ``VDD`` in
                              reserve group 3 (1.104 um past each grid line) and
                              ``VSS`` in group 4 (1.360 um), landing on the
                              partitions' M6 pins
+M7     0.16       2.304      entry straps in the three periods around each
+                             partition's pin middle, ``VDD`` in group 2
+                             (0.848 um) and ``VSS`` in group 5 (1.616 um),
+                             drawn after placement (section 7.5)
 M7     0.032      2.304      vertical straps in the top logic and channels, on
                              the M6 straps' tracks, landing on the top's M6
                              straps
@@ -701,10 +705,11 @@ VIA89   0.4              5 x 3                 M8 with M9
 
 The top logic and channels draw 3 mA, so their M7 straps stay one track wide
 and take 2 of the 27 free tracks in each 2.304 um, as the first grid did. Over
-a partition the wide straps take 6. Global routing of the current netlist left
-no overflow with this grid. The current
-outline has 318 wide and 581 one-track M7 straps, 52 ``VDD`` and 51 ``VSS``
-M8 straps and 106 M9 straps of each net.
+a partition the wide straps take 6, and 12 in the three periods around each
+pin middle. Global routing of the current netlist left no overflow with this
+grid. The current outline has 318 wide M7 straps of each net and 18 entry
+straps, 581 one-track M7 straps, 52 ``VDD`` and 51 ``VSS`` M8 straps
+and 106 M9 straps of each net.
 
 7.3 Bumps
 ---------
@@ -721,8 +726,11 @@ VDD    (11.08 + 40i, 11.08 + 40j)    66
 VSS    (31.08 + 40i, 31.08 + 40j)    66
 ====== ========================== =====
 
-A bump has a 16 um pad and feeds the grid at five source points on the M9 strap
-beneath it, at its centre and 3.2 and 6.4 um to either side along the strap.
+A bump has a 16 um pad, which lands on every M9 strap of its rail whose width
+lies within the pad. These are the strap under its centre and the two 5.714 um
+to either side, and the other rail's two straps between them pass under the
+pad without a via. The pad feeds each of its three straps at five source
+points, level with its centre and 3.2 and 6.4 um to either side.
 The grid stage writes the points of both rails with each layout, and they are
 copied into the top's sign-off configuration as its power sources.
 
@@ -776,6 +784,61 @@ spread along its M6 pins by length, joined to the top's M6 to M9 grid, and the
 partition's own drop from its sign-off run added to the worst point of its
 pins. The top's cells are joined at the nearest top M6 strap, so their drop
 below M6 is not counted there. The check holds the sum to 2% on each rail.
+
+7.5 Entry at the pin middles
+----------------------------
+
+The sign-off analysis joins each partition's current to the middle of each of
+its 45 M6 supply pins, so a whole copy's 53.9 mA enters the top's grid in one
+column. The grid of section 7.2 read 13.1 mV on ``VDD`` there, against the
+top's 10.5 mV. The drop of the worst copy (``u_packer4``) was split by layer
+along its largest current with ``scripts/ir_entry.py``, which solves the
+top's M6 to M9 grid from the routed DEF with the current entering at the pin
+middles. That model reads 0.6 to 0.7 mV above the analysis at every copy and
+on both rails. The split is listed below.
+
+====================================== ============ ===============================
+Part of the path                       Drop (mV)    Cause
+====================================== ============ ===============================
+V6 at the middle crossing              5.3          1.30 mA through two cuts (4.1 ohm)
+V7 to the M8 strap above               1.0          14 cuts (0.59 ohm)
+M8, from the middle to the bump column 6.7          16 um of 1.152 um strap to the
+                                                    VDD bumps at x = 411.08 um
+V8 at the bump column                  0.7          15 cuts (0.42 ohm)
+M9 to the source point                 0.2          under the pad
+Total (analysis: 13.1)                 13.8
+====================================== ============ ===============================
+
+The M6 pin piece carries nothing, because the crossing sits at the middle.
+The two largest parts are the cut pair at the middle and the M8 run from the
+middle to the nearest column of bumps, since the M9 straps between bump
+columns run parallel to the current. Both are addressed:
+
+- An entry strap of each rail in the next free reserve group (``VDD`` in
+  group 2, 0.256 um west of the wide strap, ``VSS`` in group 5), in the three
+  periods around each middle, with its V6 pair on every pin and V7 arrays to
+  the M8 straps. The middle gets a second cut pair through 0.26 um of pin
+  (3.0 ohm), so the middle's entry falls from 4.1 to 2.6 ohm. Estimate:
+  V6 5.3 to 3.4 mV, V7 1.0 to 0.7 mV.
+- Each bump's 16 um pad lands on the three straps of its rail beneath it
+  (section 7.3), where the source points stood on one. The M8 run from
+  ``u_packer4``'s middle to the nearest fed strap falls from 16.0 to 10.3 um,
+  and to the other side from 24.0 to 18.3 um. The two runs in parallel fall
+  from 9.6 to 6.6 um, so the M8 part goes from 6.7 to about 4.6 mV.
+
+The estimate for the worst copy is 3.4 + 0.7 + 4.6 + 0.9 = 9.6 mV in the
+model, or about 9.0 mV (1.28%) in the analysis. The model of the new grid
+read 9.78 mV on ``VDD`` and 9.79 mV on ``VSS``, and the sign-off analysis of
+the routed layout 10.2 mV (1.46%) and 9.6 mV (1.38%), so the second cut pair
+gained less there than the model gives it (run record 18). A full reserve group for the
+partitions' pins was not needed and was not tried, so the partition is
+unchanged.
+
+The entry straps are drawn by the clock tree stage, after placement. Drawn
+with the rest of the grid, they took 6 of the 27 free M7 tracks in three
+periods over each partition, where no cell stands, and placement still came
+out different. The south channel's mouth then crowded, and the routed top kept
+31 slew misses (run record 18).
 
 8 RTL freeze
 ============

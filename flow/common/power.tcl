@@ -178,3 +178,58 @@ proc draw_strap_segments {net_name layer width segments} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+# Reserve groups and via arrays
+# ------------------------------------------------------------------------------
+# Centres of one reserve group, the three free tracks between two reserved
+# ones, in every period; group 0 follows the first reserved track.
+proc reserve_group_centres {layer group low high period} {
+    source $::env(PLATFORM_DIR)/openRoad/track_reserve.tcl
+    foreach {name axis reserved size} $track_reserve {
+        if {$name ne $layer} continue
+        set first [expr {$reserved + ($group + 0.5) * $size}]
+        set start [expr {$first + ceil(($low - $first) / $period) * $period}]
+        set centres {}
+        for {set centre $start} {$centre + $size / 2 <= $high} {set centre [expr {$centre + $period}]} {
+            lappend centres [format %.3f $centre]
+        }
+        return $centres
+    }
+    error "no reserve on $layer"
+}
+
+# Vias at a fixed pitch (um), one value or {x y}, centred on every crossing of
+# two shape lists. Unlike join_shapes the pitch is kept exact, because an even
+# spread over a narrow crossing can set cuts closer than the deck allows.
+proc join_arrays {net_name upper lower via_name pitch} {
+    set via [[ord::get_db_tech] findVia $via_name]
+    lassign [via_reach $via [$via getTopLayer]]    upper_x upper_y
+    lassign [via_reach $via [$via getBottomLayer]] lower_x lower_y
+    set swire [supply_wire $net_name]
+    lassign [lmap value [lrange [concat $pitch $pitch] 0 1] { ord::microns_to_dbu $value }] step_x step_y
+    set count 0
+    foreach top $upper {
+        lassign $top tx0 ty0 tx1 ty1
+        foreach bottom $lower {
+            lassign $bottom bx0 by0 bx1 by1
+            if {max($tx0, $bx0) >= min($tx1, $bx1) || max($ty0, $by0) >= min($ty1, $by1)} continue
+            set x0 [expr {max($tx0 + $upper_x, $bx0 + $lower_x)}]
+            set x1 [expr {min($tx1 - $upper_x, $bx1 - $lower_x)}]
+            set y0 [expr {max($ty0 + $upper_y, $by0 + $lower_y)}]
+            set y1 [expr {min($ty1 - $upper_y, $by1 - $lower_y)}]
+            if {$x0 > $x1 || $y0 > $y1} continue
+            set columns [expr {($x1 - $x0) / $step_x + 1}]
+            set rows    [expr {($y1 - $y0) / $step_y + 1}]
+            set first_x [expr {($x0 + $x1 - ($columns - 1) * $step_x) / 2}]
+            set first_y [expr {($y0 + $y1 - ($rows - 1) * $step_y) / 2}]
+            for {set column 0} {$column < $columns} {incr column} {
+                for {set row 0} {$row < $rows} {incr row} {
+                    odb::dbSBox_create $swire $via [expr {$first_x + $column * $step_x}] [expr {$first_y + $row * $step_y}] STRIPE
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}

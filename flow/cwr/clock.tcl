@@ -9,6 +9,63 @@ apply_routing_rules $::env(DESIGN_NAME)
 apply_padding_rule
 
 # ------------------------------------------------------------------------------
+# Entry straps
+# ------------------------------------------------------------------------------
+# The sign-off analysis feeds each partition's whole current in at the middle
+# of its M6 pins, so the one wide crossing there carried most of it (design
+# plan, section 7.5). A second wide strap of each rail, in the next free group
+# outside the pair, stands in the three periods around each middle, with its
+# cuts on every pin and its V7 arrays to the M8 straps. They are drawn after
+# placement, because placement read the M7 tracks that they take over the
+# partitions and crowded the south channel's mouth.
+set entry_groups  {VDD 2 VSS 5}
+set entry_periods 1.5
+set entry_width   0.16
+
+proc pin_middle {inst net_name} {
+    lassign [$inst getOrigin] origin_x origin_y
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $net_name} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} continue
+                set x0 [expr {[$box xMin] + $origin_x}]
+                set x1 [expr {[$box xMax] + $origin_x}]
+                if {$low eq "" || $x0 < $low} { set low $x0 }
+                if {$high eq "" || $x1 > $high} { set high $x1 }
+            }
+        }
+    }
+    if {$low eq ""} { error "[$inst getName] has no M6 pin on $net_name" }
+    return [ord::dbu_to_microns [expr {($low + $high) / 2}]]
+}
+
+dict for {net group} $entry_groups {
+    set segments {}
+    set shapes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set middle [pin_middle $inst $net]
+        set span [expr {$entry_periods * $origin_grid}]
+        set box [$inst getBBox]
+        set bottom [ord::dbu_to_microns [$box yMin]]
+        set top    [ord::dbu_to_microns [$box yMax]]
+        foreach x [reserve_group_centres M7 $group [expr {$middle - $span}] [expr {$middle + $span}] $origin_grid] {
+            lappend segments [list $bottom $top $x]
+            lappend shapes [list [ord::microns_to_dbu [expr {$x - $entry_width / 2}]] [$box yMin] \
+                                 [ord::microns_to_dbu [expr {$x + $entry_width / 2}]] [$box yMax]]
+        }
+    }
+    draw_strap_segments $net M7 $entry_width $segments
+    set to_pins [join_arrays $net $shapes [block_supply_shapes $net M6] VIA67 0.08]
+    set to_m8   [join_arrays $net [strap_shapes $net M8] $shapes VIA78 {0.08 0.16}]
+    puts "$net: [llength $segments] entry straps, $to_pins vias to partition pins, $to_m8 vias to M8"
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 # The partitions' clock pins are sinks with the insertion delay that their

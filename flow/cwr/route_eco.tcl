@@ -47,7 +47,7 @@ if {[llength $rerouted]} {
 # on this top, so each round of repair is kept only where it gains (run
 # record 9).
 source $::env(ROUTE_REPAIR_HOOK)
-repair_routed_design $routed_hold_margin [rule_layer $::env(DESIGN_NAME) top]
+repair_routed_design $routed_hold_margin $routed_setup_margin [rule_layer $::env(DESIGN_NAME) top]
 
 save_stage 8_route_eco
 

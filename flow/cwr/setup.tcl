@@ -66,4 +66,9 @@ set hold_margin      8
 # share of what is left is held back there.
 set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 set routed_hold_margin 4
+
+# The routed top's own timing and the sign-off timing of the same layout
+# differed by -12 to +10 ps on reg-to-reg paths, so the last repair aims
+# for a setup slack above that spread.
+set routed_setup_margin 15
 set fill_masters       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
