@@ -126,11 +126,11 @@ single-cycle read path and the clock-layer naming held.
 ==== ======== ============================================ ============================================== ===========================================
 Id   Severity Failing case                                 Fix or reason for none                         Covered by
 ==== ======== ============================================ ============================================== ===========================================
-M1   medium   Placement holds the stages only through      None in release 1.1. Holding the stages        run record 16, a trace of the routed DEF
-              global placement. Repair then rebuilds 88 of through repair would take back about 36 nets
-              stage 0's cells, 27 of them west of the      at the mouth, which now routes without a
-              south channel's mouth, so 100 of the mouth's detour.
-              495 nets touch a stage where 64 would do.
+M1   medium   Placement holds the stages only through      None. Keeping the stages' cells from repair    run records 16 and 18, a trace of the
+              global placement. Repair then rebuilds 88 of left their x1 gates unsized, and the chain     routed DEF
+              stage 0's cells, 27 of them west of the      from table_index missed by 160.8 ps at
+              south channel's mouth, so 100 of the mouth's placement; the mouth routes without a detour
+              495 nets touch a stage where 64 would do.    as it is.
 M2   low      The plan still called the synthesized        Plan sections 6.2 and 6.4 corrected.           plan, sections 6.2 and 6.4
               netlist flat and gave two counts for the
               mouth without naming their layouts.

@@ -7,19 +7,19 @@ cwr,bench_cycles,18635
 cwr,bench_fetch_offset_worst_cycles,732
 cwr,bench_ingress_beats_per_cycle,4
 cwr,bench_partial_beats_per_cycle,1
-cwr,cell_area_um2,6219.94
+cwr,cell_area_um2,6226.33
 cwr,core_area_um2,143845
 cwr,die_area_um2,145748
 cwr,excepted_endpoints,352
 cwr,exceptions,14
-cwr,hold_slack_ns,0.009873
+cwr,hold_slack_ns,0.009057
 cwr,max_delays_ns,11.4766
 cwr,period_ns,0.976562
-cwr,power_mw,232.685
-cwr,setup_slack_ns,0.018517
+cwr,power_mw,232.722
+cwr,setup_slack_ns,0.034452
 cwr,synth_cells,30275
 cwr,timed_endpoints,24740
-cwr,wire_length_um,544005
+cwr,wire_length_um,547916
 cwr_packer,bench_backtoback_port0_beats_per_cycle,1
 cwr_packer,bench_backtoback_port1_beats_per_cycle,1
 cwr_packer,bench_backtoback_port2_beats_per_cycle,1
