@@ -48,7 +48,9 @@ Hand-off views                     written for both levels
 Against release 1.0 the top's setup went from -1.7 to +18.5 ps, its hold
 from +6.9 to +9.9 ps, its slew misses from 23 pins to none, and its shorts,
 routing and DRC markers at the mouth from 10, 30 and 2 to none. The block
-counts 137,733 cells over both levels. Release 1.0 took 3 hours 12 minutes,
+counts 137,933 synthesized cells over both levels (30,275 + 6 x 17,943), of
+which the command's ``all_levels_cells`` figure counts the 137,733 logic cells
+(30,249 + 6 x 17,914). Release 1.0 took 3 hours 12 minutes,
 of which the top's detailed routing and route repair took 82 minutes; here
 the whole top flow took 8.
 

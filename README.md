@@ -46,7 +46,7 @@ Every figure is from the release 1.1 run at commit `0259ad4` (record 17 in
 | Static IR drop, both levels, current spread over the partition pins | 2% | 0.83% on VDD, 0.75% on VSS | `make ir-flat`, the project's own check |
 | Top power | | 232.7 mW, six partitions included | same run |
 | Top clock skew, insertion (own registers) | 100 ps, 600 ps | 15.2 ps, 531.1 ps | same run |
-| Cells of both levels | about 136,000 | 137,733 (47,496 at the top) | same run |
+| Cells of both levels | about 136,000 | 137,933 synthesized (30,275 + 6 x 17,943); the command's `all_levels_cells` counts 137,733 logic cells (30,249 + 6 x 17,914) | same run |
 | Top DRC, LVS, routing | clean | pass; the flow's router still counts its 842 false notch markers (record 12) | same run |
 | Flat timing, `func` | at least 0 | setup +8.0 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
 | Flat timing, `shift` | at least 0 | setup +164.2 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
@@ -79,7 +79,10 @@ corner, netlist, SPEF, SDC by mode, scan chain order and the rule script) of
 both levels under `build/handoff`. The SDC files are written as plain SDC from
 a final timing session and read back on the hand-off views
 (`make handoff-sdc-check`). The release run took 2 hours 15 minutes with
-`TOOL_THREADS=8`. The flat drop check needs Python's numpy and scipy.
+`TOOL_THREADS=8`. The flat drop check and `scripts/ir_entry.py` need numpy and
+scipy in the `python3` that make runs. On a new Debian machine they come with
+`apt-get install python3-numpy python3-scipy`, or with
+`python3 -m pip install numpy scipy` where Python is not Debian's.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts. The synthesis, layout, simulation and equivalence
@@ -90,18 +93,17 @@ tools, their versions and which step each runs are in
 
 Each item below is a row of `signoff/pending` or a known limit of the design.
 
-- Top IR drop: the sign-off command reads 1.87% on VDD and 1.86% on VSS
-  against 1.5%, at the one cut beside the middle of each partition supply pin
-  where its analysis enters each partition's current (row marked `tool:`,
-  tried again under the command's version 1.6d with the same figures). The
-  project's own check, with the current spread along the pins and the
-  partition's own drop added, reads 0.83% on VDD and 0.75% on VSS against
-  the block's 2% (record 8).
+- Top IR drop: the grid's entry at the partitions' pin middles was
+  strengthened after release 1.1. On the new layout the sign-off command's
+  drop check reads 1.46% on VDD and 1.38% on VSS against 1.5%, and its
+  pending row is removed (record 18); the whole sign-off of that layout is
+  the release run.
 - Design review M1: placement holds the read-data merge stages only through
   global placement, and repair rebuilds part of the stage beneath
   `u_packer0` west of the south channel's mouth, so 100 of the mouth's 495
-  nets touch a stage where 64 would do. The mouth routes without a detour,
-  so this was left for a later layout (record 16).
+  nets touch a stage where 64 would do. Keeping the stages' cells from
+  repair left their gates unsized and lost 160.8 ps at placement, so it was
+  not taken (records 16 and 18). The mouth routes without a detour.
 - Mutants: the top's run leaves the align mutant, shown equivalent, and
   `u_reset_sync.cfg_enable` stuck at 1, which only moves the first register
   acknowledge after a core reset by one cycle, a behaviour that the
