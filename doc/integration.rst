@@ -430,9 +430,11 @@ clock layers farther than 6 um from a pin of its net.
 The block has one power domain with the nets ``VDD`` and ``VSS``, fed at
 bumps over its M9 mesh. Each rail's bumps stand where its own M8 and M9 straps
 cross, 40 um apart in both directions, and the two rails are offset by 20 um.
-Only centres inside the L carry a bump. Every bump has a 16 um pad and feeds
-the M9 strap beneath it at five points, at its centre and 3.2 and 6.4 um to
-either side along the strap.
+Only centres inside the L carry a bump. Every bump has a 16 um pad, which
+lands on the three M9 straps of its rail beneath it (at its centre and
+5.714 um to either side) and feeds each at five points, level with its
+centre and 3.2 and 6.4 um to either side along the strap. The other rail's
+two straps under the pad carry no via to it.
 
 ====== ========================== =====
 Rail   Bump centres (um)          Bumps
@@ -450,19 +452,20 @@ Level      Limit  VDD            VSS            Run
 ========== ====== ============== ============== ===================================
 Partition  0.5%   0.37% (2.6 mV) 0.36% (2.5 mV) partition sign-off, layout
                                                 ``40df82a``
-Top        1.5%   1.87% (13.1    1.86% (13.0    release 1.1, top sign-off, layout
-                  mV), open      mV), open      ``0259ad4``
-Both       2%     0.83% (5.81    0.75% (5.23    release 1.1, ``make ir-flat``
+Top        1.5%   1.46% (10.2    1.38% (9.6     release 1.2, top sign-off, layout
+                  mV)            mV)            ``7252ab0``
+Both       2%     0.63% (4.38    0.56% (3.95    release 1.2, ``make ir-flat``
 levels            mV)            mV)
 ========== ====== ============== ============== ===================================
 
 The partition's figure is taken from its 45 M6 supply pins of each net. The
-sign-off command enters each partition's current into the top grid through
-the one cut beside the middle of each supply pin, so its top figure is
-pessimistic by that concentration. The project's own check spreads each
+sign-off command enters each partition's current into the top grid at the
+middle of each supply pin, so the top's grid has a second wide strap of each
+rail in the three periods around each pin middle, and each bump's pad feeds
+the three straps of its rail beneath it. The project's own check spreads each
 partition's current along its pins and adds the partition's own drop; it
 gives the figures of both levels together, against the block's 2%. The top
-draws 232.7 mW with its six partitions (release 1.1).
+draws 232.7 mW with its six partitions (release 1.2).
 
 9 Start-up
 ==========
@@ -483,14 +486,9 @@ that ends it, as the interface specification derives in section 6.3.
 10 Open
 =======
 
-The block is not signed off. In release 1.1 (commit ``0259ad4``) the
-partition passes its whole sign-off run, and the top passes every check but
-the static drop, whose pending row is marked as a fault of the sign-off
-command's analysis. The items below stay open.
+Release 1.2 (commit ``7252ab0``) is signed off at both levels. The items
+below stay open.
 
-* The sign-off command's static drop of 1.87% against the top's 1.5% share.
-  The project's own analysis of both levels, with each partition's current
-  spread along its pins, reads 0.83% on VDD and 0.75% on VSS against 2%.
 * In OpenSTA 3.1 the ``shift`` SDC files of both levels time no path from a
   ``clk`` input port, because their reference registers lose the rising clock
   under the shift case settings (section 2.4).

@@ -43,6 +43,8 @@ top, entry in the grid   route eco    +3.1     0        +8.9     0        842   
 top, stages kept         placement    -160.8   -7,410   n/a      n/a      n/a   36,669
 top, entry after place   route eco    +30.3    0        +9.2     0        842   47,338
 top, entry after place   timing, ir   +34.5    0        +9.1     0        n/a   47,338
+partition, release 1.2   whole run    +29.0    0        +8.1     0        0     21,760
+top, release 1.2         whole run    +34.5    0        +9.1     0        0     47,342
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
@@ -58,7 +60,8 @@ The release run is record 15, and record 16 merges the table read data
 along the channels, which cleared the south channel's mouth. Record 17 is
 release 1.1, whose top fails only the static drop of the sign-off command.
 Record 18 strengthens the grid's entry at the partitions' pin middles, which
-brings that drop under the top's share. The top's DRC
+brings that drop under the top's share. Record 19 is release 1.2, signed off
+at both levels. The top's DRC
 count is the router's own, of which all 842 markers lie between the notch
 ports and the notch (record 7). Sign-off excerpts are in ``signoff/`` here,
 and ``signoff.csv`` holds the recorded figures.

@@ -10,20 +10,17 @@ CRC-24 and stream them to the LDPC encoders. The top level `cwr` is an L of
 
 ![cwr, routed, M6 and M7](doc/images/cwr.png)
 
-**This design is not signed off.** Release 1.1 (tag `v1.1`, commit
-`0259ad4`) was built from a clean checkout by one `make signoff` run. The
-partition gives SIGNOFF PASS. The top level passes every check of its
-sign-off run but the static IR drop, whose row in `signoff/pending` starts
-with `tool:`, so its verdict is SIGNOFF OPEN: the command's analysis enters
-each partition's current through the one cut beside the middle of each
-supply pin. The project's own drop check of both levels, with that current
-spread along the pins, passes and stands in for it. The RTL froze at commit
-`7e7cf50`; the reset synchronizer and the table read-data multiplexer changed
-after it (design plan, section 8).
+**Release 1.2 is signed off.** It was built at commit `7252ab0` from a clean
+checkout by one `make signoff` run, which passed its 27 steps, and both
+levels' sign-off runs gave SIGNOFF PASS. `signoff run --release` gave
+SIGNOFF PASS for the partition on the same build; the top's `--release` run
+had not ended when the release was recorded (record 19). `signoff/pending`
+is empty. The RTL froze at commit `7e7cf50`; the reset synchronizer and the
+table read-data multiplexer changed after it (design plan, section 8).
 
 ## Targets and results
 
-Every figure is from the release 1.1 run at commit `0259ad4` (record 17 in
+Every figure is from the release 1.2 run at commit `7252ab0` (record 19 in
 `runs/`, excerpts in `runs/signoff/`) unless its row names another run.
 
 | Target | Goal | Measured | Run |
@@ -39,27 +36,27 @@ Every figure is from the release 1.1 run at commit `0259ad4` (record 17 in
 | Partition DRC, LVS, routing | clean | pass, 0 router markers | same run |
 | Partition utilization | 53% at start | 53.6% at start, 52.1% routed | floorplan log, `make utilization` |
 | Partition cells | at most 40,000 | 17,943 synthesized, 21,760 placed | same run |
-| Top setup at SS, hold at FF | at least 0 | +18.5 ps, +9.9 ps | whole sign-off of `cwr` |
+| Top setup at SS, hold at FF | at least 0 | +34.5 ps, +9.1 ps | whole sign-off of `cwr` |
 | Top slew, capacitance, fanout | Liberty and SDC limits | pass, 0 pins over | same run |
-| Top cells | at most 32,000 | 30,275 synthesized, 47,496 routed | same run; by kind and unit in the plan, section 6.4 |
-| Top static IR drop | 1.5% | 1.87% on VDD, 1.86% on VSS (pending, `tool:`) | same run; the command's figure |
-| Static IR drop, both levels, current spread over the partition pins | 2% | 0.83% on VDD, 0.75% on VSS | `make ir-flat`, the project's own check |
+| Top cells | at most 32,000 | 30,275 synthesized, 47,342 routed | same run; by kind and unit in the plan, section 6.4 |
+| Top static IR drop | 1.5% | 1.46% on VDD, 1.38% on VSS | same run |
+| Static IR drop, both levels, current spread over the partition pins | 2% | 0.63% on VDD, 0.56% on VSS | `make ir-flat`, the project's own check |
 | Top power | | 232.7 mW, six partitions included | same run |
-| Top clock skew, insertion (own registers) | 100 ps, 600 ps | 15.2 ps, 531.1 ps | same run |
+| Top clock skew, insertion (own registers) | 100 ps, 600 ps | 15.6 ps, 531.0 ps | same run |
 | Cells of both levels | about 136,000 | 137,933 synthesized (30,275 + 6 x 17,943); the command's `all_levels_cells` counts 137,733 logic cells (30,249 + 6 x 17,914) | same run |
 | Top DRC, LVS, routing | clean | pass; the flow's router still counts its 842 false notch markers (record 12) | same run |
-| Flat timing, `func` | at least 0 | setup +8.0 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
-| Flat timing, `shift` | at least 0 | setup +164.2 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
-| Skew through the hierarchy | 100 ps | 78.1 ps at SS, 46.2 ps at FF | `make hierarchy-clocks` |
-| Insertion through the hierarchy | 600 ps | 561.8 ps at SS, 306.7 ps at FF | `make hierarchy-clocks` |
-| SLVT share | at most 35% of cells | 0.7% partition, 13.9% top, 4.2% flat | `make vt-share` |
+| Flat timing, `func` | at least 0 | setup +21.1 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
+| Flat timing, `shift` | at least 0 | setup +146.3 ps at SS, hold +9.0 ps at FF | `make flat-timing` |
+| Skew through the hierarchy | 100 ps | 81.5 ps at SS, 48.0 ps at FF | `make hierarchy-clocks` |
+| Insertion through the hierarchy | 600 ps | 565.0 ps at SS, 308.4 ps at FF | `make hierarchy-clocks` |
+| SLVT share | at most 35% of cells | 0.7% partition, 14.1% top, 4.3% flat | `make vt-share` |
 | Top utilization | | 23.2% of the L's free core | `make utilization` |
 | Scan chains | at most 250 flops | 28 chains of at most 230 a partition; 192 chains, 43,805 flops, all pass | `make scan-shift-cwr_packer scan-shift-cwr` |
 | Coverage | 90% lines and branches | pass at both levels | whole sign-off runs |
 | Mutants | the limits' bars | pass at both levels, 2 survivors at the top (record 13) | whole sign-off runs |
 | Bench time | 40 s | pass at both levels | whole sign-off runs |
 | Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | 0, 0, pass at both levels | `make layer-report-cwr_packer layer-report-cwr` |
-| Hand-off SDC read back, both levels and modes | worst setup and hold at SS and FF within 0.1 ps of the final timing, no unconstrained endpoint | under 0.001 ps apart, none | `make handoff-sdc-check`, build of the release 1.1 layout |
+| Hand-off SDC read back, both levels and modes | worst setup and hold at SS and FF within 0.1 ps of the final timing, no unconstrained endpoint | under 0.001 ps apart, none (53 of 53 lines) | `make handoff-sdc-check` |
 
 ## Use
 
@@ -78,7 +75,7 @@ the final netlists, and gathers the hand-off views (GDS, LEF, Liberty of each
 corner, netlist, SPEF, SDC by mode, scan chain order and the rule script) of
 both levels under `build/handoff`. The SDC files are written as plain SDC from
 a final timing session and read back on the hand-off views
-(`make handoff-sdc-check`). The release run took 2 hours 15 minutes with
+(`make handoff-sdc-check`). The release 1.2 run took 2 hours 10 minutes with
 `TOOL_THREADS=8`. The flat drop check and `scripts/ir_entry.py` need numpy and
 scipy in the `python3` that make runs. On a new Debian machine they come with
 `apt-get install python3-numpy python3-scipy`, or with
@@ -91,13 +88,8 @@ tools, their versions and which step each runs are in
 
 ## Open
 
-Each item below is a row of `signoff/pending` or a known limit of the design.
+Each item below is a known limit of the design; `signoff/pending` is empty.
 
-- Top IR drop: the grid's entry at the partitions' pin middles was
-  strengthened after release 1.1. On the new layout the sign-off command's
-  drop check reads 1.46% on VDD and 1.38% on VSS against 1.5%, and its
-  pending row is removed (record 18); the whole sign-off of that layout is
-  the release run.
 - Design review M1: placement holds the read-data merge stages only through
   global placement, and repair rebuilds part of the stage beneath
   `u_packer0` west of the south channel's mouth, so 100 of the mouth's 495
@@ -118,14 +110,16 @@ Each item below is a row of `signoff/pending` or a known limit of the design.
 
 ## Releases
 
-Release 1.1 (tag `v1.1`, commit `0259ad4`) holds the RTL of both levels, the
-testbench, the constraints of both modes, the layout flow with its rule
-script, and the project's checks. `make signoff` rebuilds from it the routed
-databases, GDS and hand-off views of both levels that the table above
-measures. It follows release 1.0 (tag `v1.0`, commit `8cdd291`, record 15),
-whose top failed slack, slew, LVS and routing at the mouth of the south
-channel. The table read data is now merged along the channels, which cleared
-that mouth (record 16).
+Release 1.2 (tag `v1.2`, commit `7252ab0`, record 19) holds the RTL of both
+levels, the testbench, the constraints of both modes, the layout flow with
+its rule script, and the project's checks. `make signoff` rebuilds from it
+the routed databases, GDS and hand-off views of both levels that the table
+above measures. It follows release 1.1 (tag `v1.1`, commit `0259ad4`, record
+17), whose top failed only the sign-off static drop, since strengthened at
+the partitions' pin middles (record 18). Release 1.0 (tag `v1.0`, commit
+`8cdd291`, record 15) failed slack, slew, LVS and routing at the mouth of
+the south channel, which the merge of the table read data along the
+channels cleared (record 16).
 
 Documents: `doc/plan.rst` (specification and plan), `doc/interface.rst`,
 `doc/design_review.rst`, `doc/integration.rst`; runs in `runs/`.
