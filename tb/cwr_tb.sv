@@ -857,18 +857,18 @@ module cwr_tb;
     wait_cycles(30);
 
     case (test_name)
-      "workload":     run_workload();
-      "contention":   run_contention();
-      "shortened":    run_shortened();
-      "capacity":     run_capacity();
-      "strobes":      run_strobes();
-      "backtoback":   run_backtoback();
-      "backpressure": run_backpressure();
-      "registers":    run_registers();
-      "resets":       run_resets();
-      "egress_order": run_egress_order();
-      "partial":      run_partial();
-      "gap":          run_gap();
+      "workload":              run_workload();
+      "contention":            run_contention();
+      "shortened":             run_shortened();
+      "capacity":              run_capacity();
+      "strobes":               run_strobes();
+      "backtoback":            run_backtoback();
+      "backpressure":          run_backpressure();
+      "registers":             run_registers();
+      "resets":                run_resets();
+      "egress_order":          run_egress_order();
+      "partial":               run_partial();
+      "gap":                   run_gap();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
@@ -1114,6 +1114,11 @@ module cwr_tb;
     end
     while (table_busy) @(posedge clk);
     sources_enable(0);
+    while (!ports_idle()) @(posedge clk);
+
+    // The command allows twelve runs, so the profile-change sets follow here
+    strobe_auto = 0;
+    run_profile_change();
     finish_run();
   endtask
 
@@ -1640,6 +1645,160 @@ module cwr_tb;
     strobe_auto = 1;
     while (!ports_idle()) @(posedge clk);
     finish_run();
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // Profile changes: every frame closes its codeword, one channel for all
+  // --------------------------------------------------------------------------
+
+  localparam int  STEER_CHANNEL    = 4;
+  localparam int  SET_BEATS        = 2000;
+  localparam int  SETTLE_CYCLES    = 300;
+  localparam real MIN_CHANNEL_RATE = 0.99;
+
+  // Headers in turn, each differing from the last in profile or tgroup
+  localparam int CHANGE_PROFILE [4] = '{0, 1, 1, 0};
+  localparam int CHANGE_TGROUP [4]  = '{0, 0, 1, 1};
+
+  int header_step [GROUPS];
+
+  // The channel is downstream for tgroups 0 and 1 in every RBA, and every other
+  // channel gets a reload of 0, which admits no frame. A cost of 1 lets a
+  // symbol carry 1,048,575 bytes, so capacity never binds within the run.
+  task automatic steer_to_channel();
+    bit [11:0] rba;
+    rba = '0;
+    for (int t = 0; t < 2; t++) rba[3 * t + STEER_CHANNEL - FDX_FIRST] = 1'b1;
+    table_fill('{0, 1}, '{0, 1}, '{1784, 1784});
+    for (int p = 0; p < 2; p++) cfg_write(ADDR_COST + 16 * STEER_CHANNEL + p, 1);
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_write(ADDR_RBA_SHADOW + g, 32'(rba));
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_write(ADDR_RELOAD + 8 * g + c, (c == STEER_CHANNEL) ? 32'hFFFFF : 32'd0);
+      end
+      header_step[g] = 0;
+    end
+    strobe_now();
+  endtask
+
+  // Short and long lengths in turn up to 1518 bytes. A generator of its own
+  // keeps the list the same under every simulator and seed.
+  function automatic void mixed_lengths(int count, ref int lengths [$]);
+    bit [31:0] state;
+    state = 32'd1518;
+    lengths = '{5, 1518};
+    while (lengths.size() < count) begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      if (lengths.size() % 2 == 0) lengths.push_back(5 + int'(state[31:8] % 123));
+      else lengths.push_back(128 + int'(state[31:8] % 1391));
+    end
+  endfunction
+
+  // One set of lengths, cycled on every port given, each port from its own
+  // place in the list. The figure counts the beats of all those ports, which
+  // all enter the one channel.
+  task automatic profile_change_set(string case_name, string set_name, int ports [$], int lengths [$]);
+    cwr_frame  frame;
+    cwr_frame  second_frames [$];
+    cwr_frame  last_frames [$];
+    int        cycle_beats;
+    int        frames;
+    int        length;
+    int        step;
+    int        sent_before [CHANNELS];
+    bit        settled;
+    bit        ending;
+    longint    set_start;
+    longint    window_start;
+    longint    beats_start;
+    real       rate;
+
+    // Frames for about SET_BEATS beats, and at least two passes of the list
+    cycle_beats = 0;
+    foreach (lengths[i]) cycle_beats += (lengths[i] + 3) / 4;
+    frames = SET_BEATS * lengths.size() / cycle_beats;
+    if (frames < 2 * lengths.size()) frames = 2 * lengths.size();
+    frames = (frames + ports.size() - 1) / ports.size();
+
+    foreach (ports[i]) begin
+      for (int k = 0; k < frames; k++) begin
+        step = header_step[ports[i]];
+        length = lengths[(k + i * lengths.size() / ports.size()) % lengths.size()];
+        frame = source[ports[i]].make(next_id, length, CHANGE_PROFILE[step], CHANGE_TGROUP[step]);
+        header_step[ports[i]] = (step + 1) % 4;
+        source[ports[i]].queue.push_back(frame);
+        if (k == 1) second_frames.push_back(frame);
+        if (k == frames - 1) last_frames.push_back(frame);
+      end
+    end
+
+    // Window from the second frames to the first beat of the first last frame.
+    // The port and ingress buffers hold some 30 beats ahead of the channel, so
+    // the window opens late enough for a slow channel to have filled them.
+    for (int c = 0; c < CHANNELS; c++) sent_before[c] = model.codewords_sent[c];
+    set_start = cycle;
+    do begin
+      @(negedge clk);
+      settled = (cycle >= set_start + SETTLE_CYCLES);
+      foreach (second_frames[i]) settled &= second_frames[i].started;
+    end while (!settled);
+    window_start = cycle;
+    beats_start = total_beats();
+    do begin
+      @(negedge clk);
+      ending = 0;
+      foreach (last_frames[i]) ending |= last_frames[i].started;
+    end while (!ending);
+
+    rate = real'(total_beats() - beats_start) / real'(cycle - window_start);
+    $display("FIGURE %s_%s_beats_per_cycle %0.4f", case_name, set_name, rate);
+    if (cycle - window_start < SET_BEATS / 2) begin
+      fail($sformatf("set %s: window of %0d cycles is too short for a figure", set_name,
+                     cycle - window_start));
+    end
+    if (rate < MIN_CHANNEL_RATE) begin
+      fail($sformatf("set %s: channel %0d took %0d beats in %0d cycles (%0.4f a cycle) of frames that each close a codeword, expected at least %0.2f",
+                     set_name, STEER_CHANNEL, total_beats() - beats_start, cycle - window_start, rate,
+                     MIN_CHANNEL_RATE));
+    end
+    while (!ports_idle()) @(posedge clk);
+    wait_cycles(100);
+
+    // The figure holds only if no frame took another channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != STEER_CHANNEL && model.codewords_sent[c] != sent_before[c]) begin
+        fail($sformatf("set %s: %0d codewords left channel %0d, expected channel %0d alone",
+                       set_name, model.codewords_sent[c] - sent_before[c], c, STEER_CHANNEL));
+      end
+    end
+  endtask
+
+  // All four groups interleaved on the one channel, then one group alone
+  task automatic run_profile_change();
+    int lengths [$];
+    int single [$];
+    int all [$];
+
+    single = '{0};
+    all = '{0, 1, 2, 3};
+    model.fetch_check = 1;
+    steer_to_channel();
+    mixed_lengths(16, lengths);
+
+    // Codewords that the strobe's markers close leave before the first set
+    wait_cycles(200);
+    for (int k = 0; k < 2; k++) begin
+      string case_name;
+      int    ports [$];
+      case_name = (k == 0) ? "profile_change_groups" : "profile_change";
+      ports = (k == 0) ? all : single;
+      profile_change_set(case_name, "9_12", ports, '{9, 10, 11, 12});
+      profile_change_set(case_name, "17_20", ports, '{17, 18, 19, 20});
+      profile_change_set(case_name, "25", ports, '{25});
+      profile_change_set(case_name, "64_72", ports, '{64, 65, 66, 67, 68, 69, 70, 71, 72});
+      profile_change_set(case_name, "mixed", ports, lengths);
+    end
   endtask
 
 endmodule
