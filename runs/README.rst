@@ -56,12 +56,12 @@ flat timing reference and the east scan ports, the reset crossing, the notch
 port markers, the surviving mutants and bench time, and the top's cell count.
 Every detailed route before the notch obstruction counts 842 notch markers in
 its DRC column; the rest are real, and the route repair stage clears them.
-The release run is record 15, and record 16 merges the table read data
-along the channels, which cleared the south channel's mouth. Record 17 is
-release 1.1, whose top fails only the static drop of the sign-off command.
-Record 18 strengthens the grid's entry at the partitions' pin middles, which
-brings that drop under the top's share. Record 19 is release 1.2, signed off
-at both levels. The top's DRC
-count is the router's own, of which all 842 markers lie between the notch
-ports and the notch (record 7). Sign-off excerpts are in ``signoff/`` here,
-and ``signoff.csv`` holds the recorded figures.
+Record 15 is release 1.0 (commit ``8cdd291``), and record 16 merges the
+table read data along the channels, which cleared the south channel's mouth.
+Record 17 is release 1.1 (commit ``0259ad4``), whose top fails only the
+static drop of the sign-off command. Record 18 strengthens the grid's entry
+at the partitions' pin middles, which brings that drop under the top's share.
+Record 19 is release 1.2 (commit ``7252ab0``), signed off at both levels. The
+top's DRC count is the router's own, of which all 842 markers lie between
+the notch ports and the notch (record 7). Sign-off excerpts are in
+``signoff/`` here, and ``signoff.csv`` holds the recorded figures.

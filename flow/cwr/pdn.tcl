@@ -104,6 +104,11 @@ foreach net {VDD VSS} rows [list $power_rows $ground_rows] {
 # one-track straps, so that their routing loses no more of M7 than before. Two
 # cuts at 0.08 um join each wide crossing with M6, since the deck wants 45 nm
 # between V6 cuts.
+#
+# The entry straps, in the groups beside the power and ground groups, are drawn
+# by clock.tcl after placement. Drawn here, they took M7 tracks that placement
+# reads over the partitions, which crowded the south channel's mouth and left
+# slew misses.
 set landing_width     0.16
 set power_group       3
 set ground_group      4

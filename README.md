@@ -110,13 +110,13 @@ Each item below is a known limit of the design; `signoff/pending` is empty.
 
 ## Releases
 
-Release 1.2 (tag `v1.2`, commit `7252ab0`, record 19) holds the RTL of both
+Release 1.2 (commit `7252ab0`, record 19) holds the RTL of both
 levels, the testbench, the constraints of both modes, the layout flow with
 its rule script, and the project's checks. `make signoff` rebuilds from it
 the routed databases, GDS and hand-off views of both levels that the table
-above measures. It follows release 1.1 (tag `v1.1`, commit `0259ad4`, record
+above measures. It follows release 1.1 (commit `0259ad4`, record
 17), whose top failed only the sign-off static drop, since strengthened at
-the partitions' pin middles (record 18). Release 1.0 (tag `v1.0`, commit
+the partitions' pin middles (record 18). Release 1.0 (commit
 `8cdd291`, record 15) failed slack, slew, LVS and routing at the mouth of
 the south channel, which the merge of the table read data along the
 channels cleared (record 16).
