@@ -12,7 +12,8 @@ Crummock-CWR design review
 The plan was reviewed against the requirements alone by readers who had no
 part in it. Each finding below was worked as a concrete case, recomputed and
 fixed in the plan before RTL was written. A second reading of the plan gave
-cases S1 to S5, and the packer's write schedule gave cases P1 and P2.
+cases S1 to S5, and the packer's write schedule gave cases P1 and P2. The
+change for P1 was reviewed again (section 6).
 The last column names the run or check that shows the fix.
 
 2 First review
@@ -97,16 +98,19 @@ S5   medium   Writing a partial word at once and again     The partial word stay
 ================
 
 The cases below were found by reasoning about the buffer's write cycles and by
-the latency script. P1 is open.
+the latency script.
 
 ==== ======== ============================================ ============================================== ===========================================
 Id   Severity Failing case                                 Fix or reason for none                         Covered by
 ==== ======== ============================================ ============================================== ===========================================
-P1   low      Frames of 9 to 12 bytes of one group on one  None yet. Such traffic is far from the         measured in a unit run: 0.75, 0.83 and
-              channel, each closing a codeword by a        DOCSIS frame mix, and the allocator spreads a  0.87 beats per cycle at 9 to 12, 17 to 20
-              profile change, need two buffer writes in    port over several channels. Storing a group's  and 25 bytes; the latency script's
-              1.5 write cycles, so that channel takes 0.75 bytes across codeword ends, with the egress    sustained run gives 3.97 to 3.99 beats per
-              beats per cycle.                             realigning them, would remove it.              cycle when these lengths are included
+P1   high     Frames of 9 to 12 bytes of one group on one  A group's buffer holds its bytes as one stream bench runs profile_change and
+              channel, each closing a codeword by a        across codeword ends, and the egress realigns  profile_change_groups. On the release 1.2
+              profile change, need two buffer writes in    each codeword (plan, sections 3.1 to 3.5).     RTL profile_change gave 0.7500, 0.8336,
+              1.5 write cycles, so that channel takes 0.75 Reviewed as in section 6.                      0.8752 and 0.9830 beats per cycle at 9 to
+              beats per cycle. Profile changes between                                                    12, 17 to 20, 25 and 64 to 72 bytes (run
+              frames of one group are ordinary traffic,                                                   record 20); now 1.0000 in every set
+              since modems of one group sit on different
+              profiles.
 P2   high     A codeword size that is not a multiple of 8  Codeword sizes are taken in whole words,       latency script, payload sizes 13, 100 and
               ends every full codeword inside a word, and  rounded down, at least 64 bytes. A long        2047 bytes
               the extra write per codeword can't fit a     codeword loses at most 7 of 1784 bytes.
@@ -136,4 +140,49 @@ M2   low      The plan still called the synthesized        Plan sections 6.2 and
               mouth without naming their layouts.
 M3   low      Run record 16 gave the cells of two runs as  Each figure now names its run.                 run record 16
               one.
+==== ======== ============================================ ============================================== ===========================================
+
+6 Byte-stream buffer
+====================
+
+The change of plan sections 3.1 to 3.5 for case P1 was read against the
+requirements and the changed plan alone by a reader who had no part in it,
+with a small model of the read-out's rate. The cases below were found.
+Codeword ends in every byte lane, a close at a symbol strobe, two groups
+closing in one write cycle, a reset in mid-codeword, the realignment formula,
+the NCP fields and the word queue held.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix or reason for none                         Covered by
+==== ======== ============================================ ============================================== ===========================================
+C1   high     Two staging registers can't send a           Three staging registers per group, word w in   bench run profile_change, set 9_12. With
+              codeword's last two data words together when register w mod 3, and a read up to two words   the read window cut back to two words the
+              they span three buffer words. With 11-byte   past the send pointer's word (plan, section    set gave 0.9866 and the run failed
+              frames from lane 7 (bytes 55 to 65, words 6  3.2).
+              to 8) the last word waits a read cycle, and
+              a model of the plan gave 0.923 beats per
+              cycle at 11 bytes and 0.966 for 9 to 12.
+C2   medium   Plain comparisons of the wrapping 12-bit     Every comparison is made on the 12-bit         every bench run wraps each buffer many
+              pointers fail at the wrap. A codeword from   distance between two pointers, which never     times; assertions that staged bytes stay
+              byte 4088 ends at byte 4, and min(X + 8, E)  exceeds 2,048 (plan, section 3.1).             below the committed pointer and sent bytes
+              gives 0.                                                                                    below the staged one
+C3   medium   The plan did not say which send pointer the  The read rule uses the send pointer at the     bench runs profile_change and shortened,
+              read rule uses. Taken after the cycle's      start of the read cycle, before the choice     word by word against the model. Not shown
+              choice, a read of word 3 overwrites word 1   (plan, section 3.2).                           to fail on a wrong reading
+              while a word chosen in that cycle still
+              needs it.
+C4   medium   The staging registers and pointers add flip- Registers that the read cycle can work out     floorplan check, scan shift simulation
+              flops, so the 28 scan chains of 250 and the  again in the write cycle were dropped. The
+              partition's 53% starting utilization may not synthesized partition has 6,904 flip-flops,
+              hold.                                        247 a chain at most. The outline stays frozen,
+                                                           and the starting utilization rises to 62.9%
+                                                           (plan, section 6.1).
+C5   low      A beat that completes a word and leaves      Plan sections 3 and 3.4 corrected.             latency script, 12 cycles at depths 16, 24
+              bytes in the next can wait for the completed                                                and 32
+              word's write, so its partial word reaches
+              the buffer at cycle 12, and the plan's three
+              cycles in hand are one.
+C6   low      The committed pointer could be read as the   The count is latched at the partial word's     bench run partial; assertion that staged
+              partial word's current byte count, which     write (plan, section 3.1).                     bytes stay below the committed pointer
+              would stage bytes that were never written.
 ==== ======== ============================================ ============================================== ===========================================

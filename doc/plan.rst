@@ -87,8 +87,9 @@ Unit                   Level     Function
                                  fields
 ``cwr_packer_buf``     partition four codeword buffer SRAMs, even-cycle
                                  writes, odd-cycle reads
-``cwr_packer_egress``  partition group interleaving, NCP word and CRC-24,
-                                 codeword port
+``cwr_packer_egress``  partition staging and realignment per group, group
+                                 interleaving, NCP word and CRC-24, codeword
+                                 port
 ====================== ========= ==============================================
 
 Every memory is the kit's ``fakeram_256x64`` behind ``cwr_sram_256x64``. Each
@@ -119,12 +120,13 @@ Cycle  Stage
 9-10   wait for the write phase, SRAM write
 ====== ==================================================================
 
-This leaves three cycles in hand. A frame's table lookup is issued when its
+This leaves one cycle in hand for the worst beat (section 3.4). A frame's table lookup is issued when its
 first beat enters the FIFO, so no frame start waits for the table. A partial
-last word is held in a register and written when it fills, when its codeword
-closes, or in a write cycle that no complete word of its group needs, which is
-at most two cycles later. The bench can't see a buffer write, so the
-project's latency script measures this figure in a simulation with probes.
+last word is held in a register and written when it fills, or in a write cycle
+that no complete word of its group needs, which is at most two cycles later. A
+codeword close writes nothing (section 3.1). The bench can't see a buffer
+write, so the project's latency script measures this figure in a simulation
+with probes.
 
 Back-to-back frames of one port pass with no idle cycle. The allocator grants
 a port's next frame from the lookahead buffer while the current frame streams,
@@ -133,6 +135,176 @@ frame to the next. No frame start, codeword close or table access stalls a
 partition's input, so the ingress FIFO covers only the credit round trip and
 the encoder's withheld ready. The round trip is at most 8 cycles, and every
 depth from 16 to 32 gives the same throughput. ``INGRESS_DEPTH`` is 24.
+
+3.1 Codeword buffer layout
+--------------------------
+
+Each service group's buffer holds that group's payload as one byte stream, in
+the order the bytes arrive, with no gap at a codeword end. A position in the
+stream is a 12-bit byte pointer, whose bits 11:3 count words (bit 11 tells a
+full buffer from an empty one) and bits 2:0 give the byte lane. Payload byte
+*b* of the stream is in lane ``b mod 8`` of buffer word ``(b div 8) mod 256``.
+A codeword that starts in lane *o* therefore shares its first word with the
+end of the group's previous codeword when *o* is not zero.
+
+A beat carries one to four bytes. They are placed at the group's write
+position, and the bytes past lane 7 start the next word. A beat thus completes
+at most one word, which goes to the group's write queue. The word that holds
+the write position stays in the group's partial register and is written when
+it fills, or in a write cycle in which the group's queue is empty. Neither a
+codeword close nor a symbol marker writes a word or moves the write position.
+At one beat per cycle a group completes at most one word in two cycles, which
+is exactly its share of the write cycles, so a close never takes a write cycle
+that a beat needs.
+
+The buffer reports a committed pointer for each group. It is eight times the
+count of complete words written, plus the byte count of the partial word that
+was latched when the partial word was last written. Bytes that reach the
+partial register after that write don't count until the word is written again.
+Every byte below the committed pointer is in the SRAM.
+
+Pointers wrap, so every comparison between two of them is made on their 12-bit
+distance. No two pointers of a group are more than 2,048 bytes apart, since
+the buffer holds 256 words.
+
+A codeword's descriptor holds its payload length *P* and its first byte's
+pointer. The group's read-out takes codewords in the order they were closed,
+so each one starts where the previous one ended, and only *P* is needed to
+send it.
+
+3.2 Read-out and realignment
+----------------------------
+
+The egress keeps four pointers and three 64-bit staging registers for each
+group. The staging registers hold three consecutive buffer words, word *w* in
+register ``w mod 3``, and a slot counter follows each pointer's word so that
+no division is needed.
+
+=============== =============================================================
+Pointer         Meaning
+=============== =============================================================
+send (*X*)      next payload byte to send
+end (*E*)       end of the codeword being sent, *X* plus what is left of *P*
+staged (*H*)    every byte below it is in a staging register
+committed (*C*) from the buffer, section 3.1
+=============== =============================================================
+
+In each read cycle a group reads buffer word ``H div 8`` into its staging
+register when *C* is above *H* and the word is at most two past word
+``X div 8``. The rule uses *X* as it stands at the start of the read cycle,
+before that cycle's choice of words, so that a word is never overwritten while
+a word chosen in the same cycle still needs it. *H* then becomes the lesser of
+*C* and the word's end. A word
+that was read while partial is read again once *C* has grown past its bytes,
+and its bytes already staged don't change, since a partial word only gains
+bytes.
+
+A data word at *X* carries payload bytes *X* to ``min(X + 8, E) - 1``. With
+``q = X div 8`` and ``o = X mod 8``, it is the pair of staged words ``q + 1``
+and ``q`` shifted down by *o* bytes, with the bytes past *E* set to zero. A
+data word may be sent once *H* covers its last byte, where *H* counts the word
+read in the same read cycle. Every data word of a codeword has the same *o*, so
+one byte shifter serves each of the two words that the egress forms per read
+cycle. Two data words of a codeword can need three buffer words (an 11-byte
+codeword from lane 7 spans words *q* to *q* + 2), which is why three staging
+registers are kept.
+
+The egress still sends two words in each read cycle, from one group or one
+each from two groups, chosen by the order of the interface specification,
+section 6.1. A group may send two words in one read cycle in three
+combinations:
+
+1. its NCP word and first data word, when that word is not the codeword's
+   last, so that the codeword's descriptor stays at the head of its queue
+   until the NCP fields are taken in the following cycle;
+2. two data words, the second being the codeword's last;
+3. its last data word and the NCP word of its next closed codeword, when that
+   codeword has the same symbol.
+
+A group reads at most one buffer word per read cycle, and a word that two
+codewords share is read once for both. Buffer words below ``X div 8`` are
+free, so a shared word is freed only when its second codeword has passed it.
+
+The staging registers are written at the end of the write cycle in which the
+read data arrives, and the two words chosen in a read cycle are formed from
+them one read cycle later. A one-word codeword sends its NCP word alone, or
+behind the previous codeword's last word by combination 3, so frames of 5 to
+8 bytes each closing a codeword still send two words per read cycle. This adds one cycle to the egress pipeline against
+the earlier layout, and the egress word queue holds six words, two in
+formation, two waiting and two at the port.
+
+3.3 NCP word
+------------
+
+The NCP word is formed at read-out from the descriptor, as before. Its
+``start`` field counts from the codeword's first payload byte, which the egress
+moves to lane 0 of the codeword's first data word, so it does not depend on
+where the codeword starts in the buffer. The CRC-24 covers NCP bits 39:0 and
+is unchanged. Nothing seen at the codeword port changes: the words, their
+order rules, the NCP fields and the CRC are those of the interface
+specification, sections 5 and 6.
+
+3.4 Latency and rate
+--------------------
+
+The stages of section 3 are unchanged. A beat that completes a word and
+leaves bytes in the next one can wait for the completed word's write before
+its partial word is written, so its last byte reaches the buffer up to two
+write cycles after word assembly, at cycle 12. The latency script measures
+12 cycles on the RTL at every ingress depth, which leaves one cycle in hand. Per
+group, the input brings at most four bytes a cycle, which is half a word, and
+the buffer gives half a word a cycle to the writes and half to the reads. A
+stream of full beats therefore uses every write and every read cycle of its
+buffer, and each word is written once and read once, apart from a word read
+again after a partial write. The port sends one word a cycle, and a codeword of
+*P* bytes needs ``1 + ceil(P/8)`` words against the ``ceil(P/4)`` cycles of its
+beats, which is never more from *P* = 5 up.
+
+The fetch offset of the interface specification, section 6.3, takes one more
+egress cycle (9), and its total of 2,589 cycles still rounds to 2,600.
+
+3.5 Case: 12-byte frames each closing a codeword
+------------------------------------------------
+
+One group streams 12-byte frames on one channel, each with another profile
+than the one before, so each frame is one shortened codeword of 12 bytes. The
+table below gives the beats at word assembly (cycle 0 is frame 0's first
+beat) and the buffer writes.
+
+======= =========== ============== ================= ===========================
+Cycle   Beat        Stream bytes   Word, lanes       Result
+======= =========== ============== ================= ===========================
+0       frame 0, 1  0 to 3         0, 0 to 3         partial
+1       frame 0, 2  4 to 7         0, 4 to 7         word 0 queued
+2       frame 0, 3  8 to 11        1, 0 to 3         partial
+3       frame 1, 1  12 to 15       1, 4 to 7         codeword 0 closed, word 1
+                                                     queued
+4       frame 1, 2  16 to 19       2, 0 to 3         partial
+5       frame 1, 3  20 to 23       2, 4 to 7         word 2 queued
+6       frame 2, 1  24 to 27       3, 0 to 3         codeword 1 closed, partial
+======= =========== ============== ================= ===========================
+
+One word is queued every second cycle and written in the next write cycle, so
+the writes keep pace with one beat per cycle. In the earlier layout each
+codeword began a new word, so every frame needed two writes (bytes 0 to 7, and
+8 to 11 alone) in one and a half write cycles, and the channel took 0.75 beats
+per cycle.
+
+The read-out repeats every three read cycles, for two codewords:
+
+=========== ============ ==================================================
+Read cycle  Word read    Words sent
+=========== ============ ==================================================
+*n*         0            NCP of codeword 0, its data word 0 (bytes 0 to 7)
+*n* + 1     1            codeword 0 data word 1 (bytes 8 to 11, end), NCP of
+                         codeword 1
+*n* + 2     2            codeword 1 data word 0 (bytes 12 to 19, from words
+                         1 and 2), data word 1 (bytes 20 to 23, end)
+*n* + 3     3            NCP of codeword 2, its data word 0
+=========== ============ ==================================================
+
+Six words leave in three read cycles, six cycles, against six beats, so the
+port, the reads and the writes all run at one beat per cycle.
 
 4 Clocks, resets and modes
 ==========================
@@ -220,8 +392,9 @@ declares ``PACKER_SCAN_CHAINS`` chains in its RTL and the top has
 flip-flops in a partition and 5,300 in the top logic, and 24 chains each were
 chosen. The fixes of the second review raised the partition to about 6,430
 scan flip-flops, so that its 24 chains held 268 each and the floorplan check
-failed them; the partition now has 28 chains of at most 230, the top keeps
-24 of at most 221, and the top has 192 scan inputs and outputs.
+failed them; the partition now has 28 chains, the top keeps 24 of at most
+221, and the top has 192 scan inputs and outputs. The byte-stream buffer of
+section 3.1 brings the partition to 6,904 flip-flops, at most 247 a chain.
 
 6 Floorplan
 ===========
@@ -229,16 +402,18 @@ failed them; the partition now has 28 chains of at most 230, the top keeps
 6.1 Partition
 -------------
 
-``cwr_packer`` is a rectangle that its floorplan script sizes from the
-synthesized netlist, so that the cells start at 53% utilization. Utilization
+``cwr_packer`` is a rectangle that was sized from the synthesized netlist at
+RTL freeze, so that the cells started at 53% utilization. Utilization
 is the area of the standard cells after the scan swap, with one site of
 padding on each side of every padded cell and five ``BUFx2_ASAP7_75t_R`` hold
 buffers on every SRAM input, over the core area less the SRAMs and their 2 um
 halos. The core margin is 1.08 um on each side, and the outline lies on the
-2.304 um origin grid of section 6.3. The script sizes the partition again from
-every netlist that it is given. The figures below are those of the current
-synthesis (17,948 cells, 6,421 flip-flops), taken from the floorplan log of
-the partition.
+2.304 um origin grid of section 6.3. The outline is frozen, and the floorplan
+script keeps it for every later netlist, checking only that the SRAM row fits
+its width. The figures below are those of the synthesis at the freeze (17,948
+cells, 6,421 flip-flops), taken from the floorplan log of the partition. The
+byte-stream buffer of section 3.1 raised the starting utilization, as the last
+table of this section gives.
 
 The five SRAMs stand in one row along the north edge of the core. The SRAM has
 its pins on its west edge, on M4. From west to east the row holds the capacity
@@ -285,6 +460,20 @@ of 106.60 um. The grid heights on either side are 46 units (105.984 um, 53.5%)
 and 47 units (108.288 um, 51.7%), and the script takes the one nearer 53%.
 The rows cut the core to 103.68 um, and the floorplan log gives 53.6%. The
 outline and the SRAM places are listed below.
+
+The byte-stream buffer adds staging registers and realignment to the egress.
+The synthesis of that RTL, in the frozen outline, starts as below, from the
+floorplan log of the partition. The 9.3 points over 53% are the cost of the
+change, and the placed design must stay under the floorplan check's 70%.
+
+========================================= ==================== ====================
+Term                                      At the freeze        Byte-stream buffer
+========================================= ==================== ====================
+Cells after synthesis                     17,948               22,302
+Flip-flops                                6,421                6,904
+Cells counted, padding and hold buffers   4,114.0 um2          4,821.6 um2
+Starting utilization                      53.6%                62.9%
+========================================= ==================== ====================
 
 ========================================= ============================================
 Item                                      Place
@@ -428,7 +617,7 @@ M2                           320        230                207
 M4                           240        209                179
 M6                           125        121                111
 All                          685        559                495
-Global routing capacity      440        20 gcells of 0.57 um
+Global routing capacity      440        20 gcells, 0.57 um
 ============================ ========== ================== ==================
 
 M6 has 135 free tracks less 10 supply straps. Every partition once drove its
