@@ -335,7 +335,7 @@ Ingress to codeword buffer write                           13
 Marker behind the last frame, and codeword close           4
 Worst egress wait: four full buffers of 256 data words,    2,048
 each data word at most one NCP word
-Egress pipeline                                            8
+Egress pipeline                                            9
 Total, rounded up                                          2,600
 ========================================================== ========
 

@@ -87,27 +87,25 @@ module cwr_packer #(
   logic [1:0]  command_group;
   logic [31:0] command_data;
   logic [2:0]  command_offset;
-  logic [2:0]  command_first;
-  logic [1:0]  command_second;
-  logic        command_full;
+  logic [2:0]  command_bytes;
   logic        command_complete;
   logic        command_overflow;
   logic [7:0]  command_address;
-  logic [3:0]  command_flush;
 
-  logic [3:0][1:0]  queue_space;
-  logic [3:0][1:0]  push_count;
-  logic [3:0][63:0] push_word;
-  logic [63:0]      push_overflow;
+  logic [3:0]       queue_space;
+  logic [3:0]       push;
+  logic [63:0]      push_word;
   logic [3:0][63:0] partial_word;
   logic [3:0][7:0]  partial_address;
+  logic [3:0][2:0]  partial_bytes;
   logic [3:0]       partial_dirty;
   logic [3:0]       partial_written;
-  logic [3:0]       flush_written;
 
   logic [3:0]       descriptor_valid;
+  logic [3:0]       descriptor_next_valid;
+  logic [3:0][3:0]  descriptor_next_symbol;
   logic [3:0][10:0] descriptor_length;
-  logic [3:0][7:0]  descriptor_pointer;
+  logic [3:0][10:0] descriptor_pointer;
   logic [3:0][10:0] descriptor_start;
   logic [3:0][3:0]  descriptor_profile;
   logic [3:0][1:0]  descriptor_tgroup;
@@ -116,7 +114,7 @@ module cwr_packer #(
   logic [3:0]       descriptor_pop;
 
   logic             write_cycle;
-  logic [3:0][8:0]  written_pointer;
+  logic [3:0][11:0] committed;
   logic [3:0][8:0]  allocation_end;
   logic [3:0][8:0]  read_pointer;
   logic [3:0]       read_request;
@@ -197,16 +195,15 @@ module cwr_packer #(
     .command_group        (command_group),
     .command_data         (command_data),
     .command_offset       (command_offset),
-    .command_first        (command_first),
-    .command_second       (command_second),
-    .command_full         (command_full),
+    .command_bytes        (command_bytes),
     .command_complete     (command_complete),
     .command_overflow     (command_overflow),
     .command_address      (command_address),
-    .command_flush        (command_flush),
     .read_pointer         (read_pointer),
     .allocation_end       (allocation_end),
     .descriptor_valid     (descriptor_valid),
+    .descriptor_next_valid  (descriptor_next_valid),
+    .descriptor_next_symbol (descriptor_next_symbol),
     .descriptor_length    (descriptor_length),
     .descriptor_pointer   (descriptor_pointer),
     .descriptor_start     (descriptor_start),
@@ -224,41 +221,36 @@ module cwr_packer #(
     .command_group    (command_group),
     .command_data     (command_data),
     .command_offset   (command_offset),
-    .command_first    (command_first),
-    .command_second   (command_second),
-    .command_full     (command_full),
+    .command_bytes    (command_bytes),
     .command_complete (command_complete),
     .command_overflow (command_overflow),
     .command_address  (command_address),
-    .command_flush    (command_flush),
     .hold             (hold),
     .queue_space      (queue_space),
-    .push_count       (push_count),
+    .push             (push),
     .push_word        (push_word),
-    .push_overflow    (push_overflow),
     .partial_word     (partial_word),
     .partial_address  (partial_address),
+    .partial_bytes    (partial_bytes),
     .partial_dirty    (partial_dirty),
-    .partial_written  (partial_written),
-    .flush_written    (flush_written)
+    .partial_written  (partial_written)
   );
 
   cwr_packer_buf u_buf (
     .clk             (clk),
     .rst_n           (reset_n),
     .check_enable    (check_enable),
-    .push_count      (push_count),
+    .push            (push),
     .push_word       (push_word),
-    .push_overflow   (push_overflow),
     .hold            (hold),
     .queue_space     (queue_space),
     .partial_word    (partial_word),
     .partial_address (partial_address),
+    .partial_bytes   (partial_bytes),
     .partial_dirty   (partial_dirty),
     .partial_written (partial_written),
-    .flush_written   (flush_written),
     .write_cycle     (write_cycle),
-    .written_pointer (written_pointer),
+    .committed       (committed),
     .read_request    (read_request),
     .read_address    (read_address),
     .read_data       (read_data)
@@ -269,6 +261,8 @@ module cwr_packer #(
     .rst_n                (reset_n),
     .check_enable         (check_enable),
     .descriptor_valid     (descriptor_valid),
+    .descriptor_next_valid  (descriptor_next_valid),
+    .descriptor_next_symbol (descriptor_next_symbol),
     .descriptor_length    (descriptor_length),
     .descriptor_pointer   (descriptor_pointer),
     .descriptor_start     (descriptor_start),
@@ -278,7 +272,7 @@ module cwr_packer #(
     .descriptor_shortened (descriptor_shortened),
     .descriptor_pop       (descriptor_pop),
     .write_cycle          (write_cycle),
-    .written_pointer      (written_pointer),
+    .committed            (committed),
     .allocation_end       (allocation_end),
     .read_pointer         (read_pointer),
     .read_request         (read_request),

@@ -8,22 +8,21 @@ module cwr_packer_buf (
   input  logic        check_enable,
 
   // Finished words from word assembly
-  input  logic [3:0][1:0]  push_count,
-  input  logic [3:0][63:0] push_word,
-  input  logic [63:0]      push_overflow,
+  input  logic [3:0]       push,
+  input  logic [63:0]      push_word,
   input  logic             hold,
-  output logic [3:0][1:0]  queue_space,
+  output logic [3:0]       queue_space,
 
   // Partial words
   input  logic [3:0][63:0] partial_word,
   input  logic [3:0][7:0]  partial_address,
+  input  logic [3:0][2:0]  partial_bytes,
   input  logic [3:0]       partial_dirty,
   output logic [3:0]       partial_written,
-  input  logic [3:0]       flush_written,
 
   // Egress reads
   output logic             write_cycle,
-  output logic [3:0][8:0]  written_pointer,
+  output logic [3:0][11:0] committed,
   input  logic [3:0]       read_request,
   input  logic [3:0][7:0]  read_address,
   output logic [3:0][63:0] read_data
@@ -68,28 +67,21 @@ module cwr_packer_buf (
     logic [POINTER_WIDTH-1:0] tail;
     logic [POINTER_WIDTH-1:0] tail_next;
     logic [FILL_WIDTH-1:0]    fill;
-    logic [FILL_WIDTH-1:0]    space;
-    logic [1:0]               pushes;
+    logic                     pushes;
     logic                     pop;
+    logic [8:0]               written_words;
+    logic [2:0]               written_bytes;
 
-    assign pushes = hold ? 2'd0 : push_count[g];
+    assign pushes = push[g] & ~hold;
     assign tail_next = (tail == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail + 1'b1;
     assign pop = write_cycle & (fill != '0);
 
-    // Words land in free entries even while the pipeline holds, since only
+    // Words land in a free entry even while the pipeline holds, since only
     // the tail pointer commits them. This keeps the hold off the data enables.
-    logic first_free;
-    logic second_free;
-
-    assign first_free = fill != FILL_WIDTH'(DEPTH);
-    assign second_free = fill < FILL_WIDTH'(DEPTH - 1);
-
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
       always_ff @(posedge clk) begin
-        if ((push_count[g] != '0) & first_free & (tail == POINTER_WIDTH'(index))) begin
-          entries[index] <= push_word[g];
-        end else if ((push_count[g] == 2'd2) & second_free & (tail_next == POINTER_WIDTH'(index))) begin
-          entries[index] <= push_overflow;
+        if (push[g] & (fill != FILL_WIDTH'(DEPTH)) & (tail == POINTER_WIDTH'(index))) begin
+          entries[index] <= push_word;
         end
       end
     end
@@ -99,26 +91,37 @@ module cwr_packer_buf (
         head <= '0;
         tail <= '0;
         fill <= '0;
-        written_pointer[g] <= '0;
       end else begin
-        if (pushes == 2'd1) begin
+        if (pushes) begin
           tail <= tail_next;
-        end else if (pushes == 2'd2) begin
-          tail <= (tail_next == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail_next + 1'b1;
         end
         if (pop) begin
           head <= (head == POINTER_WIDTH'(DEPTH - 1)) ? '0 : head + 1'b1;
-        end
-        if (pop | flush_written[g]) begin
-          written_pointer[g] <= written_pointer[g] + 1'b1;
         end
         fill <= fill + FILL_WIDTH'(pushes) - FILL_WIDTH'(pop);
       end
     end
 
-    // A beat pushes at most two words, so the free count saturates at two
-    assign space = FILL_WIDTH'(DEPTH) - fill;
-    assign queue_space[g] = (space > FILL_WIDTH'(2)) ? 2'd2 : space[1:0];
+    assign queue_space[g] = fill != FILL_WIDTH'(DEPTH);
+
+    // ========================================================================
+    // Committed bytes
+    // ========================================================================
+
+    // Whole words written, plus the bytes of a partial word written since
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        written_words <= '0;
+        written_bytes <= '0;
+      end else if (pop) begin
+        written_words <= written_words + 1'b1;
+        written_bytes <= '0;
+      end else if (partial_written[g]) begin
+        written_bytes <= partial_bytes[g];
+      end
+    end
+
+    assign committed[g] = {written_words, written_bytes};
 
     // ========================================================================
     // Write selection
@@ -128,7 +131,7 @@ module cwr_packer_buf (
     assign write_enable[g] = write_cycle & ((fill != '0) | partial_dirty[g]);
     assign write_sg[g] = 2'(g);
     assign partial_written[g] = write_cycle & (fill == '0) & partial_dirty[g];
-    assign write_address[g] = (fill != '0) ? written_pointer[g][7:0] : partial_address[g];
+    assign write_address[g] = (fill != '0) ? written_words[7:0] : partial_address[g];
 
     logic [63:0] head_word;
 
@@ -157,9 +160,9 @@ module cwr_packer_buf (
     write_queue_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       (4'(fill) + 4'(pushes)) <= 4'(DEPTH));
 
-    // A word finished without a write must be the only one in flight
-    finished_in_place : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-      ~flush_written[g] | (fill == '0));
+    // A partial word is written only once every finished word before it is
+    partial_in_place : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+      ~partial_written[g] | (partial_address[g] == written_words[7:0]));
 
     read_in_write_cycle : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~read_request[g] | ~write_cycle);

@@ -29,13 +29,10 @@ module cwr_packer_cw (
   output logic [1:0]  command_group,
   output logic [31:0] command_data,
   output logic [2:0]  command_offset,
-  output logic [2:0]  command_first,
-  output logic [1:0]  command_second,
-  output logic        command_full,
+  output logic [2:0]  command_bytes,
   output logic        command_complete,
   output logic        command_overflow,
   output logic [7:0]  command_address,
-  output logic [3:0]  command_flush,
 
   // Buffer occupancy
   input  logic [3:0][8:0] read_pointer,
@@ -43,8 +40,10 @@ module cwr_packer_cw (
 
   // Closed codewords, one queue per group
   output logic [3:0]        descriptor_valid,
+  output logic [3:0]        descriptor_next_valid,
+  output logic [3:0][3:0]   descriptor_next_symbol,
   output logic [3:0][10:0]  descriptor_length,
-  output logic [3:0][7:0]   descriptor_pointer,
+  output logic [3:0][10:0]  descriptor_pointer,
   output logic [3:0][10:0]  descriptor_start,
   output logic [3:0][3:0]   descriptor_profile,
   output logic [3:0][1:0]   descriptor_tgroup,
@@ -55,7 +54,7 @@ module cwr_packer_cw (
 
   import cwr_pkg::*;
 
-  localparam int DESCRIPTOR_WIDTH = 41;
+  localparam int DESCRIPTOR_WIDTH = 44;
   localparam int DEPTH = DESCRIPTOR_DEPTH;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int FILL_WIDTH = $clog2(DEPTH + 1);
@@ -70,8 +69,9 @@ module cwr_packer_cw (
   logic [3:0][10:0] room;
   logic [3:0][10:0] limit;
   logic [3:0][10:0] start;
-  logic [3:0][7:0]  base;
+  logic [3:0][10:0] base;
   logic [3:0][8:0]  word_address;
+  logic [3:0][2:0]  lane;
   logic [3:0][3:0]  profile;
   logic [3:0][1:0]  tgroup;
   logic [3:0][3:0]  symbol;
@@ -92,11 +92,9 @@ module cwr_packer_cw (
   logic        full_close;
   logic [2:0]  first_part;
   logic [2:0]  second_part;
-  logic [2:0]  offset_start;
-  logic [8:0]  address_start;
-  logic [3:0]  first_end;
-  logic [8:0]  address_after;
-  logic [8:0]  address_next;
+  logic [3:0]  beat_end;
+  logic [11:0] position;
+  logic [11:0] split_position;
   logic [10:0] start_now;
   logic [10:0] length_full;
 
@@ -110,18 +108,18 @@ module cwr_packer_cw (
   assign header_change = transfer_sop & open[group]
     & ({profile[group], tgroup[group], symbol[group]} != {transfer_profile, transfer_tgroup, transfer_symbol});
   assign opening = ~open[group] | header_change;
-  assign offset_now = count[group][2:0];
+  assign offset_now = lane[group];
 
   // A size of at least 8 bytes never fills on the beat that opens it
   assign full_close = ~opening & (room[group][10:3] == '0) & (room[group][2:0] <= bytes);
   assign first_part = full_close ? room[group][2:0] : bytes;
   assign second_part = bytes - first_part;
 
-  assign offset_start = opening ? 3'd0 : offset_now;
-  assign address_start = word_address[group] + 9'(header_change & (offset_now != '0));
-  assign first_end = {1'b0, offset_start} + {1'b0, first_part};
-  assign address_after = address_start + 9'(first_end[3]);
-  assign address_next = address_after + 9'(full_close & (first_end[2:0] != '0));
+  // Bytes of one group follow one another in its buffer across codeword
+  // ends, so a beat lands at the write position whatever it closes.
+  assign beat_end = {1'b0, offset_now} + {1'b0, bytes};
+  assign position = {word_address[group], offset_now};
+  assign split_position = position + 12'(first_part);
 
   assign start_now = (transfer_sop & ~opening & (start[group] == NO_START)) ? count[group] : start[group];
   assign length_full = limit[group];
@@ -144,16 +142,13 @@ module cwr_packer_cw (
   // ==========================================================================
 
   logic [3:0] close;
-  logic [3:0] flush;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       if (marker) begin
         close[g] = accept & open[g];
-        flush[g] = accept & open[g] & (count[g][2:0] != '0);
       end else begin
         close[g] = accept & (group == 2'(g)) & (header_change | full_close);
-        flush[g] = accept & (group == 2'(g)) & header_change & (offset_now != '0);
       end
     end
   end
@@ -167,14 +162,15 @@ module cwr_packer_cw (
       open <= '0;
       count <= '0;
       word_address <= '0;
+      lane <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         if (marker & accept) begin
           open[g] <= 1'b0;
           count[g] <= '0;
-          word_address[g] <= word_address[g] + 9'(count[g][2:0] != '0);
         end else if (beat & accept & (group == 2'(g))) begin
-          word_address[g] <= address_next;
+          word_address[g] <= word_address[g] + 9'(beat_end[3]);
+          lane[g] <= beat_end[2:0];
           if (full_close) begin
             open[g] <= second_part != '0;
             count[g] <= 11'(second_part);
@@ -199,12 +195,12 @@ module cwr_packer_cw (
           room[g] <= limit_now - 11'(second_part);
           limit[g] <= limit_now;
           start[g] <= NO_START;
-          base[g] <= address_next[7:0];
+          base[g] <= split_position[10:0];
         end else if (opening) begin
           room[g] <= limit_now - 11'(bytes);
           limit[g] <= limit_now;
           start[g] <= transfer_sop ? 11'd0 : NO_START;
-          base[g] <= address_start[7:0];
+          base[g] <= position[10:0];
         end else begin
           room[g] <= room[g] - 11'(bytes);
           start[g] <= start_now;
@@ -228,10 +224,8 @@ module cwr_packer_cw (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      command_flush <= '0;
     end else if (!hold) begin
       command_valid <= beat & accept;
-      command_flush <= flush;
     end
   end
 
@@ -239,13 +233,11 @@ module cwr_packer_cw (
     if (!hold) begin
       command_group <= group;
       command_data <= transfer_data;
-      command_offset <= offset_start;
-      command_first <= first_part;
-      command_second <= second_part[1:0];
-      command_full <= full_close;
-      command_complete <= first_end >= 4'd8;
-      command_overflow <= first_end > 4'd8;
-      command_address <= address_next[7:0];
+      command_offset <= offset_now;
+      command_bytes <= bytes;
+      command_complete <= beat_end[3];
+      command_overflow <= beat_end > 4'd8;
+      command_address <= word_address[group][7:0];
     end
   end
 
@@ -257,7 +249,7 @@ module cwr_packer_cw (
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      allocation_end[g] = word_address[g] + 9'(count[g][2:0] != '0);
+      allocation_end[g] = word_address[g] + 9'(lane[g] != '0);
       occupancy[g] = allocation_end[g] - read_pointer[g];
     end
   end
@@ -328,10 +320,18 @@ module cwr_packer_cw (
       end
     end
 
+    logic [DESCRIPTOR_WIDTH-1:0] next_entry;
+
     assign descriptor_full[g] = fill == FILL_WIDTH'(DEPTH);
     assign descriptor_valid[g] = fill != '0;
+    assign descriptor_next_valid[g] = fill > FILL_WIDTH'(1);
     assign {descriptor_length[g], descriptor_pointer[g], descriptor_start[g], descriptor_profile[g],
             descriptor_tgroup[g], descriptor_symbol[g], descriptor_shortened[g]} = entries[read_pointer_queue];
+
+    // Only the symbol of the next codeword is needed, for the read-out's
+    // choice of sending its NCP word behind the last word of this one
+    assign next_entry = entries[read_pointer_queue + 1'b1];
+    assign descriptor_next_symbol[g] = next_entry[4:1];
 
     descriptor_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~close[g] | (fill < FILL_WIDTH'(DEPTH)));

@@ -9,8 +9,10 @@ module cwr_packer_egress (
 
   // Closed codewords
   input  logic [3:0]        descriptor_valid,
+  input  logic [3:0]        descriptor_next_valid,
+  input  logic [3:0][3:0]   descriptor_next_symbol,
   input  logic [3:0][10:0]  descriptor_length,
-  input  logic [3:0][7:0]   descriptor_pointer,
+  input  logic [3:0][10:0]  descriptor_pointer,
   input  logic [3:0][10:0]  descriptor_start,
   input  logic [3:0][3:0]   descriptor_profile,
   input  logic [3:0][1:0]   descriptor_tgroup,
@@ -20,7 +22,7 @@ module cwr_packer_egress (
 
   // Buffers
   input  logic              write_cycle,
-  input  logic [3:0][8:0]   written_pointer,
+  input  logic [3:0][11:0]  committed,
   input  logic [3:0][8:0]   allocation_end,
   output logic [3:0][8:0]   read_pointer,
   output logic [3:0]        read_request,
@@ -43,28 +45,87 @@ module cwr_packer_egress (
   localparam int FILL_WIDTH = $clog2(DEPTH + 1);
   localparam int WORD_WIDTH = 68;
 
+  // Item of a group's read-out: an NCP word or a data word
+  typedef struct packed {
+    logic       ncp;
+    logic       last;
+    logic [1:0] slot;
+    logic [2:0] lane;
+    logic [3:0] bytes;
+  } item_t;
+
   // ==========================================================================
   // Read-out state of each group
   // ==========================================================================
 
-  logic [3:0]      ncp_sent;
-  logic [3:0][7:0] issued;
-  logic [3:0][7:0] fetch_address;
+  // Byte pointers of the group's stream: bits 11:3 count words
+  logic [3:0][11:0] send;
+  logic [3:0][11:0] staged;
+  logic [3:0][11:0] cw_start;
+  logic [3:0]       ncp_sent;
+
+  // Three staging registers hold consecutive words, each word in register
+  // (word mod 3). The slot counters follow the send and staged pointers.
+  logic [3:0][2:0][63:0] staging;
+  logic [3:0][1:0]       send_slot;
+  logic [3:0][1:0]       staged_slot;
+  logic [3:0][1:0]       read_slot;
+
+  function automatic logic [1:0] slot_add(input logic [1:0] slot, input logic [1:0] step);
+    logic [2:0] total;
+    total = 3'(slot) + 3'(step);
+    return (total >= 3'd3) ? 2'(total - 3'd3) : total[1:0];
+  endfunction
+
+  assign read_pointer = {send[3][11:3], send[2][11:3], send[1][11:3], send[0][11:3]};
 
   // ==========================================================================
-  // Group flags, registered ahead of each selection
+  // Offers, worked out in the read cycle for the next selection
   // ==========================================================================
 
-  // Read-out state changes only at the end of a write cycle, so flags taken
-  // in the read cycle are exact for the next selection. A descriptor that
-  // arrives in the read cycle waits for the following selection.
-  logic [3:0]      head_ready;
-  logic [3:0]      data_ready;
-  logic [3:0]      last_word;
-  logic [3:0][3:0] precedes;
-  logic [3:0][8:0] occupancy;
-  logic [3:0][3:0] older;
-  logic [3:0][3:0] older_head;
+  // Read-out state changes only at the end of a write cycle, so what is
+  // worked out in the read cycle is exact for the next selection. A
+  // descriptor or a buffer write that comes in the read cycle waits for the
+  // following selection. The codeword end and the staged end are worked out
+  // again in the write cycle, where a later buffer write can only add bytes.
+  logic [3:0]       head_ready;
+  logic [3:0][3:0]  precedes;
+  logic [3:0][8:0]  occupancy;
+  logic [3:0][3:0]  older;
+  logic [3:0][3:0]  older_head;
+
+  logic [3:0]       fetch;
+  logic [3:0]       offer_one;
+  logic [3:0]       offer_two;
+  item_t [3:0]      first_item;
+  item_t [3:0]      second_item;
+
+  logic [3:0]       fetch_now;
+  logic [3:0][11:0] fetch_end_now;
+  logic [3:0]       offer_one_now;
+  logic [3:0]       offer_two_now;
+  item_t [3:0]      first_now;
+  item_t [3:0]      second_now;
+  logic [3:0][11:0] cw_end_now;
+  logic [3:0][1:0]  end_slot_now;
+
+  // Whether the staged bytes reach a data word at position, and the word's item
+  function automatic logic data_item(input logic [11:0] position, input logic [1:0] slot,
+                                     input logic [11:0] ending, input logic [11:0] reach,
+                                     output item_t item);
+    logic [11:0] left;
+    logic [11:0] needed;
+    logic [11:0] margin;
+    left = ending - position;
+    item.ncp = 1'b0;
+    item.last = left <= 12'd8;
+    item.slot = slot;
+    item.lane = position[2:0];
+    item.bytes = item.last ? left[3:0] : 4'd8;
+    needed = item.last ? ending : position + 12'd8;
+    margin = reach - needed;
+    return ~margin[11];
+  endfunction
 
   always_comb begin
     for (int i = 0; i < GROUPS; i++) begin
@@ -79,20 +140,84 @@ module cwr_packer_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_ready <= '0;
-    end else begin
-      head_ready <= descriptor_valid;
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [8:0]  fetch_word;
+      logic [8:0]  ahead;
+      logic [11:0] beyond;
+      logic [11:0] reach;
+      logic [11:0] ending;
+      logic [8:0]  end_distance;
+      logic        first_ready;
+      logic        second_ready;
+      item_t       at_send;
+      item_t       after_send;
+      item_t       ncp_item;
+
+      // A group reads one word per read cycle, at most two words past the
+      // word being sent, so that three staging registers are enough. Every
+      // pointer comparison is a distance, since the pointers wrap.
+      fetch_word = staged[g][11:3];
+      ahead = fetch_word - send[g][11:3];
+      beyond = committed[g] - {fetch_word, 3'd0};
+      fetch_now[g] = (committed[g] != staged[g]) & (ahead < 9'd3);
+      fetch_end_now[g] = (beyond >= 12'd8) ? {fetch_word + 1'b1, 3'd0} : committed[g];
+      reach = fetch_now[g] ? fetch_end_now[g] : staged[g];
+
+      ending = cw_start[g] + {1'b0, descriptor_length[g]};
+      cw_end_now[g] = ending;
+      end_distance = ending[11:3] - send[g][11:3];
+      end_slot_now[g] = slot_add(send_slot[g], end_distance[1:0]);
+
+      ncp_item = '0;
+      ncp_item.ncp = 1'b1;
+
+      first_ready = data_item(send[g], send_slot[g], ending, reach, at_send);
+      second_ready = data_item(send[g] + 12'd8, slot_add(send_slot[g], 2'd1), ending, reach, after_send);
+
+      // An NCP word pairs with a first data word that is not the last, so
+      // that a codeword's head descriptor stays in place until its NCP
+      // fields are taken in the following read cycle
+      if (!ncp_sent[g]) begin
+        offer_one_now[g] = descriptor_valid[g];
+        offer_two_now[g] = descriptor_valid[g] & first_ready & ~at_send.last;
+        first_now[g] = ncp_item;
+        second_now[g] = at_send;
+      end else if (!at_send.last) begin
+        offer_one_now[g] = descriptor_valid[g] & first_ready;
+        offer_two_now[g] = descriptor_valid[g] & first_ready & second_ready & after_send.last;
+        first_now[g] = at_send;
+        second_now[g] = after_send;
+      end else begin
+        // The next codeword's NCP word may follow the last data word within
+        // the same symbol only, so that the symbol order holds
+        offer_one_now[g] = descriptor_valid[g] & first_ready;
+        offer_two_now[g] = descriptor_valid[g] & first_ready & descriptor_next_valid[g]
+                         & (descriptor_next_symbol[g] == descriptor_symbol[g]);
+        first_now[g] = at_send;
+        second_now[g] = ncp_item;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ready <= '0;
+      offer_one <= '0;
+      offer_two <= '0;
+      fetch <= '0;
+    end else begin
+      head_ready <= descriptor_valid;
+      offer_one <= offer_one_now;
+      offer_two <= offer_two_now;
+      fetch <= fetch_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_item <= first_now;
+    second_item <= second_now;
     for (int i = 0; i < GROUPS; i++) begin
-      logic [10:0] length_less_one;
-      length_less_one = descriptor_length[i] - 11'd1;
-      data_ready[i] <= read_pointer[i] != written_pointer[i];
-      last_word[i] <= issued[i] == length_less_one[10:3];
       for (int j = 0; j < GROUPS; j++) begin
         older_head[i][j] <= older[i][j];
         if (i == j) begin
@@ -110,24 +235,16 @@ module cwr_packer_egress (
   // Selection of two words per read cycle
   // ==========================================================================
 
-  logic [3:0] offer_ncp;
-  logic [3:0] offer_data;
   logic [3:0] eligible;
   logic [3:0] first;
   logic [3:0] second;
   logic       first_both;
   logic       space;
   logic       issue;
-  logic [3:0] take_ncp;
-  logic [3:0] take_data;
+  logic [3:0] take_one;
+  logic [3:0] take_two;
 
   always_comb begin
-    // An NCP word waits for its first data word, so that both leave in one
-    // read cycle and the group's read slot is not spent on the NCP alone.
-    for (int h = 0; h < GROUPS; h++) begin
-      offer_ncp[h] = head_ready[h] & ~ncp_sent[h] & data_ready[h];
-      offer_data[h] = head_ready[h] & ncp_sent[h] & data_ready[h];
-    end
     // Only codewords of the oldest symbol held on the channel may send
     for (int h = 0; h < GROUPS; h++) begin
       logic blocked;
@@ -135,7 +252,7 @@ module cwr_packer_egress (
       for (int j = 0; j < GROUPS; j++) begin
         blocked = blocked | (head_ready[j] & older_head[j][h]);
       end
-      eligible[h] = (offer_ncp[h] | offer_data[h]) & ~blocked;
+      eligible[h] = offer_one[h] & ~blocked;
     end
     for (int h = 0; h < GROUPS; h++) begin
       logic [2:0] ahead;
@@ -146,11 +263,11 @@ module cwr_packer_egress (
       first[h] = eligible[h] & (ahead == 3'd0);
       second[h] = eligible[h] & (ahead == 3'd1);
     end
-    // The first group sends its NCP word and first data word together
-    first_both = |(first & offer_ncp);
+    // The first group sends two words when it can
+    first_both = |(first & offer_two);
     for (int h = 0; h < GROUPS; h++) begin
-      take_ncp[h] = issue & offer_ncp[h] & (first[h] | (second[h] & ~first_both));
-      take_data[h] = issue & (first[h] | (second[h] & offer_data[h] & ~first_both));
+      take_one[h] = issue & (first[h] | (second[h] & ~first_both));
+      take_two[h] = issue & first[h] & offer_two[h];
     end
   end
 
@@ -158,66 +275,105 @@ module cwr_packer_egress (
   // Read-out state update
   // ==========================================================================
 
-  logic [3:0][7:0] data_address;
+  logic [3:0] finish;
 
   always_comb begin
     for (int h = 0; h < GROUPS; h++) begin
-      data_address[h] = ncp_sent[h] ? fetch_address[h] : descriptor_pointer[h];
-      descriptor_pop[h] = take_data[h] & last_word[h];
+      finish[h] = (take_one[h] & first_item[h].last & ~first_item[h].ncp)
+                | (take_two[h] & second_item[h].last & ~second_item[h].ncp);
+      descriptor_pop[h] = finish[h];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      send <= '0;
+      staged <= '0;
+      cw_start <= '0;
       ncp_sent <= '0;
-      issued <= '0;
-      read_pointer <= '0;
+      send_slot <= '0;
+      staged_slot <= '0;
       read_request <= '0;
-    end else begin
+    end else if (write_cycle) begin
       for (int h = 0; h < GROUPS; h++) begin
-        if (take_data[h] & last_word[h]) begin
-          ncp_sent[h] <= 1'b0;
-          issued[h] <= '0;
-        end else begin
-          if (take_ncp[h]) begin
+        if (finish[h]) begin
+          send[h] <= cw_end_now[h];
+          send_slot[h] <= end_slot_now[h];
+          cw_start[h] <= cw_end_now[h];
+          ncp_sent[h] <= take_two[h] & second_item[h].ncp;
+        end else if (take_two[h]) begin
+          send[h] <= send[h] + 12'd8;
+          send_slot[h] <= slot_add(send_slot[h], 2'd1);
+          ncp_sent[h] <= 1'b1;
+        end else if (take_one[h]) begin
+          if (first_item[h].ncp) begin
             ncp_sent[h] <= 1'b1;
-          end
-          if (take_data[h]) begin
-            issued[h] <= issued[h] + 1'b1;
+          end else begin
+            send[h] <= send[h] + 12'd8;
+            send_slot[h] <= slot_add(send_slot[h], 2'd1);
           end
         end
-        if (take_data[h]) begin
-          read_pointer[h] <= read_pointer[h] + 1'b1;
+        if (fetch[h]) begin
+          staged[h] <= fetch_end_now[h];
+          if (fetch_end_now[h][2:0] == '0) begin
+            staged_slot[h] <= slot_add(staged_slot[h], 2'd1);
+          end
         end
       end
-      read_request <= take_data;
+      read_request <= fetch;
+    end else begin
+      read_request <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < GROUPS; h++) begin
-      if (take_data[h]) begin
-        read_address[h] <= data_address[h];
-        fetch_address[h] <= data_address[h] + 1'b1;
-      end else if (take_ncp[h]) begin
-        fetch_address[h] <= descriptor_pointer[h];
+      if (write_cycle & fetch[h]) begin
+        read_address[h] <= staged[h][10:3];
+        read_slot[h] <= staged_slot[h];
       end
     end
   end
 
   // ==========================================================================
-  // Issued words, pushed once the buffer data arrives
+  // Staging registers
   // ==========================================================================
 
+  logic [3:0] read_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= '0;
+    end else begin
+      read_done <= read_request & {4{~write_cycle}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < GROUPS; h++) begin
+      if (read_done[h]) begin
+        staging[h][read_slot[h]] <= read_data[h];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Chosen words, formed one read cycle after the choice
+  // ==========================================================================
+
+  // The chosen items wait a read cycle for their buffer words to be staged.
+  // An NCP word takes its fields from the head descriptor as it stands after
+  // the choice.
+  logic [1:0]       chosen_valid;
+  logic [1:0][1:0]  chosen_group;
+  item_t [1:0]      chosen_item;
   logic [1:0]       slot_valid;
   logic [1:0][1:0]  slot_group;
-  logic [1:0]       slot_ncp;
-  logic [1:0]       slot_eop;
+  item_t [1:0]      slot_item;
   logic [1:0][39:0] slot_fields;
   logic [1:0]       next_valid;
   logic [1:0][1:0]  next_group;
-  logic [1:0]       next_ncp;
-  logic [1:0]       next_eop;
+  item_t [1:0]      next_item;
 
   function automatic logic [1:0] encode(input logic [3:0] one_hot);
     logic [1:0] index;
@@ -230,6 +386,11 @@ module cwr_packer_egress (
     return index;
   endfunction
 
+  function automatic logic [39:0] head_fields(input logic [1:0] h);
+    return {7'd0, descriptor_shortened[h], descriptor_symbol[h], descriptor_tgroup[h],
+            descriptor_profile[h], descriptor_start[h], descriptor_length[h]};
+  endfunction
+
   always_comb begin
     logic [1:0] first_group;
     logic [1:0] second_group;
@@ -237,66 +398,79 @@ module cwr_packer_egress (
     second_group = encode(second);
     next_valid[0] = issue & (first != '0);
     next_group[0] = first_group;
-    next_ncp[0] = offer_ncp[first_group];
-    next_eop[0] = ~offer_ncp[first_group] & last_word[first_group];
+    next_item[0] = first_item[first_group];
     if (first_both) begin
       next_valid[1] = issue;
       next_group[1] = first_group;
-      next_ncp[1] = 1'b0;
-      next_eop[1] = last_word[first_group];
+      next_item[1] = second_item[first_group];
     end else begin
       next_valid[1] = issue & (second != '0);
       next_group[1] = second_group;
-      next_ncp[1] = offer_ncp[second_group];
-      next_eop[1] = ~offer_ncp[second_group] & last_word[second_group];
+      next_item[1] = first_item[second_group];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      chosen_valid <= '0;
       slot_valid <= '0;
     end else if (write_cycle) begin
-      slot_valid <= next_valid;
+      chosen_valid <= next_valid;
+    end else begin
+      slot_valid <= chosen_valid;
+      chosen_valid <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_cycle) begin
-      slot_group <= next_group;
-      slot_ncp <= next_ncp;
-      slot_eop <= next_eop;
+      chosen_group <= next_group;
+      chosen_item <= next_item;
+    end else begin
+      slot_group <= chosen_group;
+      slot_item <= chosen_item;
       for (int k = 0; k < 2; k++) begin
-        slot_fields[k] <= {7'd0, descriptor_shortened[next_group[k]], descriptor_symbol[next_group[k]],
-                           descriptor_tgroup[next_group[k]], descriptor_profile[next_group[k]],
-                           descriptor_start[next_group[k]], descriptor_length[next_group[k]]};
+        if (chosen_item[k].ncp) begin
+          slot_fields[k] <= head_fields(chosen_group[k]);
+        end
       end
     end
   end
 
   // ==========================================================================
-  // NCP words
+  // Word formation
   // ==========================================================================
 
-  // The CRC is registered in the read cycle, while the buffers are read.
-  logic [1:0][23:0]           slot_crc;
   logic [1:0][23:0]           crc_value;
   logic [1:0][WORD_WIDTH-1:0] slot_word;
 
-  for (genvar k = 0; k < 2; k++) begin : g_ncp
+  for (genvar k = 0; k < 2; k++) begin : g_form
+    logic [63:0]  low_word;
+    logic [63:0]  high_word;
+    logic [127:0] pair;
+    logic [63:0]  shifted;
+    logic [63:0]  payload;
+
     cwr_packer_crc u_crc (
       .fields (slot_fields[k]),
       .crc    (crc_value[k])
     );
 
-    always_ff @(posedge clk) begin
-      slot_crc[k] <= crc_value[k];
-    end
+    // A codeword that starts inside a word is moved down to lane 0, and the
+    // bytes past its end are cleared
+    assign low_word = staging[slot_group[k]][slot_item[k].slot];
+    assign high_word = staging[slot_group[k]][slot_add(slot_item[k].slot, 2'd1)];
+    assign pair = {high_word, low_word};
+    assign shifted = 64'(pair >> (8 * slot_item[k].lane));
 
     always_comb begin
-      if (slot_ncp[k]) begin
-        slot_word[k] = {1'b1, slot_eop[k], slot_group[k], slot_crc[k], slot_fields[k]};
+      for (int lane = 0; lane < 8; lane++) begin
+        payload[8*lane +: 8] = (4'(lane) < slot_item[k].bytes) ? shifted[8*lane +: 8] : 8'd0;
+      end
+      if (slot_item[k].ncp) begin
+        slot_word[k] = {1'b1, 1'b0, slot_group[k], crc_value[k], slot_fields[k]};
       end else begin
-        slot_word[k] = {1'b0, slot_eop[k], slot_group[k], read_data[slot_group[k]]};
+        slot_word[k] = {1'b0, slot_item[k].last, slot_group[k], payload};
       end
     end
   end
@@ -314,12 +488,12 @@ module cwr_packer_egress (
   logic                     pop;
   logic                     skid_valid;
 
-  assign pushes = write_cycle ? (2'(slot_valid[0]) + 2'(slot_valid[1])) : 2'd0;
+  assign pushes = write_cycle ? 2'd0 : (2'(slot_valid[0]) + 2'(slot_valid[1]));
   assign tail_next = (tail == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail + 1'b1;
   assign pop = (fill != '0) & ~skid_valid;
 
-  // Room for this cycle's pushes and two more words
-  assign space = (5'(fill) + 5'(pushes) + 5'd2) <= 5'(DEPTH);
+  // Room for the words in formation and two more
+  assign space = (5'(fill) + 5'(slot_valid[0]) + 5'(slot_valid[1]) + 5'd2) <= 5'(DEPTH);
   assign issue = write_cycle & space;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -419,31 +593,26 @@ module cwr_packer_egress (
   // Hazards
   // ==========================================================================
 
-  logic [3:0] read_done;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_done <= '0;
-    end else begin
-      read_done <= read_request & {4{~write_cycle}};
-    end
-  end
-
-  for (genvar k = 0; k < 2; k++) begin : g_check
-    // Memory output is unknown unless a read was issued the cycle before
-    stale_read : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-    ~(write_cycle & slot_valid[k] & ~slot_ncp[k]) | read_done[slot_group[k]]);
-  end
-
   word_queue_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     (5'(fill) + 5'(pushes)) <= 5'(DEPTH));
 
   for (genvar h = 0; h < GROUPS; h++) begin : g_order
-    unwritten_read : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-    ~take_data[h] | (read_pointer[h] != written_pointer[h]));
+    // Each codeword starts where the group's previous one ended
+    contiguous_codeword : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    ~descriptor_valid[h] | (cw_start[h][10:0] == descriptor_pointer[h]));
 
-    contiguous_read : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-    ~take_data[h] | (data_address[h] == read_pointer[h][7:0]));
+    // Only committed bytes are staged, and no word is sent before it is staged
+    logic [11:0] unstaged;
+    logic [11:0] unsent;
+
+    assign unstaged = committed[h] - staged[h];
+    assign unsent = staged[h] - send[h];
+
+    staged_committed : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    ~unstaged[11]);
+
+    sent_staged : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    ~unsent[11]);
   end
 
 endmodule

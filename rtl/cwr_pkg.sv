@@ -53,13 +53,14 @@ package cwr_pkg;
   // input for a while.
   localparam int DESCRIPTOR_DEPTH   = 16;
 
-  // Finished words per group: two from one beat, one behind a partial word
+  // Finished words per group: one from each beat, behind a partial word
   localparam int WRITE_QUEUE_DEPTH  = 3;
 
-  // Words between buffer read and port: two per read cycle, one in flight
-  localparam int EGRESS_QUEUE_DEPTH = 5;
+  // Words between formation and port: two in formation, two waiting, two
+  // at the port
+  localparam int EGRESS_QUEUE_DEPTH = 6;
 
-  // Buffer words kept free: two beats in flight, two new words each
+  // Buffer words kept free: beats in flight in the command stage
   localparam int BUFFER_MARGIN      = 4;
 
 endpackage
