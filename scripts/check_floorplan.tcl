@@ -188,9 +188,17 @@ if {$level eq "cwr_packer"} {
         if {$utilization > 0.70} { lappend faults [format "placed cells fill %.1f%% of the free core" [expr {100 * $utilization}]] }
         result "placed utilization at most 70%" $faults [format "(%.1f%% with padding)" [expr {100 * $utilization}]]
     } else {
+        # The outline froze at 53% with the RTL. A later netlist keeps it, so
+        # its starting utilization is reported against the frozen outline and
+        # held to the placed bound.
         set utilization [expr {($cell_area + $hold_area) / $free}]
-        if {abs($utilization - 0.53) > 0.02} { lappend faults [format "starting utilization %.1f%%" [expr {100 * $utilization}]] }
-        result "starting utilization 53% within the grid's rounding" $faults [format "(%.1f%%)" [expr {100 * $utilization}]]
+        lassign $partition_outline frozen_width frozen_height
+        set die [$block getDieArea]
+        if {abs([um [$die getDX]] - $frozen_width) > 0.001 || abs([um [$die getDY]] - $frozen_height) > 0.001} {
+            lappend faults [format "outline %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$die getDX]] [um [$die getDY]] $frozen_width $frozen_height]
+        }
+        if {$utilization > 0.70} { lappend faults [format "starting utilization %.1f%%" [expr {100 * $utilization}]] }
+        result "frozen outline, starting utilization at most 70%" $faults [format "(%.1f%% against the 53%% of the freeze)" [expr {100 * $utilization}]]
     }
 
     # SRAM count, orientation, mirrored pairs and channels.

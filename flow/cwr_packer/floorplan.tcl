@@ -65,20 +65,13 @@ set channel_area [expr {2 * $pins_per_sram * $hold_buffers_per_pin * [master_are
 set pin_channel [expr {max(8.0, 2 * $sram_halo + $channel_area / (0.5 * $sram_height))}]
 set pin_channel [expr {ceil($pin_channel / $site_width) * $site_width}]
 
-# The outline is rounded to the origin grid: the width up, the height to
-# whichever neighbour brings utilization nearer the target.
+# The outline froze with the RTL at 53% starting utilization, and the top's
+# floorplan is built around it. It stays for every later netlist, so the
+# script only checks that the SRAM row still fits its width.
 set core_width [expr {$pin_channel + 5 * $sram_width + 2 * $pin_channel + 5 * $sram_halo}]
-set die_width  [expr {ceil(($core_width + 2 * $core_margin) / $origin_grid) * $origin_grid}]
-set core_height [expr {($placed_area / $target_utilization + $sram_keepout) / ($die_width - 2 * $core_margin)}]
-set die_height ""
-foreach height [list [expr {floor(($core_height + 2 * $core_margin) / $origin_grid) * $origin_grid}] \
-                     [expr {ceil(($core_height + 2 * $core_margin) / $origin_grid) * $origin_grid}]] {
-    set free [expr {($die_width - 2 * $core_margin) * ($height - 2 * $core_margin) - $sram_keepout}]
-    set miss [expr {abs($placed_area / $free - $target_utilization)}]
-    if {$die_height eq "" || $miss < $best_miss} {
-        set die_height $height
-        set best_miss $miss
-    }
+lassign $partition_outline die_width die_height
+if {$core_width + 2 * $core_margin > $die_width} {
+    error [format "the SRAM row needs %.3f um, wider than the frozen outline" [expr {$core_width + 2 * $core_margin}]]
 }
 
 initialize_floorplan -site asap7sc7p5t \

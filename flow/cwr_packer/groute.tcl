@@ -32,6 +32,9 @@ repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers are weak delay cells, and some land on long nets
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_groute_incremental.rpt
 
