@@ -105,8 +105,8 @@ Id   Severity Failing case                                 Fix or reason for non
 ==== ======== ============================================ ============================================== ===========================================
 P1   high     Frames of 9 to 12 bytes of one group on one  A group's buffer holds its bytes as one stream bench runs profile_change and
               channel, each closing a codeword by a        across codeword ends, and the egress realigns  profile_change_groups. On the release 1.2
-              profile change, need two buffer writes in    each codeword (plan, sections 3.1 to 3.5).     RTL profile_change gave 0.7503, 0.8335,
-              1.5 write cycles, so that channel takes 0.75 Reviewed as in section 6.                      0.8752 and 0.9830 beats per cycle at 9 to
+              profile change, need two buffer writes in    each codeword (plan, sections 3.1 to 3.5).     RTL profile_change gave 0.7501, 0.8335,
+              1.5 write cycles, so that channel takes 0.75 Reviewed as in section 6.                      0.8751 and 0.9836 beats per cycle at 9 to
               beats per cycle. Profile changes between                                                    12, 17 to 20, 25 and 64 to 72 bytes (run
               frames of one group are ordinary traffic,                                                   record 20); now 1.0000 in every set
               since modems of one group sit on different

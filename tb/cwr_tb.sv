@@ -1762,8 +1762,15 @@ module cwr_tb;
                      set_name, STEER_CHANNEL, total_beats() - beats_start, cycle - window_start, rate,
                      MIN_CHANNEL_RATE));
     end
+    // A strobe closes the last codewords, and the next set starts once they
+    // have left, since a long one still in the egress would hold its group's
+    // short ones behind it
     while (!ports_idle()) @(posedge clk);
-    wait_cycles(100);
+    strobe_now();
+    for (int idle = 0; idle < 64; idle++) begin
+      @(posedge clk);
+      if (!channels_idle()) idle = 0;
+    end
 
     // The figure holds only if no frame took another channel
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1774,7 +1781,7 @@ module cwr_tb;
     end
   endtask
 
-  // All four groups interleaved on the one channel, then one group alone
+  // One group alone, then all four groups interleaved on the one channel
   task automatic run_profile_change();
     int lengths [$];
     int single [$];
@@ -1791,8 +1798,8 @@ module cwr_tb;
     for (int k = 0; k < 2; k++) begin
       string case_name;
       int    ports [$];
-      case_name = (k == 0) ? "profile_change_groups" : "profile_change";
-      ports = (k == 0) ? all : single;
+      case_name = (k == 0) ? "profile_change" : "profile_change_groups";
+      ports = (k == 0) ? single : all;
       profile_change_set(case_name, "9_12", ports, '{9, 10, 11, 12});
       profile_change_set(case_name, "17_20", ports, '{17, 18, 19, 20});
       profile_change_set(case_name, "25", ports, '{25});
