@@ -860,20 +860,26 @@ M7     0.16       2.304      entry straps in the three periods around each
                              partition's pin middle, ``VDD`` in group 2
                              (0.848 um) and ``VSS`` in group 5 (1.616 um),
                              drawn after placement (section 7.5)
+M7     0.16       2.304      middle straps in the one period around each
+                             partition's pin middle, ``VDD`` in group 1
+                             (0.592 um) and ``VSS`` in group 6 (1.872 um),
+                             drawn with the entry straps (section 7.6)
 M7     0.032      2.304      vertical straps in the top logic and channels, on
                              the M6 straps' tracks, landing on the top's M6
                              straps
-M8     1.152      4.608      horizontal straps over every second M6 row of their
-                             rail, ``VDD`` at y 2.576 + 4.608j um and ``VSS`` at
-                             y 5.008 + 4.608j um
+M8     1.296      4.608      horizontal straps, ``VDD`` over every second
+                             ``VDD`` M6 row, at y 2.576 + 4.608j um, and ``VSS``
+                             midway between them, at y 4.880 + 4.608j um
+                             (section 7.6)
 M9     1.8        5.714      vertical straps, seven to a bump pitch, ``VDD`` at
                              x 11.08 + 40i + 40k/7 um and ``VSS`` 20 um further,
                              rounded to 4 nm
 ====== ========== ========== ===================================================
 
 M8 and M9 carry power only, so their straps are sized for the drop alone. An
-M8 strap of 1.152 um keeps the 1.0 um spacing of wide M8 to the other rail's
-strap 2.176 um away. The M9 rails interleave at 2.857 um, so that one strap of
+M8 strap of 1.296 um keeps 1.008 um from the other rail's straps 2.304 um away
+on either side, over the 1.0 um that the layer asks beside straps wider than
+1.0 um. The M9 rails interleave at 2.857 um, so that one strap of
 each rail lies under each of its bump columns, 20 um apart; at 1.8 um they keep
 1.05 um apart and stay below the 1.805 um width at which a via would need two
 cuts. M8 straps in the short arm start at the notch's east edge, and M9 straps
@@ -888,17 +894,17 @@ Via     Pitch (um)       Cuts at a crossing    Crossings
 ======= ================ ===================== =============================
 VIA67   0.08 across M7   2 on wide M7, 1 on    M7 with the top's M6 straps
                          one-track M7          and the partitions' M6 pins
-VIA78   0.08 x 0.16      2 x 7                 M7 with M8
+VIA78   0.08 x 0.16      2 x 8                 M7 with M8
 VIA89   0.4              5 x 3                 M8 with M9
 ======= ================ ===================== =============================
 
 The top logic and channels draw 3 mA, so their M7 straps stay one track wide
 and take 2 of the 27 free tracks in each 2.304 um, as the first grid did. Over
-a partition the wide straps take 6, and 12 in the three periods around each
-pin middle. Global routing of the current netlist left no overflow with this
-grid. The current outline has 318 wide M7 straps of each net and 18 entry
-straps, 581 one-track M7 straps, 52 ``VDD`` and 51 ``VSS`` M8 straps
-and 106 M9 straps of each net.
+a partition the wide straps take 6, 12 in the three periods around each pin
+middle, and 18 in the middle period. Global routing of the current netlist left no overflow with this
+grid. The current outline has 318 wide M7 straps of each net, 24 entry and
+middle straps of each net, 581 one-track M7 straps, 52 ``VDD`` and 51 ``VSS``
+M8 straps and 106 M9 straps of each net.
 
 7.3 Bumps
 ---------
@@ -1028,6 +1034,49 @@ with the rest of the grid, they took 6 of the 27 free M7 tracks in three
 periods over each partition, where no cell stands, and placement still came
 out different. The south channel's mouth then crowded, and the routed top kept
 31 slew misses (run record 18).
+
+7.6 Middle straps and M8 width
+------------------------------
+
+The codeword path of design review case P1 raised each partition's power
+from 37.7 to 39.6 mW (its sign-off runs before and after the change). The
+model of section 7.5 on the routed top of that netlist, with 39.64 mW a
+partition, read 10.28 mV on ``VDD`` at ``u_packer4`` and 10.29 mV on
+``VSS`` at ``u_packer0``, 0.5 mV above release 1.2; the analysis had read
+0.4 mV above the model on ``VDD`` there, which puts it at about 10.7 mV
+against the top's 10.5 mV. The split of the worst ``VDD`` entry is listed
+below, with the grid changed as the last column gives.
+
+====================== ========== ========== =====================================
+Part of the path       Before     After      Change
+====================== ========== ========== =====================================
+V6 at the middle       4.02       3.75       a middle strap of each rail, 0.512 um
+                                             from its landing strap
+V7 to the M8 strap     0.76       0.62       eight rows of cuts where seven stood
+M8 to the bump column  4.86       4.39       M8 straps 1.296 um wide, from 1.152
+V8 at the bump column  0.52       0.40
+M9 to the source point 0.12       0.12
+Total                  10.28      9.29       ``VSS``: 10.29 to 9.43 mV
+====================== ========== ========== =====================================
+
+Both changes stay inside the layers' rules and the reserve:
+
+- A partition pin is one M6 track of 11.9 ohm a micron, so only cut pairs
+  within a few tenths of a micron of the middle take current. The next free
+  groups beyond the entry straps, ``VDD`` in group 1 and ``VSS`` in group 6,
+  each get one more 0.16 um strap in the period of the middle, with its V6
+  pair on every pin (4.1 ohm, through 6.1 ohm of pin) and its V7 arrays to
+  the M8 straps. They take three more M7 tracks of each rail over each
+  partition, in the period of its pin middle alone, and are drawn with the
+  entry straps after placement.
+- M8 holds power only. Its straps of a rail stand 4.608 um apart, and the
+  layer asks 1.0 um beside straps wider than 1.0 um. Over the ``VSS`` rows the
+  ``VSS`` straps stood 2.176 um from the ``VDD`` straps on one side and
+  2.432 um on the other, so 1.152 um was the widest. Midway between the
+  ``VDD`` straps both gaps are 2.304 um, and 1.296 um keeps 1.008 um. A ``VSS``
+  strap no longer lies over a ``VSS`` row, but the M7 straps that join it run
+  past its rows either way, and no M7 run from a pin to an M8 strap of its
+  rail exceeds one row.
 
 8 RTL freeze
 ============

@@ -18,8 +18,14 @@ apply_padding_rule
 # cuts on every pin and its V7 arrays to the M8 straps. They are drawn after
 # placement, because placement read the M7 tracks that they take over the
 # partitions and crowded the south channel's mouth.
-set entry_groups  {VDD 2 VSS 5}
-set entry_periods 1.5
+#
+# A partition pin is one M6 track, about 12 ohm a micron, so only crossings
+# within a few tenths of a micron of its middle take much current, and the
+# V6 cuts there held about 40% of the worst entry's drop. A third strap of
+# each rail stands in the group beyond the entry strap, in the middle period
+# alone, 0.512 um from the landing group: it adds two cuts on every pin where
+# they count, and takes three M7 tracks over each partition and rail.
+set entry_groups  {VDD {2 1.5 1 0.5} VSS {5 1.5 6 0.5}}
 set entry_width   0.16
 
 proc pin_middle {inst net_name} {
@@ -43,20 +49,22 @@ proc pin_middle {inst net_name} {
     return [ord::dbu_to_microns [expr {($low + $high) / 2}]]
 }
 
-dict for {net group} $entry_groups {
+dict for {net groups} $entry_groups {
     set segments {}
     set shapes {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set middle [pin_middle $inst $net]
-        set span [expr {$entry_periods * $origin_grid}]
         set box [$inst getBBox]
         set bottom [ord::dbu_to_microns [$box yMin]]
         set top    [ord::dbu_to_microns [$box yMax]]
-        foreach x [reserve_group_centres M7 $group [expr {$middle - $span}] [expr {$middle + $span}] $origin_grid] {
-            lappend segments [list $bottom $top $x]
-            lappend shapes [list [ord::microns_to_dbu [expr {$x - $entry_width / 2}]] [$box yMin] \
-                                 [ord::microns_to_dbu [expr {$x + $entry_width / 2}]] [$box yMax]]
+        foreach {group periods} $groups {
+            set span [expr {$periods * $origin_grid}]
+            foreach x [reserve_group_centres M7 $group [expr {$middle - $span}] [expr {$middle + $span}] $origin_grid] {
+                lappend segments [list $bottom $top $x]
+                lappend shapes [list [ord::microns_to_dbu [expr {$x - $entry_width / 2}]] [$box yMin] \
+                                     [ord::microns_to_dbu [expr {$x + $entry_width / 2}]] [$box yMax]]
+            }
         }
     }
     draw_strap_segments $net M7 $entry_width $segments

@@ -146,17 +146,24 @@ foreach net {VDD VSS} wide [list $wide_power $wide_ground] narrow [list $narrow_
 # ------------------------------------------------------------------------------
 # M8 and M9 mesh
 # ------------------------------------------------------------------------------
-# M8 straps lie over every second M6 row of their rail, so that no M7 run from
-# a partition pin to an M8 strap of its rail exceeds one row (2.304 um). Their
-# width keeps the 1.0 um spacing of wide M8 to the other rail 2.176 um away.
-set row_width     1.152
+# M8 carries the partitions' current sideways, from the M7 straps at their pin
+# middles to the M9 straps under the bumps, and held about half of the worst
+# entry's drop (design plan, section 7.5). Each rail's straps stand one per
+# two M6 rows (4.608 um), so that no M7 run from a partition pin to an M8
+# strap of its rail exceeds one row. The ground straps lie midway between the
+# power straps, 2.304 um from each, and not over a ground row, so that both
+# gaps are equal: at 1.296 um the straps keep 1.008 um apart, over the 1.0 um
+# that the layer asks of straps wider than 1.0 um. Over the ground rows they
+# would stand 2.176 um from one neighbour and could be 1.152 um wide.
+set row_width     1.296
 set row_cut_pitch {0.08 0.16}
 
 lassign [strap_pair_centres M6 $core_bottom $core_top $origin_grid] power_rows ground_rows
-foreach net {VDD VSS} rows [list $power_rows $ground_rows] phase {0 1} {
+foreach net {VDD VSS} phase {0 1} {
     set segments {}
-    foreach y [lmap {even odd} $rows { expr {$phase ? $odd : $even} }] {
-        if {$y eq "" || $y - $row_width / 2 < $core_bottom || $y + $row_width / 2 > $core_top} continue
+    foreach {even odd} $power_rows {
+        set y [expr {$phase ? $even + $origin_grid : $even}]
+        if {$y - $row_width / 2 < $core_bottom || $y + $row_width / 2 > $core_top} continue
         lappend segments [list [row_start $y] $core_right $y]
     }
     draw_strap_segments $net M8 $row_width $segments
