@@ -45,6 +45,9 @@ top, entry after place   route eco    +30.3    0        +9.2     0        842   
 top, entry after place   timing, ir   +34.5    0        +9.1     0        n/a   47,338
 partition, release 1.2   whole run    +29.0    0        +8.1     0        0     21,760
 top, release 1.2         whole run    +34.5    0        +9.1     0        0     47,342
+partition, byte stream   whole run    +12.9    0        +3.6     0        0     25,983
+top, middle straps, M8   route eco    +17.2    0        +8.2     0        842   45,740
+top, middle straps, M8   timing, ir   +26.7    0        +7.9     0        n/a   45,745
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
@@ -63,5 +66,9 @@ static drop of the sign-off command. Record 18 strengthens the grid's entry
 at the partitions' pin middles, which brings that drop under the top's share.
 Record 19 is release 1.2 (commit ``7252ab0``), signed off at both levels. The
 top's DRC count is the router's own, of which all 842 markers lie between
-the notch ports and the notch (record 7). Sign-off excerpts are in
+the notch ports and the notch (record 7). Record 20 stores each group's
+bytes as one stream across codeword ends (review case P1), gives the
+profile-change figures of release 1.2's RTL and the new one, keeps the
+frozen partition outline, and adds middle straps and wider M8 straps to the
+top's grid for the partitions' higher current. Sign-off excerpts are in
 ``signoff/`` here, and ``signoff.csv`` holds the recorded figures.
