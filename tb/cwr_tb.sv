@@ -299,6 +299,8 @@ module cwr_tb;
 
   bit     held_pending [CHANNELS];
   logic [68:0] held_word [CHANNELS];
+  int     sop_count [CHANNELS];
+  longint sop_cycle [CHANNELS];
 
   initial begin
     cw_ready = '1;
@@ -306,6 +308,8 @@ module cwr_tb;
       ready_pct[c] = 100;
       ready_low_until[c] = 0;
       held_pending[c] = 0;
+      sop_count[c] = 0;
+      sop_cycle[c] = 0;
       release_active[c] = 0;
       release_seen[c] = 0;
       lead_pending[c] = 0;
@@ -319,6 +323,10 @@ module cwr_tb;
         // Word taken at this edge
         if (cw_valid[c] && cw_ready[c]) begin
           model.observe_word(c, int'(cw_sg[c]), cw_sop[c], cw_eop[c], cw_data[c], cycle);
+          if (cw_sop[c]) begin
+            sop_count[c]++;
+            sop_cycle[c] = cycle;
+          end
 
           // The egress pipeline may hold words chosen before the buffers filled
           if (release_active[c]) begin
@@ -1781,6 +1789,60 @@ module cwr_tb;
     end
   endtask
 
+  // Close latency: a codeword that waits for its close is closed by the next
+  // frame's first beat, on another profile. From that beat's acceptance to
+  // the codeword's first word at the port, the path holds the partition's
+  // input register, the ingress FIFO passed straight through when empty, the
+  // byte alignment, the codeword builder's close and the egress pipeline
+  // (design plan, section 3; interface specification, section 6.3), with no
+  // contention. The four starts, one cycle apart, meet both phases of the
+  // buffer's write and read cycles, so the figure takes two values a cycle
+  // apart. They are those of the RTL of release 1.3, and a stage that adds a
+  // cycle raises the later one.
+  localparam int CLOSE_LATENCY = 14;
+
+  task automatic close_latency_probe();
+    cwr_frame first;
+    cwr_frame second;
+    int       step;
+    int       sop_before;
+    longint   latency;
+    longint   shortest;
+    longint   longest;
+
+    shortest = 0;
+    longest = 0;
+    for (int k = 0; k < 4; k++) begin
+      step = header_step[0];
+      first = source[0].make(next_id, 64, CHANGE_PROFILE[step], CHANGE_TGROUP[step]);
+      step = (step + 1) % 4;
+      second = source[0].make(next_id, 9, CHANGE_PROFILE[step], CHANGE_TGROUP[step]);
+      header_step[0] = (step + 1) % 4;
+      source[0].queue.push_back(first);
+      while (!first.complete) @(posedge clk);
+      wait_cycles(100 + k);
+      sop_before = sop_count[STEER_CHANNEL];
+      source[0].queue.push_back(second);
+      while (!second.started) @(posedge clk);
+      while (sop_count[STEER_CHANNEL] == sop_before) @(posedge clk);
+      latency = sop_cycle[STEER_CHANNEL] - second.accept_cycle;
+      if (k == 0 || latency < shortest) shortest = latency;
+      if (k == 0 || latency > longest) longest = latency;
+      // The second frame's codeword leaves by a strobe
+      while (!ports_idle()) @(posedge clk);
+      strobe_now();
+      for (int idle = 0; idle < 64; idle++) begin
+        @(posedge clk);
+        if (!channels_idle()) idle = 0;
+      end
+    end
+    $display("close latency: %0d to %0d cycles", shortest, longest);
+    if (shortest != CLOSE_LATENCY || longest != CLOSE_LATENCY + 1) begin
+      fail($sformatf("close latency: %0d to %0d cycles from the closing beat's acceptance to the codeword's first word, expected %0d and %0d",
+                     shortest, longest, CLOSE_LATENCY, CLOSE_LATENCY + 1));
+    end
+  endtask
+
   // One group alone, then all four groups interleaved on the one channel
   task automatic run_profile_change();
     int lengths [$];
@@ -1795,6 +1857,7 @@ module cwr_tb;
 
     // Codewords that the strobe's markers close leave before the first set
     wait_cycles(200);
+    close_latency_probe();
     for (int k = 0; k < 2; k++) begin
       string case_name;
       int    ports [$];
