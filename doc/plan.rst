@@ -1117,3 +1117,17 @@ of ``u_packer5`` and ``u_packer4`` one along the middle channel, and layout
 places each stage beneath its partition's read-data pins (section 6.2). The
 function is the same multiplexer, so no register, port or cycle changes, and
 the partition is unchanged (run record 16).
+
+The partition's codeword path was changed after the freeze, because bench run
+``backtoback`` showed design review case P1: frames of 9 to 12 bytes of one
+group on one channel, each closing its codeword, took 0.7501 beats per cycle
+on release 1.2's RTL. A group's buffer now holds its bytes as one stream
+across codeword ends, and the egress realigns each codeword (sections 3.1 to
+3.5, design review section 6). The codeword port is unchanged. The partition
+keeps its frozen outline, and its starting utilization rose from 53.6% to
+62.9% (section 6.1). The top's grid gained middle straps and wider M8 straps
+for the partitions' higher current (section 7.6, run record 20). The new
+partition's latest flops sit 280 ps behind its clock pin at SS, and with the
+top's RVT tree, 342 ps from the clock port to that pin, the insertion through
+the hierarchy came to 622 ps against 600. The top's clock buffers are now
+LVT, which gave 487.7 ps and a skew of 84.9 ps through the hierarchy.

@@ -119,11 +119,21 @@ The partition's mutant run left two survivors:
   argued equivalent; no test kills it.
 - Survivor 31, ``rtl/cwr_packer_ingress.sv:137``, ``fill[3]`` stuck at 1 in
   the bypass condition. The ingress FIFO then never passes a beat through
-  when empty: each beat waits one more cycle, and rates are unchanged. The
-  bench can't see that cycle, and the latency would still be within 13
-  cycles by the plan's count (12 plus one; not run). A better test needs a
-  cycle-exact latency check in the bench, which is not written: this survivor
-  is listed in the README as a weakness.
+  when empty: each beat waits one more cycle, and rates are unchanged, so no
+  bench run saw it. After the release run began, the bench gained a check
+  of the close latency in run ``backtoback``: a codeword that waits for its
+  close is closed by the next frame's first beat, and from that beat's
+  acceptance to the codeword's first word at the port the RTL takes 14 or 15
+  cycles, by the phase of the buffer's write and read cycles, over four
+  starts one cycle apart. The check fails on any other pair. With the bypass
+  removed in a copy of the RTL the run read 15 to 16 cycles and failed::
+
+     ERROR: close latency: 15 to 16 cycles from the closing beat's acceptance to the codeword's first word, expected 14 and 15
+     BENCH FAIL: 1 errors in run backtoback
+
+  With this bench, ``signoff run --only bench,mutants`` on the partition
+  passed both checks, and its mutant run left survivor 11 alone. Release 1.3
+  was built and signed off with the bench before this check.
 
 The top's grid
 --------------
@@ -149,6 +159,36 @@ and ``--record`` passed all eleven and wrote the top's figures::
 The analysis read 1.1 mV below the model on ``VDD`` and 0.2 mV below it on
 ``VSS``. Setup was +26.7 ps at SS and hold +7.9 ps at FF, and the block drew
 244.5 mW with each partition at 39.64 mW.
+
+Insertion through the hierarchy
+-------------------------------
+
+The first release build of this change (commit ``ad8aec4``, record 21)
+failed one project step, the clock report through the hierarchy::
+
+   FAIL insertion delay SS          625.6 ps, at most 600, at u_regs.g_codeword[3].codewords[31]$_DFF_P_/CLK
+   PASS skew SS                      55.2 ps, at most 100
+
+Release 1.2 read 565.0 ps there. A top built from commit ``55dfca0``, before
+the grid change, read 622.2 ps, so the grid was not the cause. A walk back
+from ``u_packer0/clk`` in the flat session of that top found five RVT
+buffers (``BUFx12`` at the root, three ``BUFx8``, one ``BUFx4``) from the
+clock port to the partition's pin, 342.4 ps at SS, at 57 to 67 ps a stage.
+Inside the new partition the latest flops sit 280 ps behind its pin, and the
+tree builder balances the top's flops against them. The top's tree now takes
+the LVT versions of the same buffers. The routed top then read::
+
+   PASS insertion delay SS          487.7 ps, at most 600
+   PASS skew SS                      84.9 ps, at most 100
+   PASS insertion delay FF          294.3 ps, at most 600
+   PASS skew FF                      80.6 ps, at most 100
+
+with setup +17.1 ps and hold +9.8 ps in the flow's timing, no slew misses,
+45,420 cells and 14.6% SLVT cells at the top. A sign-off run of that layout
+with ``--only placement, routing, power, ir, slack, electrical, clocks`` and
+``--record`` passed all seven: setup +11.6 ps at SS, hold +7.0 ps at FF, the
+top's own insertion 450.7 ps (592.7 ps with RVT buffers), 244.3 mW, and the
+same drop of 1.17% on ``VDD`` and 1.31% on ``VSS``.
 
 Release 1.2's top verdict
 -------------------------

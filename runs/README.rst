@@ -48,6 +48,8 @@ top, release 1.2         whole run    +34.5    0        +9.1     0        0     
 partition, byte stream   whole run    +12.9    0        +3.6     0        0     25,983
 top, middle straps, M8   route eco    +17.2    0        +8.2     0        842   45,740
 top, middle straps, M8   timing, ir   +26.7    0        +7.9     0        n/a   45,745
+top, LVT clock tree      route eco    +17.1    0        +9.8     0        842   45,420
+top, LVT clock tree      timing, ir   +11.6    0        +7.0     0        n/a   45,429
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:

@@ -17,19 +17,19 @@ cwr,bench_profile_change_groups_64_72_beats_per_cycle,1
 cwr,bench_profile_change_groups_9_12_beats_per_cycle,1
 cwr,bench_profile_change_groups_mixed_beats_per_cycle,1
 cwr,bench_profile_change_mixed_beats_per_cycle,1
-cwr,cell_area_um2,6135.03
+cwr,cell_area_um2,6113.57
 cwr,core_area_um2,143845
 cwr,die_area_um2,145748
 cwr,excepted_endpoints,352
 cwr,exceptions,14
-cwr,hold_slack_ns,0.007886
+cwr,hold_slack_ns,0.006989
 cwr,max_delays_ns,11.4766
 cwr,period_ns,0.976562
-cwr,power_mw,244.46
-cwr,setup_slack_ns,0.026669
+cwr,power_mw,244.281
+cwr,setup_slack_ns,0.011607
 cwr,synth_cells,29102
 cwr,timed_endpoints,24740
-cwr,wire_length_um,549980
+cwr,wire_length_um,550456
 cwr_packer,bench_backtoback_port0_beats_per_cycle,1
 cwr_packer,bench_backtoback_port1_beats_per_cycle,1
 cwr_packer,bench_backtoback_port2_beats_per_cycle,1

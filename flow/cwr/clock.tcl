@@ -79,7 +79,12 @@ dict for {net groups} $entry_groups {
 # The partitions' clock pins are sinks with the insertion delay that their
 # timing views state, so the top's flops are balanced against the flops inside
 # them. Trunks run on M6 and M7.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+#
+# The buffers are LVT. With RVT buffers the five stages from the clock port to
+# a partition's clock pin took 342 ps at SS, and the latest flops inside the
+# partition of the byte-stream buffer another 280 ps, so the insertion
+# through the hierarchy came to 622 ps against 600 (run record 20).
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew $clock_skew_limit
 
 # ------------------------------------------------------------------------------
