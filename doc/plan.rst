@@ -1039,7 +1039,7 @@ out different. The south channel's mouth then crowded, and the routed top kept
 ------------------------------
 
 The codeword path of design review case P1 raised each partition's power
-from 37.7 to 39.6 mW (its sign-off runs before and after the change). The
+from 37.6 to 39.6 mW (its sign-off runs before and after the change). The
 model of section 7.5 on the routed top of that netlist, with 39.64 mW a
 partition, read 10.28 mV on ``VDD`` at ``u_packer4`` and 10.29 mV on
 ``VSS`` at ``u_packer0``, 0.5 mV above release 1.2; the analysis had read

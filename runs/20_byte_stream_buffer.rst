@@ -135,10 +135,23 @@ The partition's mutant run left two survivors:
   passed both checks, and its mutant run left survivor 11 alone. Release 1.3
   was built and signed off with the bench before this check.
 
+The top's mutant run (release 1.3, record 21) leaves survivor 9
+(``u_reset_sync.cfg_enable`` stuck at 1, record 13) and two control mutants
+of the new packer, both argued equivalent and not probed:
+
+- Survivor 90, ``rtl/cwr_packer_buf.sv:83``, ``fill != DEPTH`` stuck at 1 in
+  the write queue's entries. A group pushes at most one word in two cycles
+  and the queue pops one in every write cycle, so it never fills and the
+  condition is always true.
+- Survivor 96, ``rtl/cwr_packer_egress.sv:503``, ``pushes == 2'd2`` stuck at
+  1 in the six-entry word queue. A single push then also writes the entry
+  after its own. A single push never comes at a fill of five, so that entry
+  is free, and it is written again before it is read.
+
 The top's grid
 --------------
 
-The partition's power rose from 37.7 to 39.6 mW, and the drop model of the
+The partition's power rose from 37.6 to 39.6 mW, and the drop model of the
 routed top (``scripts/ir_entry.py``, design plan, section 7.5) read
 10.28 mV on ``VDD`` and 10.29 mV on ``VSS`` with 39.64 mW a partition, about
 10.7 mV in the analysis against the top's 10.5 mV. The cause and fix are in
