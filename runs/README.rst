@@ -50,6 +50,8 @@ top, middle straps, M8   route eco    +17.2    0        +8.2     0        842   
 top, middle straps, M8   timing, ir   +26.7    0        +7.9     0        n/a   45,745
 top, LVT clock tree      route eco    +17.1    0        +9.8     0        842   45,420
 top, LVT clock tree      timing, ir   +11.6    0        +7.0     0        n/a   45,429
+partition, release 1.3   whole run    +12.9    0        +3.6     0        0     25,983
+top, release 1.3         whole run    +11.6    0        +7.0     0        0     45,429
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
@@ -72,5 +74,8 @@ the notch ports and the notch (record 7). Record 20 stores each group's
 bytes as one stream across codeword ends (review case P1), gives the
 profile-change figures of release 1.2's RTL and the new one, keeps the
 frozen partition outline, and adds middle straps and wider M8 straps to the
-top's grid for the partitions' higher current. Sign-off excerpts are in
+top's grid for the partitions' higher current, and the top's clock tree
+becomes LVT for the insertion through the hierarchy. Record 21 is release 1.3
+(commit ``f3198ae``), signed off at both levels after a first build at commit
+``ad8aec4`` failed that insertion. Sign-off excerpts are in
 ``signoff/`` here, and ``signoff.csv`` holds the recorded figures.
