@@ -27,7 +27,7 @@ package cwr_pkg;
   localparam int CAP_WIDTH = 24;
 
   // Partition sizing
-  localparam int INGRESS_DEPTH = 24;
+  localparam int INGRESS_DEPTH = 16;
   localparam int BUFFER_WORDS = 256;
   localparam int MAX_CW_BYTES = 1784;
   localparam int MIN_CW_BYTES = 64;

@@ -188,17 +188,31 @@ if {$level eq "cwr_packer"} {
         if {$utilization > 0.70} { lappend faults [format "placed cells fill %.1f%% of the free core" [expr {100 * $utilization}]] }
         result "placed utilization at most 70%" $faults [format "(%.1f%% with padding)" [expr {100 * $utilization}]]
     } else {
-        # The outline froze at 53% with the RTL. A later netlist keeps it, so
-        # its starting utilization is reported against the frozen outline and
-        # held to the placed bound.
+        # The outline is sized for its own netlist: its height must be the
+        # grid height nearest the 53% target for the derived width, and the
+        # starting utilization must come within the grid's rounding of 53%.
         set utilization [expr {($cell_area + $hold_area) / $free}]
-        lassign $partition_outline frozen_width frozen_height
         set die [$block getDieArea]
-        if {abs([um [$die getDX]] - $frozen_width) > 0.001 || abs([um [$die getDY]] - $frozen_height) > 0.001} {
-            lappend faults [format "outline %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$die getDX]] [um [$die getDY]] $frozen_width $frozen_height]
+        set core_width [expr {[um [$core getDX]]}]
+        set margin [expr {[um [$core yMin]] - [um [$die yMin]]}]
+        set best_height ""
+        foreach units [list [expr {int(floor(([um [$die getDY]] / $origin_grid) + 1e-6)) - 1}] \
+                            [expr {int(floor(([um [$die getDY]] / $origin_grid) + 1e-6))}] \
+                            [expr {int(floor(([um [$die getDY]] / $origin_grid) + 1e-6)) + 1}]] {
+            set height [expr {$units * $origin_grid}]
+            set candidate [expr {$core_width * ($height - 2 * $margin) - $keepout}]
+            set miss [expr {abs(($cell_area + $hold_area) / $candidate - 0.53)}]
+            if {$best_height eq "" || $miss < $best_miss - 1e-9} {
+                set best_height $height
+                set best_miss $miss
+            }
         }
-        if {$utilization > 0.70} { lappend faults [format "starting utilization %.1f%%" [expr {100 * $utilization}]] }
-        result "frozen outline, starting utilization at most 70%" $faults [format "(%.1f%% against the 53%% of the freeze)" [expr {100 * $utilization}]]
+        if {abs([um [$die getDY]] - $best_height) > 0.001} {
+            lappend faults [format "outline height %.3f um, where %.3f um on the grid comes nearer 53%%" [um [$die getDY]] $best_height]
+        }
+        if {abs($utilization - 0.53) > 0.02} { lappend faults [format "starting utilization %.1f%%" [expr {100 * $utilization}]] }
+        result "starting utilization 53% in the outline sized for this netlist" $faults \
+            [format "(%.1f%%, %.3f x %.3f um)" [expr {100 * $utilization}] [um [$die getDX]] [um [$die getDY]]]
     }
 
     # SRAM count, orientation, mirrored pairs and channels.

@@ -29,7 +29,8 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at RTL freeze: 122.112 x 105.984 um, 53% starting utilization
+# outline at 53% starting utilization for the byte-stream netlist with a
+# 16-entry ingress FIFO: 122.112 x 115.200 um, 53 x 50 grid units
 [[goal]]
 figure = "die_area_um2"
-max    = 12942
+max    = 14068

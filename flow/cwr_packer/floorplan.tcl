@@ -65,13 +65,21 @@ set channel_area [expr {2 * $pins_per_sram * $hold_buffers_per_pin * [master_are
 set pin_channel [expr {max(8.0, 2 * $sram_halo + $channel_area / (0.5 * $sram_height))}]
 set pin_channel [expr {ceil($pin_channel / $site_width) * $site_width}]
 
-# The outline froze with the RTL at 53% starting utilization, and the top's
-# floorplan is built around it. It stays for every later netlist, so the
-# script only checks that the SRAM row still fits its width.
+# The outline is sized for this netlist: the width is the SRAM row rounded up to
+# the origin grid, and the height is whichever of its two neighbours on that
+# grid brings the starting utilization nearer the target.
 set core_width [expr {$pin_channel + 5 * $sram_width + 2 * $pin_channel + 5 * $sram_halo}]
-lassign $partition_outline die_width die_height
-if {$core_width + 2 * $core_margin > $die_width} {
-    error [format "the SRAM row needs %.3f um, wider than the frozen outline" [expr {$core_width + 2 * $core_margin}]]
+set die_width  [expr {ceil(($core_width + 2 * $core_margin) / $origin_grid - 1e-9) * $origin_grid}]
+set core_height [expr {($placed_area / $target_utilization + $sram_keepout) / ($die_width - 2 * $core_margin)}]
+set die_height ""
+foreach height [list [expr {floor(($core_height + 2 * $core_margin) / $origin_grid) * $origin_grid}] \
+                     [expr {ceil(($core_height + 2 * $core_margin) / $origin_grid) * $origin_grid}]] {
+    set free [expr {($die_width - 2 * $core_margin) * ($height - 2 * $core_margin) - $sram_keepout}]
+    set miss [expr {abs($placed_area / $free - $target_utilization)}]
+    if {$die_height eq "" || $miss < $best_miss} {
+        set die_height $height
+        set best_miss $miss
+    }
 }
 
 initialize_floorplan -site asap7sc7p5t \
@@ -87,7 +95,8 @@ set core_top    [ord::dbu_to_microns [$core yMax]]
 set free_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $sram_keepout}]
 
 puts [format "cell area      %9.1f um2 (padding %.1f, hold buffers %.1f)" $placed_area $padding_area $hold_area]
-puts [format "die            %9.3f x %.3f um" $die_width $die_height]
+puts [format "die            %9.3f x %.3f um, %d x %d grid units" $die_width $die_height \
+    [expr {round($die_width / $origin_grid)}] [expr {round($die_height / $origin_grid)}]]
 puts [format "utilization    %9.1f %%" [expr {100.0 * $placed_area / $free_area}]]
 
 # ------------------------------------------------------------------------------

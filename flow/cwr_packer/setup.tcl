@@ -12,7 +12,6 @@ set_thread_count $::env(NUM_CORES)
 # Floorplan
 # ------------------------------------------------------------------------------
 set target_utilization   0.53
-set partition_outline    {122.112 105.984}
 set origin_grid          2.304
 set core_margin          1.08
 set sram_master          fakeram_256x64
