@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
 # the last two of the long arm. The notch must be exactly a quarter of the
 # bounding box, so the east and north margins and the logic width are searched
 # for the smallest box whose notch comes out whole, with the channel between
-# the notch and the short arm within the channel limit.
+# the notch and the short arm within the channel limit. Of equal boxes the one
+# with the widest top logic is taken, since the east margin holds no cells.
 set unit $origin_grid
 set partition_units_x [expr {int(ceil($partition_width  / $unit - 1e-9))}]
 set partition_units_y [expr {int(ceil($partition_height / $unit - 1e-9))}]
@@ -76,7 +77,8 @@ for {set extra 0} {$extra <= 12} {incr extra} {
             set third_x [expr {$logic_units + $extra + 2 * $pitch_units}]
             set gap [expr {$third_x - $notch_width}]
             if {$gap < $least_units || $gap > $channel_units} continue
-            if {$best eq "" || $width * $height < [lindex $best 0]} {
+            set area [expr {$width * $height}]
+            if {$best eq "" || $area < [lindex $best 0] || ($area == [lindex $best 0] && $extra > [lindex $best 5])} {
                 set best [list [expr {$width * $height}] $width $height $notch_width $notch_height $extra]
             }
         }

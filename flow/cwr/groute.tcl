@@ -55,7 +55,11 @@ report_stage 6_groute_before_repair
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+
+# Setup repair changes only the cells of failing paths. Sizing all cells
+# together before detailed routing left 206 ends failing, down to -100.8 ps
+# on scan_en into u_packer5.
+repair_timing -setup -repair_tns 100 -few_cells
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
