@@ -51,7 +51,9 @@ set placed_area [expr {$cell_area + $padding_area + $hold_area}]
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width  [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
-set sram_keepout [expr {[llength $srams] * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
+# The row stands against the north edge of the core, so the north halos lie
+# outside the core and take nothing from it.
+set sram_keepout [expr {[llength $srams] * ($sram_width + 2 * $sram_halo) * ($sram_height + $sram_halo)}]
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -102,8 +104,10 @@ puts [format "utilization    %9.1f %%" [expr {100.0 * $placed_area / $free_area}
 # ------------------------------------------------------------------------------
 # SRAMs
 # ------------------------------------------------------------------------------
-# An SRAM origin on a multiple of 0.048 um in y puts its M4 pins on tracks.
+# An SRAM origin on a multiple of 0.048 um in y puts its M4 pins on tracks. In
+# x the origins are rounded up to a site, so that no channel or gap is cut.
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 set table [lsearch -all -inline -glob [lmap inst $srams { $inst getName }] $table_sram_pattern]
 if {[llength $table] != 1} { error "expected one capacity table SRAM matching $table_sram_pattern, found [llength $table]" }
@@ -116,7 +120,7 @@ set placements [list $table R0]
 lappend placements [lindex $buffers 0] MY [lindex $buffers 1] R0 [lindex $buffers 2] MY [lindex $buffers 3] R0
 set gaps [list [expr {2 * $sram_halo}] $pin_channel [expr {2 * $sram_halo}] $pin_channel 0]
 foreach {name orientation} $placements gap $gaps {
-    set x [snap $x $site_width]
+    set x [snap_up $x $site_width]
     place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
     puts [format "sram %-40s %-2s at %8.3f %8.3f" $name $orientation $x $sram_y]
