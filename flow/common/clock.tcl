@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock.tcl                SRAM clock pins around tree synthesis
+# clock.tcl                SRAM clock pins and clock trunk nets
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -107,4 +107,31 @@ proc attach_macro_clocks {detached pin} {
         puts "[$inst getName]/$pin on $name, a copy of [$leaf getName] from [$feed getName]"
     }
     global_connect
+}
+
+# ------------------------------------------------------------------------------
+# Trunk nets
+# ------------------------------------------------------------------------------
+# A clock net is above the leaf level when each of its loads drives a clock
+# net in turn.
+proc clock_trunk_nets {} {
+    set clock_nets [sta::find_all_clk_nets]
+    set clock_drivers {}
+    foreach net $clock_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set clock_drivers [[$iterm getInst] getName] 1 }
+        }
+    }
+    set trunk_nets {}
+    foreach net $clock_nets {
+        set loads 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {![dict exists $clock_drivers [[$iterm getInst] getName]]} { incr sinks }
+        }
+        if {$loads && !$sinks} { lappend trunk_nets [$net getName] }
+    }
+    return $trunk_nets
 }

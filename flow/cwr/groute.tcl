@@ -20,27 +20,9 @@ foreach {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# A clock net is above the leaf level when each of its loads drives a clock
-# net in turn. The router takes a net into clock gates alone for a leaf, so
-# these nets get the clock layers by name.
-set clock_nets [sta::find_all_clk_nets]
-set clock_drivers {}
-foreach net $clock_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { dict set clock_drivers [[$iterm getInst] getName] 1 }
-    }
-}
-set trunk_nets {}
-foreach net $clock_nets {
-    set loads 0
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        if {![dict exists $clock_drivers [[$iterm getInst] getName]]} { incr sinks }
-    }
-    if {$loads && !$sinks} { lappend trunk_nets [$net getName] }
-}
+# The router takes a net into clock gates alone for a leaf, so the nets above
+# the leaf level get the clock layers by name.
+set trunk_nets [clock_trunk_nets]
 source $::env(NET_ROUTING_HOOK)
 keep_nets_on_layers $trunk_nets [rule_layer $::env(DESIGN_NAME) clock]
 puts "clock nets above the leaf level: [llength $trunk_nets]"

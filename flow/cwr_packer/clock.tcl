@@ -3,7 +3,6 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/common/clock.tcl
 
 load_stage 3_place
 apply_routing_rules $::env(DESIGN_NAME)

@@ -14,9 +14,10 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Setup, then hold
 # ------------------------------------------------------------------------------
-# Hold is repaired with margin for the flat timing of the top, where a
-# partition's hold reads a few ps worse than alone; the SRAM inputs take most.
-repair_timing -setup
+# Both are repaired with margin for the flat timing of the top, where a
+# partition's paths read a few ps worse than alone: 7.9 ps of setup on the
+# egress's offer registers in release 1.3. The SRAM inputs take most of hold.
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair may use the delay cells, which the platform bars with its weak
 # cells; they take far fewer buffers at the SRAM inputs.

@@ -19,6 +19,14 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# The router takes a net into clock gates alone for a leaf, so the nets above
+# the leaf level get the clock layers by name.
+set trunk_nets [clock_trunk_nets]
+source $::env(NET_ROUTING_HOOK)
+keep_nets_on_layers $trunk_nets [rule_layer $::env(DESIGN_NAME) clock]
+puts "clock nets above the leaf level: [llength $trunk_nets]"
+
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_groute_congestion.rpt -congestion_iterations 100
 
 # ------------------------------------------------------------------------------
@@ -29,7 +37,7 @@ report_stage 6_groute_before_repair
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin
 

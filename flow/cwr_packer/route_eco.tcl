@@ -17,13 +17,13 @@ report_stage 8_route_eco_before
 # ------------------------------------------------------------------------------
 # Only a miss opens the routes again, since each detailed route of the touched
 # nets costs minutes.
-set setup_miss [expr {[worst_slack -max -corner slow] < 0}]
+set setup_miss [expr {[worst_slack -max -corner slow] < $setup_margin}]
 set hold_miss  [expr {[worst_slack -min -corner fast] < 0}]
 set limit_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 if {$setup_miss || $hold_miss || $limit_miss} {
     global_route -start_incremental
     if {$limit_miss} { repair_design }
-    if {$setup_miss} { repair_timing -setup -repair_tns 100 }
+    if {$setup_miss} { repair_timing -setup -repair_tns 100 -setup_margin $setup_margin }
     unset_dont_use {HB*}
     if {$hold_miss} { repair_timing -hold -hold_margin $routed_hold_margin }
     detailed_placement

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach part {session checks scan power reports} { source $flow_dir/common/$part.tcl }
+foreach part {session checks scan power reports clock} { source $flow_dir/common/$part.tcl }
 source $flow_dir/rules/rules.tcl
 
 set_thread_count $::env(NUM_CORES)
@@ -50,6 +50,7 @@ set m5_strap_pitch   2.7
 # ------------------------------------------------------------------------------
 set place_density    0.62
 set clock_skew_limit 40
+set setup_margin     12
 set hold_margin      8
 
 # ------------------------------------------------------------------------------
