@@ -13,20 +13,21 @@ apply_padding_rule
 # ------------------------------------------------------------------------------
 # The sign-off analysis feeds each partition's whole current in at the middle
 # of its M6 pins, so the one wide crossing there carried most of it (design
-# plan, section 7.5). A second wide strap of each rail, in the next free group
-# outside the pair, stands in the three periods around each middle, with its
-# cuts on every pin and its V7 arrays to the M8 straps. They are drawn after
+# plan, section 7.5). A second strap pair of each rail, in the next free group
+# outside the landing groups, stands in the three periods around each middle,
+# with its cuts on every pin and its V7 arrays to the M8 straps. They are drawn after
 # placement, because placement read the M7 tracks that they take over the
 # partitions and crowded the south channel's mouth.
 #
 # A partition pin is one M6 track, about 12 ohm a micron, so only crossings
 # within a few tenths of a micron of its middle take much current, and the
-# V6 cuts there held about 40% of the worst entry's drop. A third strap of
-# each rail stands in the group beyond the entry strap, in the middle period
+# V6 cuts there held about 40% of the worst entry's drop. A third pair of
+# each rail stands in the group beyond the entry pair, in the middle period
 # alone, 0.512 um from the landing group: it adds two cuts on every pin where
-# they count, and takes three M7 tracks over each partition and rail.
+# they count. Each pair takes the outer free tracks of its group, as the
+# landing straps do, so the reserved tracks stay usable.
 set entry_groups  {VDD {2 1.5 1 0.5} VSS {5 1.5 6 0.5}}
-set entry_width   0.16
+set entry_offsets {-0.064 0.064}
 
 proc pin_middle {inst net_name} {
     lassign [$inst getOrigin] origin_x origin_y
@@ -60,14 +61,17 @@ dict for {net groups} $entry_groups {
         set top    [ord::dbu_to_microns [$box yMax]]
         foreach {group periods} $groups {
             set span [expr {$periods * $origin_grid}]
-            foreach x [reserve_group_centres M7 $group [expr {$middle - $span}] [expr {$middle + $span}] $origin_grid] {
-                lappend segments [list $bottom $top $x]
-                lappend shapes [list [ord::microns_to_dbu [expr {$x - $entry_width / 2}]] [$box yMin] \
-                                     [ord::microns_to_dbu [expr {$x + $entry_width / 2}]] [$box yMax]]
+            foreach centre [reserve_group_centres M7 $group [expr {$middle - $span}] [expr {$middle + $span}] $origin_grid] {
+                foreach offset $entry_offsets {
+                    set x [expr {$centre + $offset}]
+                    lappend segments [list $bottom $top $x]
+                    lappend shapes [list [ord::microns_to_dbu [expr {$x - 0.016}]] [$box yMin] \
+                                         [ord::microns_to_dbu [expr {$x + 0.016}]] [$box yMax]]
+                }
             }
         }
     }
-    draw_strap_segments $net M7 $entry_width $segments
+    draw_strap_segments $net M7 0.032 $segments
     set to_pins [join_arrays $net $shapes [block_supply_shapes $net M6] VIA67 0.08]
     set to_m8   [join_arrays $net [strap_shapes $net M8] $shapes VIA78 {0.08 0.16}]
     puts "$net: [llength $segments] entry straps, $to_pins vias to partition pins, $to_m8 vias to M8"

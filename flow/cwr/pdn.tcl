@@ -97,19 +97,21 @@ foreach net {VDD VSS} rows [list $power_rows $ground_rows] {
 # ------------------------------------------------------------------------------
 # M7 landing straps
 # ------------------------------------------------------------------------------
-# Vertical. Over each partition they fill one reserve group (0.16 um, a width
-# of the layer's table). The power group covers the middle of the partitions'
-# pins, 1.143 um past a grid line, where the sign-off solver feeds them. The
-# top logic and channels, whose cells draw about 1% of the current, keep
-# one-track straps, so that their routing loses no more of M7 than before. Two
-# cuts at 0.08 um join each wide crossing with M6, since the deck wants 45 nm
-# between V6 cuts.
+# Vertical. Over each partition a reserve group holds two one-track straps of
+# its rail, on the group's outer free tracks, with one V6 cut on each at every
+# pin. A strap as wide as the group (0.16 um) would need 0.072 um beside it,
+# which a wire on the reserved track next to it can't keep, so the reserve
+# would be lost to chip routing. The middle track stays free, and straps stand
+# only over the partitions' pins, which span their cores. The power group
+# covers the middle of the partitions' pins, 1.143 um past a grid line, where
+# the sign-off solver feeds them. The top logic and channels, whose cells draw
+# about 1% of the current, keep one strap of each rail a period.
 #
 # The entry straps, in the groups beside the power and ground groups, are drawn
 # by clock.tcl after placement. Drawn here, they took M7 tracks that placement
 # reads over the partitions, which crowded the south channel's mouth and left
 # slew misses.
-set landing_width     0.16
+set landing_offsets   {-0.064 0.064}
 set power_group       3
 set ground_group      4
 set landing_cut_pitch 0.08
@@ -125,7 +127,12 @@ foreach net {VDD VSS} wide [list $wide_power $wide_ground] narrow [list $narrow_
     foreach x $wide {
         foreach box $block_boxes {
             lassign $box x0 y0 x1 y1
-            if {$x - $landing_width / 2 >= $x0 && $x + $landing_width / 2 <= $x1} { lappend wide_segments [list $y0 $y1 $x] }
+            foreach offset $landing_offsets {
+                set track [expr {$x + $offset}]
+                if {$track - 0.016 >= $x0 + $core_margin && $track + 0.016 <= $x1 - $core_margin} {
+                    lappend wide_segments [list $y0 $y1 $track]
+                }
+            }
         }
     }
     set narrow_segments {}
@@ -135,12 +142,12 @@ foreach net {VDD VSS} wide [list $wide_power $wide_ground] narrow [list $narrow_
             if {$high - $low > 1.0} { lappend narrow_segments [list $low $high $x] }
         }
     }
-    draw_strap_segments $net M7 $landing_width $wide_segments
+    draw_strap_segments $net M7 0.032 $wide_segments
     draw_strap_segments $net M7 0.032 $narrow_segments
     set upper [strap_shapes $net M7]
     set to_top  [join_arrays $net $upper [strap_shapes $net M6] VIA67 $landing_cut_pitch]
     set to_pins [join_arrays $net $upper [block_supply_shapes $net M6] VIA67 $landing_cut_pitch]
-    puts "$net: [llength $wide_segments] wide and [llength $narrow_segments] one-track M7 straps, $to_top vias to top M6, $to_pins vias to partition pins"
+    puts "$net: [llength $wide_segments] M7 straps over partitions and [llength $narrow_segments] elsewhere, $to_top vias to top M6, $to_pins vias to partition pins"
 }
 
 # ------------------------------------------------------------------------------
