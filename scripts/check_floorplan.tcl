@@ -253,8 +253,13 @@ if {$level eq "cwr_packer"} {
     }
     result "SRAM orientation and mirrored pairs" $faults
 
-    # Keep-outs: no standard cell inside an SRAM's halo.
+    # Keep-outs: no standard cell inside an SRAM's halo, and no SRAM inside
+    # another's.
     set faults {}
+    foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
+        set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+        if {$gap < 2 * $halo} { lappend faults [format "%s and %s %.3f um apart" [$west getName] [$east getName] [um $gap]] }
+    }
     foreach inst $srams {
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $halo}]
