@@ -1171,7 +1171,13 @@ module cwr_tb;
     strobe_auto = 1;
     ready_low_until[2] = cycle + 3000;
     ready_low_until[5] = cycle + 4000;
-    wait_cycles(4500);
+
+    // Channel 4 stalls for 24 to 40 cycles at a time, long enough to fill its
+    // word queue, so that the queue stops full at each of its read positions
+    for (int stall = 0; stall < 36; stall++) begin
+      ready_low_until[4] = cycle + 24 + 4 * (stall % 5);
+      wait_cycles(125);
+    end
     for (int c = 0; c < CHANNELS; c++) ready_low_until[c] = cycle + 1500 + 300 * c;
     wait_cycles(2500);
     sources_enable(0);
