@@ -171,12 +171,13 @@ C3   medium   The plan did not say which send pointer the  The read rule uses th
               choice, a read of word 3 overwrites word 1   (plan, section 3.2).                           to fail on a wrong reading
               while a word chosen in that cycle still
               needs it.
-C4   medium   The staging registers and pointers add flip- Registers that the read cycle can work out     floorplan check, scan shift simulation
-              flops, so the 28 scan chains of 250 and the  again in the write cycle were dropped. The
-              partition's 53% starting utilization may not synthesized partition has 6,904 flip-flops,
-              hold.                                        247 a chain at most. The outline stays frozen,
-                                                           and the starting utilization rises to 62.9%
-                                                           (plan, section 6.1).
+C4   medium   The staging registers and pointers add flip- Registers that the read cycle can work out     floorplan check (starting utilization of
+              flops, so the 28 scan chains of 250 and the  again in the write cycle were dropped. With an the derived outline, chain lengths), scan
+              partition's 53% starting utilization may not ingress depth of 16 the partition has 6,514    shift simulation
+              hold.                                        flip-flops, 233 a chain at most, and its
+                                                           outline is sized again from its netlist, at
+                                                           52.8% (plan, sections 3 and 6.1). Release 1.3
+                                                           kept the frozen outline, at 62.9%.
 C5   low      A beat that completes a word and leaves      Plan sections 3 and 3.4 corrected.             latency script, 12 cycles at depths 16, 24
               bytes in the next can wait for the completed                                                and 32
               word's write, so its partial word reaches
@@ -185,4 +186,57 @@ C5   low      A beat that completes a word and leaves      Plan sections 3 and 3
 C6   low      The committed pointer could be read as the   The count is latched at the partial word's     bench run partial; assertion that staged
               partial word's current byte count, which     write (plan, section 3.1).                     bytes stay below the committed pointer
               would stage bytes that were never written.
+==== ======== ============================================ ============================================== ===========================================
+
+7 Partition outline and L for the byte-stream netlist
+=====================================================
+
+The change of plan sections 3, 5, 6.1, 6.2 and 7 for the ingress depth of 16
+and the outlines derived again was read against the requirements and those
+sections alone by a reader who had no part in it. The partition's width and
+pin channels, the notch of exactly a quarter, the search's terms and origins,
+every channel against 12 um, the regions, the 70 codeword pins of each
+channel within their third of each notch edge, the bump counts (81 and 66)
+and the scan chains (28 of at most 233 flip-flops, 24 of at most 226 at the
+top) held. The cases below were found.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix or reason for none                         Covered by
+==== ======== ============================================ ============================================== ===========================================
+R1   high     A 0.16 um M7 strap over a partition needs    The straps over the partitions are pairs of    grid, DRC and IR of the top's whole
+              0.072 um beside it. A wire on the reserved   one-track straps on the outer free tracks of   sign-off run; layer report (reserved
+              track next to it keeps 0.032 um, so 167 of   each group, one V6 cut each at every pin, and  tracks). No check of the project places a
+              477 reserved M7 tracks over each partition   the group's middle track stays free (plan,     wire on a reserved track, so the spacing
+              could not be used by chip routing.           sections 7 and 7.2). Release 1.3 had the wide  holds by construction
+                                                           straps.
+R2   high     The area sum subtracts the SRAMs' whole      Only halo area inside the core is counted:     floorplan check (starting utilization
+              halos, 4,765.6 um2, but the north halos lie  4,558.4 um2 in the sum, 53.1% at 49 units and  with halos clipped to the core, height
+              outside the core. Counted inside, 49 units   51.5% at 50, so the partition is 53 x 49       nearest 53% on the grid)
+              give 53.1% and 50 units 51.6%, and the rule  units. The top's search then gives a 265 x
+              takes 49, not 50.                            112 unit box, 157,554 um2, over the limit of
+                                                           154,582 um2 set for 50-unit partitions. The
+                                                           limit is listed as pending with these figures
+                                                           (plan, sections 6.1 and 6.2).
+R3   medium   Section 7.4's currents disagree: six times   Section 7.4 gives one partition current and    power and IR of both levels' whole
+              53.7 mA and 3 mA make 325 mA, not 331, and   the block's total from release 1.4's runs,     sign-off runs; make ir-flat
+              VDD now has 81 bumps, not 66.                with the current of a bump on each rail.
+R4   medium   Sections 7.4 and 7.5 count 45 M6 pins and    Both sections name the 53 x 46 unit outline    IR of the top's whole sign-off run; drop
+              2,340 crossings, which are those of the      and grid that their estimates were made for,   model of the routed top (run record 22)
+              53 x 46 unit outline; the current one has    and section 7.7 gives the model and the
+              49 pins.                                     sign-off analysis of the current outline.
+R5   low      Pads of the long arm's top ``VDD`` row       Section 7.3 states the overhangs. Their        IR of the top's whole sign-off run, fed
+              reach into the notch, and the seventh row's  source points lie inside the L.                at those source points
+              past the north edge.
+R6   low      Back-to-back SRAMs stood 3.962 um apart,     SRAM origins are rounded up to a site: gaps    floorplan check, halo item, which now
+              under the two halos that the plan states.    of 4.016 um (plan, section 6.1).               fails on SRAMs within two halos (the
+                                                                                                          bad-floorplan case fails it)
+R7   low      The last ground strap of each partition lay  Straps stand only over the pins: 105 ``VDD``   grid stage log; grid of the top's whole
+              past the M6 pins, at the die edge, and       and 104 ``VSS`` straps a copy (plan, section   sign-off run
+              landed on no pin.                            7.2).
+R8   low      The mouth table's layer counts add to 560    The total counts distinct nets, and a net      run record 16
+              and 497, not 559 and 495.                    that crosses on two layers counts once; the
+                                                           table says so.
+R9   low      Section 6.2's 1,760 tracks at the column of  It is the global router's count at that       run record 4
+              ``u_packer1`` exceed the 1,370 raw tracks    column in the run that overflowed, and the
+              of the two channels.                         plan now says so.
 ==== ======== ============================================ ============================================== ===========================================

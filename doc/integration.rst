@@ -15,10 +15,11 @@ M8 and M9. One track in four on M6 and M7 is left free over the whole block
 for chip routing. The encoder and modulator cluster sits in the notch at the
 block's north-west corner.
 
-Figures below name the run that gave them. They come from the layouts of
-commit ``40df82a`` (partition) and ``91319ca`` (top) and will change when both
-levels are rebuilt for release. Each table keeps its figures in one column so
-that it can be brought up to date from the new runs.
+The outlines and pin positions (sections 2.1 and 5) are those of release
+1.4. Other figures name the run that gave them, and most come from the
+layouts of commit ``40df82a`` (partition) and ``91319ca`` (top). Each table
+keeps its figures in one column so that it can be brought up to date from
+new runs.
 
 2 Hand-off views
 ================
@@ -51,12 +52,12 @@ File                           Content
 2.1 Reading the LEF
 -------------------
 
-The top's ``SIZE`` is its bounding box, 608.256 x 239.616 um. The block
+The top's ``SIZE`` is its bounding box, 610.560 x 258.048 um. The block
 itself is the L that the obstructions describe, and the notch (x 0 to
-329.472 um, y 129.024 to 239.616 um) belongs to the encoder and modulator
+322.560 um, y 135.936 to 258.048 um) belongs to the encoder and modulator
 cluster. The kit's technology LEF defines no OVERLAP layer, so the outline is
-given by the OBS rectangles on every layer, the long arm (0, 0 to 608.256,
-129.024) and the short arm (329.472, 129.024 to 608.256, 239.616). The same
+given by the OBS rectangles on every layer, the long arm (0, 0 to 610.560,
+135.936) and the short arm (322.560, 135.936 to 610.560, 258.048). The same
 two rectangles stand in comment lines above the ``MACRO`` statement. Placement
 and overlap checks must take the L from them, not the rectangle from
 ``SIZE``. On M6 and M7 the obstructions leave out a band of 0.096 um around
@@ -64,7 +65,7 @@ each reserved track, which fits one wire of minimum width with its spacing.
 The codeword pins and ``sym_strobe`` lie on the notch's edges and are reached
 from inside the notch.
 
-The partition's LEF is a rectangle of 122.112 x 105.984 um with its supply
+The partition's LEF is a rectangle of 122.112 x 112.896 um with its supply
 pins on M6.
 
 2.2 Timing models
@@ -309,21 +310,22 @@ Index   Pin
 
 Each channel's group is centred on its third of the edge, between the core
 margins of 1.08 um, and starts on a track. The positions in the current
-outline (608.256 x 239.616 um, notch 329.472 x 110.592 um) are listed below.
-They are pin centres, along y = 129.024 um on the south edge and x =
-329.472 um on the east edge. Pin *i* of a channel stands 0.192 *i* um past the
+outline (610.560 x 258.048 um, notch 322.560 x 122.112 um) are listed below.
+They are pin centres, along y = 135.936 um on the south edge and x =
+322.560 um on the east edge. Each group of 70 pins spans 13.248 um, within
+its third of 106.800 um on the south edge and of 39.984 um on the east edge. Pin *i* of a channel stands 0.192 *i* um past the
 channel's first pin.
 
 ======== ===== ===== ================ ================
 Channel  Edge  Layer First pin (um)   Last pin (um)
 ======== ===== ===== ================ ================
-0        south M5    x 48.924         x 62.172
-1        south M5    x 158.028        x 171.276
-2        south M5    x 267.132        x 280.380
-strobe   south M5    x 327.468
-3        east  M4    y 141.468        y 154.716
-4        east  M4    y 177.612        y 190.860
-5        east  M4    y 213.756        y 227.004
+0        south M5    x 47.772         x 61.020
+1        south M5    x 154.572        x 167.820
+2        south M5    x 261.372        x 274.620
+strobe   south M5    x 320.556
+3        east  M4    y 150.300        y 163.548
+4        east  M4    y 190.284        y 203.532
+5        east  M4    y 230.268        y 243.516
 ======== ===== ===== ================ ================
 
 5.2 Other ports
@@ -339,12 +341,12 @@ to 191; the west ones are the top's own chains, those of ``u_packer0`` and
 =================== ===== ================================= ===== =====================
 Ports               Pins  Edge                              Layer Range (um)
 =================== ===== ================================= ===== =====================
-Scheduler           208   west, long arm                    M4    y 0 to 127.024
+Scheduler           208   west, long arm                    M4    y 0 to 133.936
 Register            81    south, below the top logic        M5    x 0 to 71.424
-Test, west          162   south                             M5    x 71.424 to 321.472
-Test, east          224   south, below ``u_packer2`` to     M5    x 337.472 to 606.256
+Test, west          162   south                             M5    x 71.424 to 314.560
+Test, east          224   south, below ``u_packer2`` to     M5    x 330.560 to 608.560
                           ``u_packer5``
-``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 325.472 to 333.472
+``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 318.560 to 326.560
 =================== ===== ================================= ===== =====================
 
 6 Scan

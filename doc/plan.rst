@@ -134,7 +134,10 @@ on the same channel where that is allowed, so that the channel passes from one
 frame to the next. No frame start, codeword close or table access stalls a
 partition's input, so the ingress FIFO covers only the credit round trip and
 the encoder's withheld ready. The round trip is at most 8 cycles, and every
-depth from 16 to 32 gives the same throughput. ``INGRESS_DEPTH`` is 24.
+depth from 16 to 32 gives the same throughput. ``INGRESS_DEPTH`` is 16. The
+plan first took 24, the middle of the accepted range, but the byte-stream
+buffer of section 3.1 grew the partition past its planned 20,000 cells, and
+16 is the depth that comes nearest that size (section 6.1).
 
 3.1 Codeword buffer layout
 --------------------------
@@ -394,7 +397,9 @@ chosen. The fixes of the second review raised the partition to about 6,430
 scan flip-flops, so that its 24 chains held 268 each and the floorplan check
 failed them; the partition now has 28 chains, the top keeps 24 of at most
 221, and the top has 192 scan inputs and outputs. The byte-stream buffer of
-section 3.1 brings the partition to 6,904 flip-flops, at most 247 a chain.
+section 3.1 brought the partition to 6,904 flip-flops, at most 247 a chain,
+and the ingress depth of 16 takes it to 6,514, at most 233 a chain. The top
+has 5,279 scan flip-flops, at most 226 a chain.
 
 6 Floorplan
 ===========
@@ -402,26 +407,24 @@ section 3.1 brings the partition to 6,904 flip-flops, at most 247 a chain.
 6.1 Partition
 -------------
 
-``cwr_packer`` is a rectangle that was sized from the synthesized netlist at
-RTL freeze, so that the cells started at 53% utilization. Utilization
-is the area of the standard cells after the scan swap, with one site of
-padding on each side of every padded cell and five ``BUFx2_ASAP7_75t_R`` hold
-buffers on every SRAM input, over the core area less the SRAMs and their 2 um
-halos. The core margin is 1.08 um on each side, and the outline lies on the
-2.304 um origin grid of section 6.3. The outline is frozen, and the floorplan
-script keeps it for every later netlist, checking only that the SRAM row fits
-its width. The figures below are those of the synthesis at the freeze (17,948
-cells, 6,421 flip-flops), taken from the floorplan log of the partition. The
-byte-stream buffer of section 3.1 raised the starting utilization, as the last
-table of this section gives.
+``cwr_packer`` is a rectangle sized from its synthesized netlist, so that the
+cells start at 53% utilization. Utilization is the area of the standard cells
+after the scan swap, with one site of padding on each side of every padded
+cell and five ``BUFx2_ASAP7_75t_R`` hold buffers on every SRAM input, over the
+core area less the SRAMs and the parts of their 2 um halos that lie inside the
+core. The core margin is 1.08 um on each side, and the outline lies on the 2.304 um origin grid of section 6.3.
+The floorplan script derives the outline from every new netlist by the rules
+below, and the floorplan check holds the result to them. The figures are
+those of the current synthesis, at an ``INGRESS_DEPTH`` of 16, from the
+floorplan log of the partition.
 
 The five SRAMs stand in one row along the north edge of the core. The SRAM has
 its pins on its west edge, on M4. From west to east the row holds the capacity
 table in R0 and the four codeword buffers in MY, R0, MY and R0, so that each
 mirrored pair of buffers faces one shared pin channel and the table faces a
 channel of its own against the west edge of the core. The backs of
-neighbouring SRAMs are two halos apart, and the last SRAM keeps at least one
-halo from the east edge. No SRAM stands on a pin edge.
+neighbouring SRAMs are at least two halos apart, since each origin is rounded
+up to a site, and the last SRAM keeps at least one halo from the east edge. No SRAM stands on a pin edge.
 
 A pin channel must hold the hold buffers of two SRAMs at half density, and it
 is at least 8 um wide. The buffers of two SRAMs take 2 x 75 x 5 x 0.0729 =
@@ -446,52 +449,60 @@ The height follows from the area, as derived below.
 ========================================= ==========
 Term                                      Area (um2)
 ========================================= ==========
-Standard cells after the scan swap           3,611.3
-Padding, two 0.054 x 0.27 um sites a cell      366.0
+Standard cells after the scan swap           4,061.0
+Padding, two 0.054 x 0.27 um sites a cell      434.7
 Hold buffers, 375 SRAM inputs x 5             136.7
-Cells counted                                4,114.0
-Cells at 53%                                 7,762.3
-Five SRAMs with halos, 20.72 x 46.00 um      4,765.6
-Core area needed                            12,527.9
+Cells counted                                4,632.4
+Cells at 53%                                 8,740.4
+Five SRAMs with halos, 20.72 x 44.00 um      4,558.4
+Core area needed                            13,298.8
 ========================================= ==========
 
-Over the core width of 119.952 um this needs a core 104.44 um tall, or a die
-of 106.60 um. The grid heights on either side are 46 units (105.984 um, 53.5%)
-and 47 units (108.288 um, 51.7%), and the script takes the one nearer 53%.
-The rows cut the core to 103.68 um, and the floorplan log gives 53.6%. The
-outline and the SRAM places are listed below.
+The SRAM row stands against the north edge of the core, so the north halos
+lie outside the core and are not counted. Over the core width of 119.952 um
+the sum needs a core 110.87 um tall, or a die of 113.03 um. The grid heights
+on either side are 49 units (112.896 um, 53.1%) and 50 units (115.200 um,
+51.5%), and the script takes the one nearer 53%. The rows cut the core to
+110.70 um, and the floorplan log gives 53.1%. A first count took the whole
+halos, 4,765.6 um2, and gave 50 units at 52.7% (design review section 7, R2).
 
-The byte-stream buffer adds staging registers and realignment to the egress.
-The synthesis of that RTL, in the frozen outline, starts as below, from the
-floorplan log of the partition. The 9.3 points over 53% are the cost of the
-change, and the placed design must stay under the floorplan check's 70%.
+The ingress depth is the partition's sizing parameter. The table below gives
+the synthesis at the two depths against the outline frozen at the first RTL
+freeze (53 x 46 units), which the byte-stream buffer of section 3.1 had
+filled to 62.9%. At a depth of 16 the partition comes nearest its planned
+20,000 cells, and it is sized at that depth.
 
-========================================= ==================== ====================
-Term                                      At the freeze        Byte-stream buffer
-========================================= ==================== ====================
-Cells after synthesis                     17,948               22,302
-Flip-flops                                6,421                6,904
-Cells counted, padding and hold buffers   4,114.0 um2          4,821.6 um2
-Starting utilization                      53.6%                62.9%
-========================================= ==================== ====================
+========================================= ============= ============= =============
+Term                                      First freeze  Depth 24      Depth 16
+========================================= ============= ============= =============
+Cells after synthesis, SRAMs included     17,948        22,302        21,778
+Flip-flops                                6,421         6,904         6,514
+Clock gates                                             102           90
+Cells counted, padding and hold buffers   4,114.0 um2   4,821.6 um2   4,632.4 um2
+Outline (grid units)                      53 x 46       53 x 46       53 x 49
+Starting utilization, whole halos         53.6%         62.9%         54.4%
+Starting utilization, halos in the core                               53.1%
+========================================= ============= ============= =============
+
+The outline and the SRAM places are listed below.
 
 ========================================= ============================================
 Item                                      Place
 ========================================= ============================================
-Die                                       122.112 x 105.984 um, 53 x 46 grid units
-Core                                      x 1.080 to 121.014 um, y 1.080 to 104.760 um
-SRAM row                                  y 62.736 to 104.736 um
+Die                                       122.112 x 112.896 um, 53 x 49 grid units
+Core                                      x 1.080 to 121.014 um, y 1.080 to 111.780 um
+SRAM row                                  y 69.744 to 111.744 um
 ``u_table.u_table_ram.u_ram``             R0 at x 9.126 um, pins west
-``u_buf.g_group[0].u_buffer_ram.u_ram``   MY at x 29.808 um, pins east
-``u_buf.g_group[1].u_buffer_ram.u_ram``   R0 at x 54.540 um, pins west
-``u_buf.g_group[2].u_buffer_ram.u_ram``   MY at x 75.222 um, pins east
-``u_buf.g_group[3].u_buffer_ram.u_ram``   R0 at x 99.954 um, pins west
+``u_buf.g_group[0].u_buffer_ram.u_ram``   MY at x 29.862 um, pins east
+``u_buf.g_group[1].u_buffer_ram.u_ram``   R0 at x 54.648 um, pins west
+``u_buf.g_group[2].u_buffer_ram.u_ram``   MY at x 75.384 um, pins east
+``u_buf.g_group[3].u_buffer_ram.u_ram``   R0 at x 100.170 um, pins west
 ========================================= ============================================
 
-Each SRAM origin is rounded down to a whole site in x and to 0.048 um in y, so
-that its M4 pins lie on tracks. The rounding leaves the table's channel at
-8.046 um, each pair's channel at 8.012 um and each back-to-back gap at
-3.962 um. Tap cells stand every 25 um and keep 2 um from the SRAMs.
+Each SRAM origin is rounded up to a whole site in x and down to 0.048 um in y,
+so that its M4 pins lie on tracks. The rounding leaves the table's channel at
+8.046 um, each pair's channel at 8.066 um, each back-to-back gap at 4.016 um
+and 4.124 um east of the last SRAM. Tap cells stand every 25 um and keep 2 um from the SRAMs.
 
 The pins lie on two edges, as listed below. Every copy stands in R0, so one pin
 plan serves all six. The pin placer orders the pins within each range.
@@ -502,13 +513,13 @@ Edge   Layer Range (um)          Pins
 south  M5    x 0 to 61.056       ``xb_*``, ``tbl_*``, ``clk``, ``rst_n``,
                                  ``scan_en``, ``test_mode``, ``scan_in``,
                                  ``scan_out`` (250 pins), on the west half
-west   M4    y 0 to 58.736       ``cw_*`` (70 pins), below the SRAM row and
+west   M4    y 0 to 65.744       ``cw_*`` (70 pins), below the SRAM row and
                                  its halo
 ====== ===== =================== =============================================
 
 The ingress FIFO sits at the south-west, next to the crossbar pins. Its cells
-(1,349 in the current run) are held in an inclusive region over the south-west
-quarter of the core, x 1.08 to 61.047 um and y 1.08 to 52.92 um. The rest of
+(947 in the current run) are held in an inclusive region over the south-west
+quarter of the core, x 1.08 to 61.047 um and y 1.08 to 56.43 um. The rest of
 the logic is placed freely below the SRAM row and in the pin channels.
 
 6.2 Top level
@@ -529,40 +540,51 @@ the top's netlist.
 ================================ ======= ==========================================
 Term                             Units   Derivation
 ================================ ======= ==========================================
-Partition                        53 x 46 122.112 x 105.984 um, rounded up
+Partition                        53 x 49 122.112 x 112.896 um, rounded up
 South and middle channels        5       11.52 um, the most whole units within 12 um
 Least channel                    2       4.608 um
 Partition pitch in the long arm  57      partition, least channel and 2 units, so
                                          that neighbours stand 9.216 um apart
-Long arm height                  56      5 + 46 + 5, or 129.024 um
-Top logic width                  28      4,986.9 um2 of top cells with padding,
+Long arm height                  59      5 + 49 + 5, or 135.936 um
+Top logic width                  27      4,941.3 um2 of top cells with padding,
                                          at 60% over the long arm's height,
-                                         needs 64.42 um (at least 36.864 um)
+                                         needs 60.58 um (at least 36.864 um)
 ================================ ======= ==========================================
 
 The script then searches the added logic width (0 to 12 units), the east margin
 (1 to 12) and the north margin (1 to 12). The box is logic + added + 3 x 57 +
-53 + east units wide and 56 + 46 + north units tall. The notch height is the
+53 + east units wide and 59 + 49 + north units tall. The notch height is the
 box height less the long arm, and the notch width, the box area over four times
 the notch height, must be a whole number of units. The channel between the
 notch and ``u_packer4``, logic + added + 114 units less the notch width, must
-be 2 to 5 units. The smallest box that passes is taken. The current synthesis
-gives 3 added units, an east margin of 9 and a north margin of 2.
+be 2 to 5 units. The smallest box that passes is taken, and of equal boxes
+the one with the widest top logic, since the east margin holds no cells. Any
+top logic width from 17 to 31 units gives the same box, so the current
+synthesis gets 4 added units, an east margin of 10 and a north margin of 4.
+A first layout, with a partition of 53 x 50 units, took the narrowest logic
+of its box, 28 units, with an east margin of 8. It crowded the south-west
+corner of the top logic, where the register port's hold chains and the
+ingress FIFOs stand, to 87 to 90% of its area after repair, and global
+routing was then 2,629 tracks over its adjusted capacity (run record
+22). With the widest logic, 31 units, the overflow was 45 tracks, as in
+release 1.3.
 
 ================================ ========== ===================================
 Item                             Units      Size (um)
 ================================ ========== ===================================
-Bounding box                     264 x 104  608.256 x 239.616
-Notch                            143 x 48   329.472 x 110.592
-Width                            264        31 logic + 3 x 57 + 53 + 9 east
-Height                           104        5 + 46 + 5 + 46 + 2 north
-Quarter                          6,864      143 x 48 x 4 = 264 x 104
-Area of the L                               109,310.9 um2
+Bounding box                     265 x 112  610.560 x 258.048
+Notch                            140 x 53   322.560 x 122.112
+Width                            265        31 logic + 3 x 57 + 53 + 10 east
+Height                           112        5 + 49 + 5 + 49 + 4 north
+Quarter                          7,420      140 x 53 x 4 = 265 x 112
+Area of the L                               118,165.3 um2
 ================================ ========== ===================================
 
-With the partition at 53 x 46 units, the search finds no outline once the top
-logic needs more than 34 units, or about 6,064 um2 of cells with padding, and
-the floorplan then stops with an error. The partition origins are listed
+With the partition at 53 x 49 units, the search finds no outline once the top
+logic needs more than 31 units, or about 5,825 um2 of cells with padding, and
+the floorplan then stops with an error. A partition of 50 units would give
+a 260 x 112 unit box (599.040 x 258.048 um), 2.0% smaller, but the rule of
+section 6.1 gives 49 units, and the outline follows the rule. The partition origins are listed
 below.
 
 ============== ========== ===================== =============================
@@ -572,8 +594,8 @@ Instance       Channel    Origin (um)           Origin (units)
 ``u_packer1``  1          202.752, 11.520       88, 5
 ``u_packer2``  2          334.080, 11.520       145, 5
 ``u_packer3``  3          465.408, 11.520       202, 5
-``u_packer4``  4          334.080, 129.024      145, 56
-``u_packer5``  5          465.408, 129.024      202, 56
+``u_packer4``  4          334.080, 135.936      145, 59
+``u_packer5``  5          465.408, 135.936      202, 59
 ============== ========== ===================== =============================
 
 The top logic's region is the west end of the long arm, west of
@@ -581,22 +603,23 @@ The top logic's region is the west end of the long arm, west of
 over the rest of the L, which is removed before repair, so that buffers can
 still stand in the channels. Without it the placer spread top logic along the
 channels, and about 2,080 nets crossed the column of ``u_packer1`` against
-some 1,760 tracks; with it 856 cross there. The regions and channels are
+the global router's count of 1,759 tracks there (run record 4); with it 856
+cross there. The regions and channels are
 listed below. Every channel is at most 12 um wide.
 
 =============================== ======================= ======================= ==========
 Region                          x (um)                  y (um)                  Width (um)
 =============================== ======================= ======================= ==========
-Top logic                       0 to 71.424             0 to 129.024            71.424
-South channel                   71.424 to 608.256       0 to 11.520             11.520
-Middle channel                  71.424 to 608.256       117.504 to 129.024      11.520
-Long arm, between partitions    193.536 to 202.752,     11.520 to 117.504       9.216
+Top logic                       0 to 71.424             0 to 135.936            71.424
+South channel                   71.424 to 610.560       0 to 11.520             11.520
+Middle channel                  71.424 to 610.560       124.416 to 135.936      11.520
+Long arm, between partitions    193.536 to 202.752,     11.520 to 124.416       9.216
                                 324.864 to 334.080,
                                 456.192 to 465.408
-Notch to ``u_packer4``          329.472 to 334.080      129.024 to 239.616      4.608
-``u_packer4`` to ``u_packer5``  456.192 to 465.408      129.024 to 235.008      9.216
-East margin                     587.520 to 608.256      0 to 239.616            20.736
-North margin                    329.472 to 608.256      235.008 to 239.616      4.608
+Notch to ``u_packer4``          322.560 to 334.080      135.936 to 258.048      11.520
+``u_packer4`` to ``u_packer5``  456.192 to 465.408      135.936 to 248.832      9.216
+East margin                     587.520 to 610.560      0 to 258.048            23.040
+North margin                    322.560 to 610.560      248.832 to 258.048      9.216
 =============================== ======================= ======================= ==========
 
 The south channel carries the crossbar buses and table links of ``u_packer0``
@@ -620,7 +643,8 @@ All                          685        559                495
 Global routing capacity      440        20 gcells, 0.57 um
 ============================ ========== ================== ==================
 
-M6 has 135 free tracks less 10 supply straps. Every partition once drove its
+The ``All`` row counts distinct nets, so a net that crosses on two layers
+counts once. M6 has 135 free tracks less 10 supply straps. Every partition once drove its
 64 bits of read data to the top logic, and on the first sign-off layout 226
 of the four partitions' 256 bits crossed the mouth, among 545 nets counted
 there, besides 162 crossbar bits, 78 table write, address and handshake bits, 46
@@ -667,7 +691,7 @@ third of the edge. ``sym_strobe`` stands about 2 um west of the inner
 corner. Within a channel the pins run from ``cwC_data[0]`` to ``cwC_data[63]``,
 then ``cwC_valid``, ``cwC_sop``, ``cwC_eop``, ``cwC_sg[0]``, ``cwC_sg[1]`` and
 ``cwC_ready``, on every fourth track (0.192 um). The integration notes, section
-4.1, give their positions.
+5.1, give their positions.
 
 6.3 Layers and the rule script
 ------------------------------
@@ -720,12 +744,17 @@ shapes on reserved tracks, and the last two must be zero.
 6.4 Cell count of the top level
 -------------------------------
 
-The top level was planned at 16,000 cells of its own. Its synthesis gave
-28,954 standard cells beside the six partitions, and its routed database held
-47,731. The plan therefore takes the top at 29,000 synthesized cells and about
-48,000 placed, and the block at 149,000 synthesized cells in all. The
-floorplan does not move, since section 6.2 sizes the top-logic region from the
-synthesized netlist itself. The sign-off ceiling of 32,000 synthesized cells,
+The top level was planned at 16,000 cells of its own and each partition at
+20,000. The current synthesis gives 29,132 standard cells at the top and
+21,773 in each partition (section 6.1), so the block holds 159,770
+synthesized cells, against the requirements' estimate of about 136,000. The
+plan therefore takes the top at 29,000 synthesized cells and about 45,000
+placed, each partition at 21,800 and about 25,500 placed, and the block at
+160,000 synthesized cells in all. The top is larger than estimated because
+of its allocator and register file (below), and the partition because of the
+byte-stream buffer of section 3.1, which the ingress depth of 16 offsets in
+part. The floorplans follow, since sections 6.1 and 6.2 size both outlines
+from the synthesized netlists themselves. The sign-off ceiling of 32,000 synthesized cells,
 twice the old plan, is kept, and the netlist of release 1.1 (30,275 cells)
 lies 5.4% under it.
 
@@ -808,11 +837,12 @@ ground two tracks further, 0.272 and 0.400 um past each grid line. The grid
 generator places no via on a strap of minimum width, and a wider strap there
 would break spacing to a wire on the reserved track beside it, so the flow
 draws these straps itself and joins them with single-cut vias. Over each
-partition the top's M7 straps instead fill the three free tracks of one
-reserve group, at 0.16 um, a width of the layer's table. The reserved tracks
-on either side stay empty, and a wire on the next group's first track keeps
-0.096 um from the strap, above the 0.072 um that wide M7 needs. A via is
-placed only where its metal lies inside both shapes.
+partition the top's M7 straps stand in pairs, one track wide, on the two outer
+free tracks of a reserve group, and the group's middle track stays free. A
+strap that filled the group at 0.16 um would need 0.072 um beside it, which a
+wire on the reserved track next to it can't keep, so the reserve would be lost
+to chip routing (design review section 7, R1). Releases up to 1.3 used such
+straps. A via is placed only where its metal lies inside both shapes.
 
 7.1 Partition
 -------------
@@ -834,7 +864,7 @@ M6     0.032      2.304      one horizontal ``VDD`` and one ``VSS`` strap in
 
 The SRAMs' M4 supply pins meet the grid only where the M5 straps cross them.
 The partition's M5 pitch is therefore half the top's, to hold the drop at the
-codeword buffers within the partition's share. The current outline has 45 M6
+codeword buffers within the partition's share. The current outline has 49 M6
 straps of each net.
 
 7.2 Top level
@@ -852,18 +882,21 @@ M5     0.12       5.4        vertical straps, ``VDD`` and ``VSS`` 0.072 um apart
 M6     0.032      2.304      horizontal straps in the top logic and channels,
                              cut 1.08 um clear of every partition, on the same
                              tracks as the partitions' M6 pins
-M7     0.16       2.304      vertical straps over each partition, ``VDD`` in
-                             reserve group 3 (1.104 um past each grid line) and
-                             ``VSS`` in group 4 (1.360 um), landing on the
-                             partitions' M6 pins
-M7     0.16       2.304      entry straps in the three periods around each
+M7     0.032      2.304      vertical strap pairs over each partition's pins,
+                             ``VDD`` on the outer tracks of reserve group 3
+                             (1.040 and 1.168 um past each grid line) and
+                             ``VSS`` on those of group 4 (1.296 and 1.424 um),
+                             landing on the partitions' M6 pins
+M7     0.032      2.304      entry strap pairs in the three periods around each
                              partition's pin middle, ``VDD`` in group 2
-                             (0.848 um) and ``VSS`` in group 5 (1.616 um),
-                             drawn after placement (section 7.5)
-M7     0.16       2.304      middle straps in the one period around each
+                             (0.784 and 0.912 um) and ``VSS`` in group 5
+                             (1.552 and 1.680 um), drawn after placement
+                             (section 7.5)
+M7     0.032      2.304      middle strap pairs in the one period around each
                              partition's pin middle, ``VDD`` in group 1
-                             (0.592 um) and ``VSS`` in group 6 (1.872 um),
-                             drawn with the entry straps (section 7.6)
+                             (0.528 and 0.656 um) and ``VSS`` in group 6
+                             (1.808 and 1.936 um), drawn with the entry straps
+                             (section 7.6)
 M7     0.032      2.304      vertical straps in the top logic and channels, on
                              the M6 straps' tracks, landing on the top's M6
                              straps
@@ -892,19 +925,19 @@ between V7 cuts, and 0.114 um or more between V8 cuts.
 ======= ================ ===================== =============================
 Via     Pitch (um)       Cuts at a crossing    Crossings
 ======= ================ ===================== =============================
-VIA67   0.08 across M7   2 on wide M7, 1 on    M7 with the top's M6 straps
-                         one-track M7          and the partitions' M6 pins
-VIA78   0.08 x 0.16      2 x 8                 M7 with M8
+VIA67   0.08 across M7   1 on each strap       M7 with the top's M6 straps
+                                               and the partitions' M6 pins
+VIA78   0.08 x 0.16      1 x 8 on each strap   M7 with M8
 VIA89   0.4              5 x 3                 M8 with M9
 ======= ================ ===================== =============================
 
-The top logic and channels draw 3 mA, so their M7 straps stay one track wide
-and take 2 of the 27 free tracks in each 2.304 um, as the first grid did. Over
-a partition the wide straps take 6, 12 in the three periods around each pin
-middle, and 18 in the middle period. Global routing of the current netlist left no overflow with this
+The top logic and channels draw 3 mA, so their M7 straps take 2 of the 27
+free tracks in each 2.304 um, as the first grid did. Over a partition the
+straps take 4, 8 in the three periods around each pin middle, and 12 in the
+middle period, and every reserved track stays usable. Global routing of the current netlist left no overflow with this
 grid. The current outline has 318 wide M7 straps of each net, 24 entry and
-middle straps of each net, 581 one-track M7 straps, 52 ``VDD`` and 51 ``VSS``
-M8 straps and 106 M9 straps of each net.
+middle straps of each net, 577 one-track M7 straps of each net, 56 ``VDD``
+and 55 ``VSS`` M8 straps, and 104 ``VDD`` and 105 ``VSS`` M9 straps.
 
 7.3 Bumps
 ---------
@@ -917,9 +950,17 @@ outline from the grid stage's log.
 ====== ========================== =====
 Rail   Bump centres (um)          Bumps
 ====== ========================== =====
-VDD    (11.08 + 40i, 11.08 + 40j)    66
+VDD    (11.08 + 40i, 11.08 + 40j)    81
 VSS    (31.08 + 40i, 31.08 + 40j)    66
 ====== ========================== =====
+
+Both rails have 15 columns. The long arm is 135.936 um tall, so ``VDD`` has
+four rows there (up to y = 131.08 um) where ``VSS`` has three, and both rails
+have three rows of seven bumps in the short arm. Two rows of pads reach past
+the L: those of the long arm's top ``VDD`` row reach 3.14 um into the notch,
+and those of the short arm's top ``VDD`` row, at y = 251.08 um, 1.03 um past
+the north edge. Their source points, at most 6.4 um from the centre, lie
+inside the L.
 
 A bump has a 16 um pad, which lands on every M9 strap of its rail whose width
 lies within the pad. These are the strap under its centre and the two 5.714 um
@@ -1123,11 +1164,30 @@ The partition's codeword path was changed after the freeze, because bench run
 group on one channel, each closing its codeword, took 0.7501 beats per cycle
 on release 1.2's RTL. A group's buffer now holds its bytes as one stream
 across codeword ends, and the egress realigns each codeword (sections 3.1 to
-3.5, design review section 6). The codeword port is unchanged. The partition
-keeps its frozen outline, and its starting utilization rose from 53.6% to
-62.9% (section 6.1). The top's grid gained middle straps and wider M8 straps
+3.5, design review section 6). The codeword port is unchanged. Release 1.3
+kept the frozen outline, in which the partition's starting utilization rose
+from 53.6% to 62.9% (section 6.1). The top's grid gained middle straps and wider M8 straps
 for the partitions' higher current (section 7.6, run record 20). The new
 partition's latest flops sit 280 ps behind its clock pin at SS, and with the
 top's RVT tree, 342 ps from the clock port to that pin, the insertion through
 the hierarchy came to 622 ps against 600. The top's clock buffers are now
 LVT, which gave 487.7 ps and a skew of 84.9 ps through the hierarchy.
+
+After release 1.3 the ingress depth was lowered from 24 to 16 entries and both
+outlines were derived again, because the specification's partitions start at
+53% utilization and the frozen outline no longer gave that for the byte-stream
+netlist (sections 3, 6.1 and 6.2). The depth bounds only the credits that the
+crossbar holds for each channel, and the credit round trip of 8 cycles stays
+within it, so no port, register map or cycle count at the ports changes. The
+current outlines are listed below.
+
+=============== ============================== ============ =========================
+Level           Outline (um)                   Area (um2)   Derived from
+=============== ============================== ============ =========================
+``cwr_packer``  122.112 x 115.200               14,067.3     53% starting utilization
+                                                             at a depth of 16,
+                                                             section 6.1
+``cwr``         L of 599.040 x 258.048, notch   115,935.8    six partitions and the
+                322.560 x 119.808                            top logic at 60%,
+                                                             section 6.2
+=============== ============================== ============ =========================
