@@ -985,9 +985,13 @@ Top        1.5%  the bumps to the top's cells and the partitions' M6 pins
 Block      2.0%  the bumps to every cell and SRAM, on each rail
 ========== ===== ============================================================
 
-The top's share is 10.5 mV at 0.7 V. The block draws 232 mW, or 331 mA on
-each rail, of which each partition takes 37.6 mW (53.7 mA) by its own sign-off
-run and the top's cells 3 mA. Each rail's 66 bumps then carry 5.0 mA each.
+The top's share is 10.5 mV at 0.7 V. In release 1.4 the block draws
+243.8 mW, or 348 mA on each rail, of which each partition takes 39.6 mW
+(56.5 mA) by its own sign-off run and the top's cells 6.4 mW (9.1 mA). The
+81 ``VDD`` bumps then carry 4.3 mA each and the 66 ``VSS`` bumps 5.3 mA. The
+grid was first sized for the figures of release 1.1, a block of 232 mW with
+partitions of 37.6 mW, on the first outline (53 x 46 units, 45 pins of each
+rail), and the estimates below are of that outline.
 The sheet figures below use 0.38 ohm a square on M6, 0.40 on M7 to M9, and
 8.2, 8.2 and 6.3 ohm a cut on V6, V7 and V8.
 
@@ -1025,8 +1029,8 @@ below M6 is not counted there. The check holds the sum to 2% on each rail.
 ----------------------------
 
 The sign-off analysis joins each partition's current to the middle of each of
-its 45 M6 supply pins, so a whole copy's 53.9 mA enters the top's grid in one
-column. The grid of section 7.2 read 13.1 mV on ``VDD`` there, against the
+its M6 supply pins (45 of each rail on the outline of that time), so a whole
+copy's 53.9 mA enters the top's grid in one column. The grid of section 7.2 read 13.1 mV on ``VDD`` there, against the
 top's 10.5 mV. The drop of the worst copy (``u_packer4``) was split by layer
 along its largest current with ``scripts/ir_entry.py``, which solves the
 top's M6 to M9 grid from the routed DEF with the current entering at the pin
@@ -1118,6 +1122,32 @@ Both changes stay inside the layers' rules and the reserve:
   strap no longer lies over a ``VSS`` row, but the M7 straps that join it run
   past its rows either way, and no M7 run from a pin to an M8 strap of its
   rail exceeds one row.
+
+7.7 Strap pairs on the current outline
+--------------------------------------
+
+The one-track strap pairs of section 7.2 keep the cuts of the wide straps,
+two on every pin at each landing, entry and middle group, and narrow the M7
+between the cuts and the M8 straps. The pin middle, 1.143 um past a grid
+line, now lies 0.025 um from the nearest strap, where a wide strap covered
+it, so a short piece of pin carries the middle's current. The drop of the
+routed top of release 1.4, with 39.57 mW a partition, is listed below.
+
+====================================== ============= =============
+Figure                                 ``VDD``       ``VSS``
+====================================== ============= =============
+Model of section 7.5, worst copy       9.43 mV       9.95 mV
+                                       (``u_packer4``) (``u_packer0``)
+Worst entry, M6 pin piece              4.2 mV        4.1 mV
+Worst entry, V6                        0.9 mV        0.9 mV
+Worst entry, M8 to the bump column     3.9 mV        3.8 mV
+Sign-off analysis                      8.10 mV       9.05 mV
+                                       (1.16%)       (1.29%)
+====================================== ============= =============
+
+Release 1.3, with wide straps on the 53 x 46 unit outline, gave 1.17% and
+1.31% in the sign-off analysis. The partition's own drop on the 53 x 49 unit
+outline is 2.90 mV (0.41%) against its 0.5%.
 
 8 RTL freeze
 ============
