@@ -95,10 +95,29 @@ if {[llength $points] == 6} {
     line "FAIL core of $level: outline of [llength $points] corners"
 }
 
-set keepout 0.0
+# Halos count only inside the core, and once where two of them overlap.
+set reach [ord::microns_to_dbu $halo]
+set halo_boxes {}
 foreach inst $macros {
     set box [$inst getBBox]
-    set keepout [expr {$keepout + ([um [$box getDX]] + 2 * $halo) * ([um [$box getDY]] + 2 * $halo)}]
+    lappend halo_boxes [list [expr {max([$box xMin] - $reach, [$core xMin])}] [expr {max([$box yMin] - $reach, [$core yMin])}] \
+                             [expr {min([$box xMax] + $reach, [$core xMax])}] [expr {min([$box yMax] + $reach, [$core yMax])}]]
+}
+set keepout 0.0
+foreach box $halo_boxes {
+    lassign $box x0 y0 x1 y1
+    set keepout [expr {$keepout + [um [expr {max(0, $x1 - $x0)}]] * [um [expr {max(0, $y1 - $y0)}]]}]
+}
+for {set first 0} {$first < [llength $halo_boxes]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $halo_boxes]} {incr second} {
+        lassign [lindex $halo_boxes $first] ax0 ay0 ax1 ay1
+        lassign [lindex $halo_boxes $second] bx0 by0 bx1 by1
+        set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+        set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            set keepout [expr {$keepout - [um $overlap_x] * [um $overlap_y]}]
+        }
+    }
 }
 if {[llength $macros] != $macro_count} {
     line "FAIL macros of $level: [llength $macros] of $macro_master, not $macro_count"
