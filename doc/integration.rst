@@ -207,17 +207,15 @@ partitions, with each level's parasitics.
 =========================================== ======== ======== ======== ===================================
 Figure                                      SS       TT       FF       Run
 =========================================== ======== ======== ======== ===================================
-``clk`` mean insertion, top registers       548.5 ps 388.5 ps 296.7 ps top sign-off, layout ``91319ca``
-``cfg_clk`` mean insertion, top registers   167.4 ps 116.0 ps 86.8 ps  top sign-off, layout ``91319ca``
-Skew, top registers                         11.8 ps                    top sign-off, layout ``91319ca``
-``clk`` largest insertion, hierarchy        571.1 ps          309.5 ps ``make hierarchy-clocks``, same
-                                                                       layouts
-``clk`` skew, hierarchy                     85.5 ps           57.1 ps  ``make hierarchy-clocks``, same
-                                                                       layouts
-Partition ``clk`` insertion at its pin      246 ps                     partition sign-off, layout
-                                                                       ``40df82a``
-Partition ``clk`` skew                      39.1 ps                    partition sign-off, layout
-                                                                       ``40df82a``
+``clk`` mean insertion, top registers       443.4 ps 328.8 ps 264.3 ps top sign-off, release 1.4
+``cfg_clk`` mean insertion, top registers   117.7 ps 83.7 ps  65.0 ps  top sign-off, release 1.4
+Skew, top registers                         26.0 ps                    top sign-off, release 1.4
+``clk`` largest insertion, hierarchy        477.7 ps          281.9 ps ``make hierarchy-clocks``, release
+                                                                       1.4
+``clk`` skew, hierarchy                     76.0 ps           72.9 ps  ``make hierarchy-clocks``, release
+                                                                       1.4
+Partition ``clk`` insertion at its pin      233.5 ps                   partition sign-off, release 1.4
+Partition ``clk`` skew                      28.1 ps                    partition sign-off, release 1.4
 =========================================== ======== ======== ======== ===================================
 
 The limits are 100 ps of skew and 600 ps of insertion delay through the

@@ -583,9 +583,9 @@ Area of the L                               118,165.3 um2
 With the partition at 53 x 49 units, the search finds no outline once the top
 logic needs more than 31 units, or about 5,825 um2 of cells with padding, and
 the floorplan then stops with an error. A partition of 50 units would give
-a 260 x 112 unit box (599.040 x 258.048 um), 2.0% smaller, but the rule of
-section 6.1 gives 49 units, and the outline follows the rule. The partition origins are listed
-below.
+a 260 x 112 unit box (599.040 x 258.048 um), 1.9% smaller, but the rule of
+section 6.1 gives 49 units, and the outline follows the rule. The partition
+origins are listed below.
 
 ============== ========== ===================== =============================
 Instance       Channel    Origin (um)           Origin (units)
@@ -1214,10 +1214,10 @@ current outlines are listed below.
 =============== ============================== ============ =========================
 Level           Outline (um)                   Area (um2)   Derived from
 =============== ============================== ============ =========================
-``cwr_packer``  122.112 x 115.200               14,067.3     53% starting utilization
+``cwr_packer``  122.112 x 112.896               13,786.0     53% starting utilization
                                                              at a depth of 16,
                                                              section 6.1
-``cwr``         L of 599.040 x 258.048, notch   115,935.8    six partitions and the
-                322.560 x 119.808                            top logic at 60%,
+``cwr``         L of 610.560 x 258.048, notch   118,165.3    six partitions and the
+                322.560 x 122.112                            top logic at 60%,
                                                              section 6.2
 =============== ============================== ============ =========================

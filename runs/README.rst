@@ -52,6 +52,12 @@ top, LVT clock tree      route eco    +17.1    0        +9.8     0        842   
 top, LVT clock tree      timing, ir   +11.6    0        +7.0     0        n/a   45,429
 partition, release 1.3   whole run    +12.9    0        +3.6     0        0     25,983
 top, release 1.3         whole run    +11.6    0        +7.0     0        0     45,429
+partition, 53 x 50       whole run    +37.8    0        +3.5     0        0     25,421
+top, logic of 28 units   global route -514.8   -55,911  +4.8     0        n/a   48,186
+top, logic of 31 units   route eco    +21.3    0        +11.1    0        842   43,927
+partition, 53 x 49       route eco    +3.3     0        +8.7     0        0     25,351
+partition, setup margin  whole run    +27.8    0        +3.6     0        0     25,515
+top, one-track pairs     whole run    +25.1    0        +10.6    0        0     44,336
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
@@ -77,5 +83,10 @@ frozen partition outline, and adds middle straps and wider M8 straps to the
 top's grid for the partitions' higher current, and the top's clock tree
 becomes LVT for the insertion through the hierarchy. Record 21 is release 1.3
 (commit ``f3198ae``), signed off at both levels after a first build at commit
-``ad8aec4`` failed that insertion. Sign-off excerpts are in
+``ad8aec4`` failed that insertion. Record 22 lowers the ingress depth to 16,
+derives both outlines again (a 53 x 49 unit partition and a 265 x 112 unit
+L), draws the top's M7 straps over the partitions as one-track pairs, and
+probes mutants 90 and 96. Record 23 is release 1.4 (commit ``e364379``),
+signed off at the partition and open at the top on its die area goal.
+Sign-off excerpts are in
 ``signoff/`` here, and ``signoff.csv`` holds the recorded figures.
