@@ -41,7 +41,7 @@ Every figure is from the release 1.4 run at commit `e364379` (record 23 in
 | Partition static IR drop | 0.5% | 0.41% (2.90 mV) | same run |
 | Partition power | | 39.6 mW | same run |
 | Partition DRC, LVS, routing | clean | pass, 0 router markers | same run |
-| Partition utilization | 53% at start | 53.1% at start in the outline sized for its netlist, 53 x 49 grid units (plan, section 6.1); 50.8% routed | floorplan log; `make utilization` at commit `48e0b53` on the release build |
+| Partition utilization | 53% at start | 53.1% at start in the outline sized for its netlist, 53 x 49 grid units (plan, section 6.1); 50.8% routed | floorplan log; `make utilization` at commit `48e0b53` on the same layout |
 | Partition die area | at most 14,068 um2 | 13,786 um2 (122.112 x 112.896 um) | whole sign-off of `cwr_packer` |
 | Partition cells | at most 40,000 | 21,773 synthesized, 25,515 placed | same run |
 | Top setup at SS, hold at FF | at least 0 | +25.1 ps, +10.6 ps | whole sign-off of `cwr` |
