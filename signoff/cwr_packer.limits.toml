@@ -30,7 +30,8 @@ period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 # outline at 53% starting utilization for the byte-stream netlist with a
-# 16-entry ingress FIFO: 122.112 x 115.200 um, 53 x 50 grid units
+# 16-entry ingress FIFO, SRAM halos counted inside the core only:
+# 122.112 x 112.896 um, 53 x 49 grid units
 [[goal]]
 figure = "die_area_um2"
-max    = 14068
+max    = 13786
