@@ -148,9 +148,11 @@ $(BUILD)/$(1)/reports/layer_report.rpt: $(BUILD)/$(1)/results/9_final.odb script
 	mv $$@.new $$@
 	cat $$@
 
-doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).def scripts/layout_image.tcl
+doc/images/$(1).png doc/images/$(1)_spares.png &: $(BUILD)/$(1)/final/$(1).def scripts/layout_image.tcl
 	mkdir -p $$(@D)
-	$(call run_layout_image,$(1),$(abspath $(BUILD))/$(1)/final/$(1).def,$(abspath $$@),$(BUILD)/$(1)/logs/image.log)
+	IMAGE_SPARES_PNG=$(abspath doc/images/$(1)_spares.png) \
+	  $(call run_layout_image,$(1),$(abspath $(BUILD))/$(1)/final/$(1).def,$(abspath doc/images/$(1).png),$(BUILD)/$(1)/logs/image.log)
+	test -s doc/images/$(1)_spares.png
 
 .PHONY: final-$(1) layer-report-$(1) image-$(1)
 final-$(1):        $(BUILD)/$(1)/final/$(1).gds

@@ -825,6 +825,60 @@ channel, 2,656 fewer are needed. Placement puts 1,096 port buffers on the
 1,098 port bits. Fill and tap cells are not counted, and the flow places no
 decap cells. The stage reports leave out the four tie cells.
 
+6.5 Spare cells
+---------------
+
+Both levels carry spare cells, so that a later functional change can be made
+in the metal layers alone. The cells stand in clusters, each of the same 29
+cells, and all are of the RVT flavour. The kit has no two-input multiplexer, so
+an AO22 with an inverter stands for one.
+
+=================== ===== ========== =============================================
+Cell                Count Area (um2) Use
+=================== ===== ========== =============================================
+``NAND2x1``         4     0.350      any function, with the inverters
+``NOR2x1``          4     0.350      any function, with the inverters
+``INVx2``           4     0.233      polarity, multiplexer select
+``AND2x2``          4     0.350      gating of a registered signal
+``OR2x2``           4     0.350      gating of an inverted register output
+``AO22x1``          2     0.262      multiplexer, write enable with hold
+``OA22x2``          2     0.292      multiplexer of inverted inputs
+``XOR2x1``          1     0.175      comparison, parity
+``SDFHx1``          2     0.729      new register bits
+``TIELOx1``         2     0.087      ties of the gate inputs
+Padding             6     0.175      one site each side of the AO22, OA22 and flops
+Cluster                   3.353
+=================== ===== ========== =============================================
+
+Every gate input is tied low, and the outputs are open. Gates and ties are
+dont_touch, so that no repair removes, resizes or buffers them. The flops
+hang on the functional clock, with their data input tied low and their scan
+enable on ``scan_en``, so the tree builder takes them into the clock tree and
+the stitcher into the scan chains by location. An ECO then touches no clock
+net. The flops are left free, since a dont_touch flop stops the tree builder.
+Each cluster is placed by query after the first global placement, in rows of
+ten cells from the row nearest its point, is held through the incremental
+placement, and is legalized with the other cells. A cluster inside a placement
+region joins that region's group.
+
+The count is about 1% of each level's logic cell area. In the partition, 12
+clusters (40.2 um2, 348 cells) come to 1.0% of its 4,061 um2 of cells after
+the scan swap. They stand on a grid of four columns and three rows over the
+logic below the SRAM row, four of them in the ingress FIFO region. They count
+in the sizing sum of section 6.1, which is 4,672.7 um2 with them, and 49
+units then give 53.6% and still lie nearest the target, so the outline stays
+at 53 x 49 units. The chains hold 6,538 flops, at most 234 a chain.
+
+At the top, 18 clusters (60.4 um2, 522 cells) come to 1.2% of its 4,976.8
+um2 of padded cells. Twelve stand on a grid of three columns and four rows
+over the top logic west of the partitions, where the register file, the
+allocator and the crossbar's control lie. Six stand in the channel below each
+partition's crossbar pins, at the mean position of its ``xb_*`` pins and
+halfway across the channel, for a change on the crossbar's launch side. They
+count in the top logic width of section 6.2, 5,037.2 um2, which still needs
+27 units, so the box is unchanged. The top's own chains hold 5,315 flops, at
+most 228 a chain.
+
 7 Power
 =======
 

@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
     if {[$master getName] in $padded} { set logic_area [expr {$logic_area + $padding_area}] }
 }
 
+# One spare cluster stands by each partition's crossbar pins, the rest over
+# the top logic.
+set logic_area [expr {$logic_area + [spare_area [expr {$spare_columns * $spare_rows + 6}]]}]
+
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------

@@ -179,8 +179,41 @@ proc buffer_bare_inputs {buffer_cell} {
 # The top's own chains take the scan ports that do not pass to a partition.
 hold_merge_stages $merge_depth
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------------------
+# A grid over the top logic west of the partitions, and one cluster in the
+# channel below each partition's crossbar pins, where a change of the
+# register file, allocator or crossbar would need them.
+set core [[ord::get_db_block] getCoreArea]
+set logic_east [ord::dbu_to_microns [$core xMax]]
+set long_arm_top 0.0
+set spare_channel_points {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set logic_east [expr {min($logic_east, [ord::dbu_to_microns [$box xMin]] - $partition_halo)}]
+    set long_arm_top [expr {max($long_arm_top, [ord::dbu_to_microns [$box yMin]] - $core_margin)}]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        if {![string match xb_* [[$iterm getMTerm] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend pin_x [ord::dbu_to_microns $x] }
+    }
+    if {![llength $pin_x]} { error "[$inst getName] has no crossbar pins" }
+    set middle [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+    lappend spare_channel_points [list [expr {$middle - 3.0}] \
+        [expr {[ord::dbu_to_microns [$box yMin]] - floor($channel_limit / $origin_grid) * $origin_grid / 2.0}]]
+}
+set spare_points [concat [spare_grid [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+    $logic_east $long_arm_top $spare_columns $spare_rows] $spare_channel_points]
+insert_spare_clusters $spare_points clk scan_en
+
 stitch_scan_chains $scan_chain_limit
+hold_spares
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+release_spares
 odb::dbBlockage_destroy $channel_blockage
 release_merge_stages
 save_stage 3_1_global

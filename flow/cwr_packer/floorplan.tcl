@@ -19,8 +19,8 @@ swap_scan_flops scan_en $scan_excluded
 # ------------------------------------------------------------------------------
 # Area from the netlist
 # ------------------------------------------------------------------------------
-# Standard cells after the scan swap, their padding, and the hold buffers that
-# the SRAM inputs will need, over the target utilization.
+# Standard cells after the scan swap, their padding, the spare clusters, and the
+# hold buffers that the SRAM inputs will need, over the target utilization.
 set block [ord::get_db_block]
 set site [[[ord::get_db] findMaster $tap_master] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     }
 }
 set hold_area [expr {$sram_inputs * $hold_buffers_per_pin * [master_area [[ord::get_db] findMaster $hold_buffer]]}]
-set placed_area [expr {$cell_area + $padding_area + $hold_area}]
+set placed_area [expr {$cell_area + $padding_area + $hold_area + [spare_area [expr {$spare_columns * $spare_rows}]]}]
 
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width  [ord::dbu_to_microns [$sram getWidth]]
@@ -96,7 +96,8 @@ set core_right  [ord::dbu_to_microns [$core xMax]]
 set core_top    [ord::dbu_to_microns [$core yMax]]
 set free_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $sram_keepout}]
 
-puts [format "cell area      %9.1f um2 (padding %.1f, hold buffers %.1f)" $placed_area $padding_area $hold_area]
+puts [format "cell area      %9.1f um2 (padding %.1f, hold buffers %.1f, spares %.1f)" $placed_area $padding_area $hold_area \
+    [spare_area [expr {$spare_columns * $spare_rows}]]]
 puts [format "die            %9.3f x %.3f um, %d x %d grid units" $die_width $die_height \
     [expr {round($die_width / $origin_grid)}] [expr {round($die_height / $origin_grid)}]]
 puts [format "utilization    %9.1f %%" [expr {100.0 * $placed_area / $free_area}]]

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach part {session checks scan power reports clock} { source $flow_dir/common/$part.tcl }
+foreach part {session checks scan spares power reports clock} { source $flow_dir/common/$part.tcl }
 source $flow_dir/rules/rules.tcl
 
 set_thread_count $::env(NUM_CORES)
@@ -37,6 +37,12 @@ set west_pin_patterns    {cw_*}
 # ------------------------------------------------------------------------------
 set scan_excluded    {}
 set scan_chain_limit 250
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+set spare_columns 4
+set spare_rows    3
 
 # ------------------------------------------------------------------------------
 # Power
