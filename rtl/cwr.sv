@@ -222,6 +222,7 @@ module cwr
   logic [TGROUPS*FDX_CHANNELS-1:0]        rba_write_data;
   logic [GROUPS*CHANNELS*RELOAD_WIDTH-1:0] reload;
   logic [GROUPS*CHANNELS*CAP_WIDTH-1:0]   capacity;
+  logic [CHANNELS-1:0]                    channel_enable;
   logic [CHANNELS-1:0]                    channel_open;
   logic [CHANNELS-1:0]                    channel_idle;
   logic [CHANNELS-1:0]                    grant_valid;
@@ -264,6 +265,7 @@ module cwr
     .rba_active     (rba_active),
     .reload         (reload),
     .capacity       (capacity),
+    .channel_enable (channel_enable),
     .channel_open   (channel_open),
     .channel_idle   (channel_idle),
     .head_pop       (head_pop),
@@ -382,6 +384,7 @@ module cwr
     .response_data      (response_data),
     .cost               (cost),
     .reload             (reload),
+    .channel_enable     (channel_enable),
     .rba_write_enable   (rba_write_enable),
     .rba_write_group    (rba_write_group),
     .rba_write_data     (rba_write_data),

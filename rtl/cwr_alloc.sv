@@ -27,6 +27,7 @@ module cwr_alloc
   input  logic [GROUPS*TGROUPS*FDX_CHANNELS-1:0]     rba_shadow,
   input  logic [GROUPS*TGROUPS*FDX_CHANNELS-1:0]     rba_active,
   input  logic [GROUPS*CHANNELS*RELOAD_WIDTH-1:0]    reload,
+  input  logic [CHANNELS-1:0]                        channel_enable,
   output logic [GROUPS*CHANNELS*CAP_WIDTH-1:0]       capacity,
 
   // Crossbar
@@ -358,8 +359,9 @@ module cwr_alloc
   // ==========================================================================
 
   logic [CHANNELS-1:0] request_next [GROUPS];
-  logic [CHANNELS-1:0] request      [GROUPS];
-  logic                granted_last [GROUPS];
+  logic [CHANNELS-1:0] request         [GROUPS];
+  logic [CHANNELS-1:0] request_enabled [GROUPS];
+  logic                granted_last    [GROUPS];
 
   always_comb begin
     for (int p = 0; p < GROUPS; p++) begin
@@ -391,6 +393,14 @@ module cwr_alloc
         request[p] <= request_next[p];
         granted_last[p] <= port_granted[p];
       end
+    end
+  end
+
+  // Enables mask the registered requests rather than request_next, so that
+  // a write applies exactly from the grant after its edge.
+  always_comb begin
+    for (int p = 0; p < GROUPS; p++) begin
+      request_enabled[p] = request[p] & channel_enable;
     end
   end
 
@@ -446,7 +456,7 @@ module cwr_alloc
       logic [CHANNEL_INDEX_WIDTH-1:0] ranked_idle;
       int rank;
       // A request still in flight when its grant landed is dropped.
-      live[p] = request[p] & channel_open & {CHANNELS{~granted_last[p]}};
+      live[p] = request_enabled[p] & channel_open & {CHANNELS{~granted_last[p]}};
       own = live[p] & last_channel[p];
       idle = live[p] & channel_idle;
       moving[p] = (own == '0) & (idle != '0);
@@ -581,6 +591,11 @@ module cwr_alloc
       counter_in_range : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
         counter[p][c] >= $signed(COUNTER_WIDTH'(MIN_CAPACITY)));
     end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_checks
+    no_grant_when_disabled : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+      grant_valid[c] |-> channel_enable[c]);
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_reload_checks

@@ -20,6 +20,7 @@ module cwr_regs
   // Configuration
   output logic [CHANNELS*PROFILES*COST_WIDTH-1:0]     cost,
   output logic [GROUPS*CHANNELS*RELOAD_WIDTH-1:0]     reload,
+  output logic [CHANNELS-1:0]                         channel_enable,
   output logic                                        rba_write_enable,
   output logic [SG_WIDTH-1:0]                         rba_write_group,
   output logic [TGROUPS*FDX_CHANNELS-1:0]             rba_write_data,
@@ -105,6 +106,7 @@ module cwr_regs
 
   logic       hit_id;
   logic       hit_symbol;
+  logic       hit_channel_enable;
   logic       hit_shadow;
   logic       hit_active;
   logic       hit_reload;
@@ -117,6 +119,7 @@ module cwr_regs
 
   assign hit_id = address == 12'h000;
   assign hit_symbol = address == 12'h001;
+  assign hit_channel_enable = address == 12'h002;
   assign hit_shadow = address[11:2] == 10'h004;
   assign hit_active = address[11:2] == 10'h005;
   assign hit_reload = (address[11:5] == 7'h01) && (address[2:0] < 3'(CHANNELS));
@@ -158,6 +161,16 @@ module cwr_regs
   logic                    register_write;
 
   assign register_write = (state == DECODE) & write;
+
+  // Channel enables stay on the free-running clock with the write as a data
+  // enable, so that a metal-only change can map them onto spare scan flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_enable <= '1;
+    end else if (register_write & hit_channel_enable) begin
+      channel_enable <= write_data[CHANNELS-1:0];
+    end
+  end
 
   // Each configuration word has its own clock gate, opened by its write and
   // by the reset.
@@ -373,6 +386,9 @@ module cwr_regs
     end
     if (hit_symbol) begin
       read_value = 32'(symbol);
+    end
+    if (hit_channel_enable) begin
+      read_value = 32'(channel_enable);
     end
     if (hit_shadow) begin
       read_value = 32'(rba_shadow[int'(address[1:0])*RBA_WIDTH +: RBA_WIDTH]);
