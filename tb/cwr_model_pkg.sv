@@ -19,6 +19,7 @@ package cwr_model_pkg;
   localparam int NO_START      = 2047;
   localparam int FETCH_OFFSET  = 2600;
   localparam int COST_RESET    = 16;
+  localparam bit [5:0] ENABLE_RESET = 6'h3F;
   localparam int ERROR_LIMIT   = 20;
 
   localparam bit [31:0] BLOCK_ID = 32'h4357_5201;
@@ -28,6 +29,7 @@ package cwr_model_pkg;
   // Register map
   localparam int ADDR_ID            = 'h000;
   localparam int ADDR_SYMBOL        = 'h001;
+  localparam int ADDR_CHANNEL_ENABLE = 'h002;
   localparam int ADDR_RBA_SHADOW    = 'h010;
   localparam int ADDR_RBA_ACTIVE    = 'h014;
   localparam int ADDR_RELOAD        = 'h020;
@@ -129,6 +131,7 @@ package cwr_model_pkg;
     int          seen;
     int          channel;
     int          symbol;
+    longint      ncp_cycle;
 
     function new(int id, int port, int length, int profile, int tgroup);
       this.id      = id;
@@ -220,6 +223,7 @@ package cwr_model_pkg;
     longint      fetch_worst;
 
     // Register state as the specification defines it
+    bit [5:0]    channel_enable;
     bit [11:0]   rba_shadow [GROUPS];
     bit [19:0]   reload [GROUPS][CHANNELS];
     bit [7:0]    cost [CHANNELS][PROFILES];
@@ -234,6 +238,18 @@ package cwr_model_pkg;
     // Per symbol: active bank and reload values taken at its strobe
     bit [11:0]   rba_log [int];
     int          reload_log [int];
+
+    // Channel enable writes of the epoch: a grant before the access start
+    // takes the old value, one from the acknowledge on the new value
+    longint      enable_start [$];
+    longint      enable_stop [$];
+    bit [5:0]    enable_value [$];
+
+    // Counters read within a symbol before any grant of theirs in it
+    int          cap_probe_symbol [$];
+    int          cap_probe_group [$];
+    int          cap_probe_channel [$];
+    bit [23:0]   cap_probe_value [$];
 
     // Traffic of the epoch
     cwr_frame    frames [int];
@@ -275,6 +291,14 @@ package cwr_model_pkg;
       rba_log.delete();
       reload_log.delete();
       frames.delete();
+      enable_start.delete();
+      enable_stop.delete();
+      enable_value.delete();
+      cap_probe_symbol.delete();
+      cap_probe_group.delete();
+      cap_probe_channel.delete();
+      cap_probe_value.delete();
+      channel_enable = ENABLE_RESET;
       for (int g = 0; g < GROUPS; g++) begin
         rba_shadow[g] = '0;
         for (int c = 0; c < CHANNELS; c++) reload[g][c] = '0;
@@ -340,7 +364,9 @@ package cwr_model_pkg;
     function void reg_write(int addr, bit [31:0] data);
       int channel;
       int entry;
-      if (addr >= ADDR_RBA_SHADOW && addr < ADDR_RBA_SHADOW + GROUPS) begin
+      if (addr == ADDR_CHANNEL_ENABLE) begin
+        channel_enable = data[5:0];
+      end else if (addr >= ADDR_RBA_SHADOW && addr < ADDR_RBA_SHADOW + GROUPS) begin
         rba_shadow[addr - ADDR_RBA_SHADOW] = data[11:0];
       end else if (addr >= ADDR_RELOAD && addr < ADDR_RELOAD + 8 * GROUPS
                    && (addr & 7) < CHANNELS) begin
@@ -364,6 +390,54 @@ package cwr_model_pkg;
       end
     endfunction
 
+    // A write of CHANNEL_ENABLE, in clk cycles: started is the last cycle
+    // whose grants surely took the old value, acknowledged the first that
+    // surely takes the new one
+    function void enable_write(longint started, longint acknowledged, bit [5:0] value);
+      enable_start.push_back(started);
+      enable_stop.push_back(acknowledged);
+      enable_value.push_back(value);
+    endfunction
+
+    function void cap_probe(int symbol, int group, int channel, bit [23:0] value);
+      cap_probe_symbol.push_back(symbol);
+      cap_probe_group.push_back(group);
+      cap_probe_channel.push_back(channel);
+      cap_probe_value.push_back(value);
+    endfunction
+
+    // Intervals [from, to) of grant cycles in which channel c is disabled
+    // whichever way the writes in flight went
+    function void disabled_intervals(int c, ref longint from [$], ref longint to [$]);
+      bit     was_on;
+      bit     off;
+      bit     open;
+      longint open_from;
+      from.delete();
+      to.delete();
+      was_on = ENABLE_RESET[c];
+      open = 0;
+      open_from = 0;
+      foreach (enable_value[k]) begin
+        // Pending from the start: off only if both values are off
+        off = !was_on && !enable_value[k][c];
+        if (open && !off) begin
+          from.push_back(open_from);
+          to.push_back(enable_start[k] + 1);
+          open = 0;
+        end
+        if (!open && !enable_value[k][c]) begin
+          open = 1;
+          open_from = off ? enable_start[k] + 1 : enable_stop[k];
+        end
+        was_on = enable_value[k][c];
+      end
+      if (open) begin
+        from.push_back(open_from);
+        to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      end
+    endfunction
+
     // Expected read data; known is 0 where the model can't tell
     function bit [31:0] reg_read(int addr, output bit known);
       return reg_read_at(addr, strobes.size(), known);
@@ -376,6 +450,7 @@ package cwr_model_pkg;
       known = 1;
       if (addr == ADDR_ID) return BLOCK_ID;
       if (addr == ADDR_SYMBOL) return 32'(symbol % 16);
+      if (addr == ADDR_CHANNEL_ENABLE) return 32'(channel_enable);
       if (addr >= ADDR_RBA_SHADOW && addr < ADDR_RBA_SHADOW + GROUPS) begin
         return 32'(rba_shadow[addr - ADDR_RBA_SHADOW]);
       end
@@ -703,6 +778,7 @@ package cwr_model_pkg;
         frame.seen++;
         frame.channel = c;
         frame.symbol  = stream.done[owner[pos]].symbol;
+        frame.ncp_cycle = stream.done[owner[pos]].ncp_cycle;
         stream.order.push_back(frame);
         if (pos + frame.length > bytes.size()) begin
           stream.last_bytes = bytes.size() - pos;
@@ -721,8 +797,33 @@ package cwr_model_pkg;
     function void check_frames(int c, int g, cwr_frame order [$]);
       cwr_frame frame;
       int       floor_symbol;
+      longint   off_from [$];
+      longint   off_to [$];
+      longint   earliest;
+      longint   latest;
+      disabled_intervals(c, off_from, off_to);
       for (int i = 0; i < order.size(); i++) begin
         frame = order[i];
+
+        // The grant falls after the first beat and within the frame's symbol,
+        // and before its codeword's NCP word; a channel disabled over all of
+        // that span can't have taken it. The last grant of a symbol comes at
+        // most three cycles after its closing strobe.
+        earliest = frame.accept_cycle + 1;
+        if (frame.symbol >= 1 && frame.symbol <= strobes.size() && strobes[frame.symbol - 1] > earliest) begin
+          earliest = strobes[frame.symbol - 1];
+        end
+        latest = frame.ncp_cycle - 1;
+        if (frame.symbol >= 0 && frame.symbol < strobes.size() && strobes[frame.symbol] + 3 < latest) begin
+          latest = strobes[frame.symbol] + 3;
+        end
+        foreach (off_from[k]) begin
+          if (earliest <= latest && off_from[k] <= earliest && latest < off_to[k]) begin
+            error($sformatf("%s accepted at cycle %0d, symbol %0d, left on channel %0d, which was disabled from cycle %0d to %0d, over every cycle of its grant (%0d to %0d)",
+                            frame.text(), frame.accept_cycle, frame.symbol, c, off_from[k],
+                            off_to[k], earliest, latest));
+          end
+        end
 
         // Eligible channel in the symbol of the grant
         if (c >= FDX_FIRST) begin
@@ -814,6 +915,13 @@ package cwr_model_pkg;
         if (symbol > 0) begin
           whole = reload_at(symbol, g, c);
           counter = whole + ((counter < 0) ? counter : 0);
+        end
+        foreach (cap_probe_symbol[k]) begin
+          if (cap_probe_symbol[k] == symbol && cap_probe_group[k] == g && cap_probe_channel[k] == c
+              && cap_probe_value[k] != 24'(counter)) begin
+            error($sformatf("CAP[%0d][%0d] read %06h in symbol %0d before any grant of it, expected %06h (%0d)",
+                            g, c, cap_probe_value[k], symbol, 24'(counter), counter));
+          end
         end
         while (next < order.size() && order[next].symbol == symbol) begin
           frame  = order[next];

@@ -560,6 +560,7 @@ module cwr_tb;
   task automatic cfg_access(input bit write, input int addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit acked);
     longint start;
+    longint start_clk;
     bit     table_access;
     bit     crossed_reset;
     int     waited;
@@ -581,6 +582,7 @@ module cwr_tb;
     waited = 0;
     @(posedge cfg_clk);
     start = cfg_cycle;
+    start_clk = cycle;
     access_count++;
     while (!cfg_ack) begin
       if (!rst_n || core_reset_window) crossed_reset = 1;
@@ -611,6 +613,7 @@ module cwr_tb;
     cfg_req = 1'b0;
     cfg_outstanding = 0;
     cfg_free_time = $realtime;
+    if (write && addr == ADDR_CHANNEL_ENABLE) model.enable_write(start_clk - 1, cycle + 1, wdata[5:0]);
     if (write) model.reg_write(addr, wdata);
   endtask
 
@@ -652,6 +655,60 @@ module cwr_tb;
     if (data !== expected) fail($sformatf("register %03h read %08h, expected %08h", addr, data, expected));
   endtask
 
+  // An access whose request rises with the caller, as in the first cycle
+  // after a reset is released
+  task automatic cfg_access_at_once(input bit write, input int addr, input bit [31:0] wdata,
+                                    output bit [31:0] rdata, output bit acked);
+    cfg_free_time = $realtime;
+    cfg_access(write, addr, wdata, rdata, acked);
+  endtask
+
+  // ==========================================================================
+  // Waiting ports
+  // ==========================================================================
+
+  // While a port's bit is set it must take no beat, and while hold_words is
+  // set no codeword port may send a word
+  bit [GROUPS-1:0] hold_ports;
+  bit              hold_words;
+  string           hold_reason;
+
+  initial begin
+    hold_ports = '0;
+    hold_words = 0;
+    hold_reason = "";
+  end
+
+  always @(posedge clk) begin
+    if (started && rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (hold_ports[g] && s_tvalid[g] && s_tready[g]) begin
+          fail($sformatf("cycle %0d: s%0d_axis_tready high with a full lookahead buffer while %s",
+                         cycle, g, hold_reason));
+          hold_ports[g] = 0;
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (hold_words && cw_valid[c] && cw_ready[c]) begin
+          fail($sformatf("cycle %0d: channel %0d sent a word more than the fetch offset after the strobe while %s",
+                         cycle, c, hold_reason));
+          hold_words = 0;
+        end
+      end
+    end
+  end
+
+  task automatic expect_ports_move(bit [GROUPS-1:0] ports, int limit, string what);
+    longint start_beats [GROUPS];
+    for (int g = 0; g < GROUPS; g++) start_beats[g] = beats_accepted[g];
+    wait_cycles(limit);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (ports[g] && beats_accepted[g] == start_beats[g]) begin
+        fail($sformatf("cycle %0d: port %0d took no beat in the %0d cycles %s", cycle, g, limit, what));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Configuration helpers
   // ==========================================================================
@@ -672,6 +729,13 @@ module cwr_tb;
       end
     end
   endtask
+
+  function automatic bit [31:0] enable_without(int channel);
+    bit [5:0] value;
+    value = ENABLE_RESET;
+    value[channel] = 1'b0;
+    return 32'(value);
+  endfunction
 
   task automatic reload_all(bit [19:0] value);
     for (int g = 0; g < GROUPS; g++) begin
@@ -945,6 +1009,7 @@ module cwr_tb;
     strobe_now();
     strobe_auto = 1;
     wait_cycles(4500);
+    rotate_disabled_channel();
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
@@ -966,6 +1031,27 @@ module cwr_tb;
     wait_cycles(5500);
     sources_enable(0);
     finish_run();
+  endtask
+
+  // Each channel in turn is disabled from 2,700 cycles into one symbol to as
+  // far into the next. Its codewords of the first symbol must then leave by
+  // the fetch offset, closed by the strobe's marker while it is disabled.
+  localparam int ROTATE_OFFSET = 2700;
+
+  task automatic rotate_disabled_channel();
+    longint target;
+    for (int c = 0; c <= CHANNELS; c++) begin
+      target = last_strobe_seen + ROTATE_OFFSET;
+      if (cycle > target) begin
+        longint seen;
+        seen = last_strobe_seen;
+        while (last_strobe_seen == seen) @(posedge clk);
+        target = last_strobe_seen + ROTATE_OFFSET;
+      end
+      while (cycle < target) @(posedge clk);
+      cfg_write(ADDR_CHANNEL_ENABLE, (c < CHANNELS) ? enable_without(c) : 32'(ENABLE_RESET));
+      cfg_check(ADDR_CHANNEL_ENABLE);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1029,7 +1115,42 @@ module cwr_tb;
     cfg_check(ADDR_SYMBOL);
     while (!ports_idle()) @(posedge clk);
     sources_enable(0);
+    strobe_auto = 0;
+    capacity_channel_disabled();
     finish_run();
+  endtask
+
+  // Group 2 has capacity on channel 1 alone. A frame above the whole symbol
+  // leaves the counter negative, and the channel is then disabled over two
+  // strobes: the counter reloads with the carry, then whole, while the
+  // group's next frames wait for the enable.
+  task automatic capacity_channel_disabled();
+    cwr_frame  oversized;
+    bit [31:0] data;
+
+    // Two reloads without traffic leave the counter whole
+    strobe_now();
+    strobe_now();
+    oversized = source[2].make(next_id, 2047, 1, 0);
+    source[2].queue.push_back(oversized);
+    while (!oversized.complete) @(posedge clk);
+    wait_cycles(100);
+
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h3D);
+    for (int i = 0; i < 3; i++) source[2].queue.push_back(source[2].make(next_id, 100 + 50 * i, i % 2, 0));
+    wait_cycles(40);
+    hold_reason = "channel 1, the only one with capacity for group 2, is disabled";
+    hold_ports = 4'b0100;
+    for (int k = 0; k < 2; k++) begin
+      strobe_now();
+      wait_cycles(40);
+      cfg_read(ADDR_CAP + 8 * 2 + 1, data);
+      model.cap_probe(model.symbol_count(), 2, 1, data[23:0]);
+    end
+    hold_ports = '0;
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'(ENABLE_RESET));
+    expect_ports_move(4'b0100, 200, "after channel 1 was enabled again");
+    while (!ports_idle()) @(posedge clk);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1055,6 +1176,7 @@ module cwr_tb;
 
     for (int symbol = 1; symbol <= 7; symbol++) begin
       while (model.symbol_count() < symbol) @(posedge clk);
+      if (symbol == 6) lone_channel_disabled();
       wait_cycles(1500);
       case (symbol)
         2: cfg_write(ADDR_RBA_SHADOW, 32'h028);
@@ -1068,6 +1190,20 @@ module cwr_tb;
     end
     sources_enable(0);
     finish_run();
+  endtask
+
+  // In symbol 6 the active RBA leaves group 0 channel 4 alone. With it
+  // disabled port 0 waits while the other ports go on, and resumes on the enable.
+  task automatic lone_channel_disabled();
+    wait_cycles(300);
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h2F);
+    wait_cycles(40);
+    hold_reason = "channel 4, the only one open to group 0, is disabled";
+    hold_ports = 4'b0001;
+    expect_ports_move(4'b1110, 1000, "with channel 4 alone disabled");
+    hold_ports = '0;
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'(ENABLE_RESET));
+    expect_ports_move(4'b0001, 200, "after channel 4 was enabled again");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1127,6 +1263,7 @@ module cwr_tb;
     // The command allows twelve runs, so the profile-change sets follow here
     strobe_auto = 0;
     run_profile_change();
+    enable_window_probe();
     finish_run();
   endtask
 
@@ -1182,6 +1319,7 @@ module cwr_tb;
     wait_cycles(2500);
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
+    all_channels_disabled();
 
     // Each group alone fills its buffers in every channel while no encoder is ready
     for (int g = 0; g < GROUPS; g++) begin
@@ -1201,9 +1339,56 @@ module cwr_tb;
     finish_run();
   endtask
 
+  // Every channel disabled: each port stops once its lookahead buffer is
+  // full, the frames granted before leave within the fetch offset of the
+  // next strobe, and traffic resumes on the enable. The settling time covers
+  // two granted frames of 100 beats on each port.
+  task automatic all_channels_disabled();
+    longint hold_start;
+    longint seen;
+    int     ready_before [CHANNELS];
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_before[c] = ready_pct[c];
+      ready_pct[c] = 100;
+      ready_low_until[c] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 5, 400, '{0, 1, 2}, '{0, 1});
+      source[g].error_pct = 0;
+      source[g].drop_pct = 0;
+      source[g].idle_max = 0;
+    end
+    sources_enable(1);
+    wait_cycles(400);
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h00);
+    wait_cycles(300);
+    hold_reason = "every channel is disabled";
+    hold_ports = '1;
+    hold_start = cycle;
+    seen = last_strobe_seen;
+    while (last_strobe_seen == seen || last_strobe_seen < hold_start) @(posedge clk);
+    wait_cycles(FETCH_OFFSET);
+    hold_words = 1;
+    wait_cycles(400);
+    hold_words = 0;
+    hold_ports = '0;
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'(ENABLE_RESET));
+    expect_ports_move('1, 200, "after every channel was enabled again");
+    sources_enable(0);
+    while (!ports_idle()) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) ready_pct[c] = ready_before[c];
+  endtask
+
   // --------------------------------------------------------------------------
   // Registers and the capacity table
   // --------------------------------------------------------------------------
+
+  // Every enable bit both ways, with the unused bits set and clear
+  localparam bit [31:0] ENABLE_PATTERNS [8] = '{
+    32'hFFFF_FFC0, 32'hFFFF_FFD5, 32'hFFFF_FFEA, 32'h0000_0001, 32'h0000_003E,
+    32'h8000_0020, 32'h7FFF_FFDF, 32'h0000_003F
+  };
 
   task automatic run_registers();
     int        unused [$];
@@ -1217,6 +1402,7 @@ module cwr_tb;
     // Reset values; strobes run from here on, so that the symbol count wraps
     cfg_expect(ADDR_ID, BLOCK_ID);
     cfg_expect(ADDR_SYMBOL, 0);
+    cfg_expect(ADDR_CHANNEL_ENABLE, 32'(ENABLE_RESET));
     strobe_now();
     strobe_auto = 1;
     for (int g = 0; g < GROUPS; g++) begin
@@ -1241,6 +1427,7 @@ module cwr_tb;
     cfg_expect(ADDR_TABLE_RHI, 0);
 
     // Read-write registers keep their own bits
+    cfg_write(ADDR_CHANNEL_ENABLE, $urandom());
     for (int g = 0; g < GROUPS; g++) begin
       cfg_write(ADDR_RBA_SHADOW + g, $urandom());
       for (int c = 0; c < CHANNELS; c++) cfg_write(ADDR_RELOAD + 8 * g + c, $urandom());
@@ -1268,7 +1455,7 @@ module cwr_tb;
     for (int c = 0; c < CHANNELS; c++) cfg_write(ADDR_CW_COUNT + c, 32'h77);
 
     // Unused addresses read 0 and take no write
-    unused = '{'h002, 'h00F, 'h018, 'h01B, 'h01F, 'h026, 'h027, 'h03E, 'h03F, 'h046, 'h047,
+    unused = '{'h003, 'h00F, 'h018, 'h01B, 'h01F, 'h026, 'h027, 'h03E, 'h03F, 'h046, 'h047,
                'h05E, 'h05F, 'h060, 'h07F, 'h0E0, 'h0FF, 'h103, 'h106, 'h10F, 'h1FF, 'h210,
                'h21F, 'h226, 'h22F, 'h300, 'h404, 'h800, 'hA20, 'hFFF};
     foreach (unused[i]) cfg_write(unused[i], 32'hFFFF_FFFF);
@@ -1280,11 +1467,15 @@ module cwr_tb;
       if (a >= 'h106 && a < 'h200) continue;
       if (a >= 'h060 && a < 'h080) continue;
       if (a >= 'h0E0 && a < 'h100) continue;
-      if (a >= 'h002 && a < 'h010) continue;
+      if (a >= 'h003 && a < 'h010) continue;
       if (a >= 'h210 && a < 'h220) continue;
       cfg_check(a);
     end
     for (int g = 0; g < GROUPS; g++) cfg_expect(ADDR_FRAME_COUNT + 4 * g, 0);
+    for (int i = 0; i < 8; i++) begin
+      cfg_write(ADDR_CHANNEL_ENABLE, ENABLE_PATTERNS[i]);
+      cfg_check(ADDR_CHANNEL_ENABLE);
+    end
 
     // Banks swap at the strobe, the counters load, the symbol counts
     symbol = model.symbol_count();
@@ -1355,6 +1546,63 @@ module cwr_tb;
     reload_all(20'hFFFFF);
     rba_all(12'hFFF);
     strobe_now();
+  endtask
+
+  task automatic cfg_reset_pulse();
+    @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+  endtask
+
+  // CHANNEL_ENABLE over both resets, written in the first cycle after each
+  task automatic enable_across_resets();
+    bit [31:0] data;
+    bit        acked;
+
+    // A register reset leaves the bits as they were
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h2D);
+    wait_cycles(600);
+    cfg_reset_pulse();
+    cfg_access_at_once(0, ADDR_CHANNEL_ENABLE, '0, data, acked);
+    if (!acked || data !== 32'h2D) begin
+      fail($sformatf("CHANNEL_ENABLE read %08h in the first cycle after a register reset, expected 0000002d", data));
+    end
+    cfg_reset_pulse();
+    cfg_access_at_once(1, ADDR_CHANNEL_ENABLE, 32'h1E, data, acked);
+    if (!acked) fail("CHANNEL_ENABLE write in the first cycle after a register reset was not acknowledged");
+    cfg_check(ADDR_CHANNEL_ENABLE);
+    wait_cycles(1500);
+
+    // A core reset in mid-traffic with channels disabled sets every bit
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h12);
+    wait_cycles(400);
+    core_reset_pulse(30);
+    wait (reset_rise_edge >= 0 && !core_reset_window);
+    settle_reset();
+    cfg_check(ADDR_CHANNEL_ENABLE);
+    restart_traffic();
+    wait_cycles(1000);
+
+    // A write as rst_n rises is held until the core leaves reset
+    core_reset_pulse(30);
+    cfg_access_at_once(1, ADDR_CHANNEL_ENABLE, 32'h33, data, acked);
+    if (!acked) fail("CHANNEL_ENABLE write in the first cycle after a core reset was not acknowledged");
+    cfg_check(ADDR_CHANNEL_ENABLE);
+    restart_traffic();
+    wait_cycles(1500);
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'(ENABLE_RESET));
   endtask
 
   task automatic run_resets();
@@ -1465,6 +1713,7 @@ module cwr_tb;
       model.table_mem[2][table_entry(1, 9, 3)] = {shadow_before, data};
     end
     wait_cycles(500);
+    enable_across_resets();
 
     // One-cycle core reset, an access at once, then encoder back-pressure
     @(posedge clk);
@@ -1847,6 +2096,36 @@ module cwr_tb;
       fail($sformatf("close latency: %0d to %0d cycles from the closing beat's acceptance to the codeword's first word, expected %0d and %0d",
                      shortest, longest, CLOSE_LATENCY, CLOSE_LATENCY + 1));
     end
+  endtask
+
+  // Writes of CHANNEL_ENABLE meet grants on the one channel, of frames that
+  // each close a codeword, at another phase of the two clocks in each round.
+  // Frames granted before the write's window leave as usual; from its
+  // acknowledge every port waits. The settling time covers two granted
+  // frames of three beats on each port.
+  localparam int WINDOW_ROUNDS = 8;
+
+  task automatic enable_window_probe();
+    for (int g = 0; g < GROUPS; g++) begin
+      configure_source(g, 5, 12, '{0, 1}, '{0, 1});
+      source[g].alternate = 1;
+      source[g].keep_profile_pct = 0;
+      source[g].enabled = 1;
+    end
+    wait_cycles(100);
+    for (int round = 0; round < WINDOW_ROUNDS; round++) begin
+      wait_cycles(20 + 7 * round);
+      cfg_write(ADDR_CHANNEL_ENABLE, enable_without(STEER_CHANNEL));
+      wait_cycles(60);
+      hold_reason = $sformatf("channel %0d, the only one open, is disabled", STEER_CHANNEL);
+      hold_ports = '1;
+      wait_cycles(200);
+      hold_ports = '0;
+      cfg_write(ADDR_CHANNEL_ENABLE, 32'(ENABLE_RESET));
+      expect_ports_move('1, 100, $sformatf("after channel %0d was enabled again", STEER_CHANNEL));
+    end
+    sources_enable(0);
+    while (!ports_idle()) @(posedge clk);
   endtask
 
   // One group alone, then all four groups interleaved on the one channel
