@@ -166,17 +166,31 @@ No ``tlast`` on beat ``ceil(length/4)``    The frame ends after ``length`` bytes
 ---------------
 
 A frame of service group *g* and transmission group *t* is eligible for
-channel *c* when both of the following hold.
+channel *c* when all of the following hold.
 
 * Channel *c* is 0, 1 or 2, or bit ``3t + (c - 3)`` of the active
   ``RBA[g]`` register is 1.
 * The capacity counter of *g* and *c* admits the frame's charge (section 4.2).
+* Bit *c* of ``CHANNEL_ENABLE`` is 1.
 
 Which eligible channel a frame takes, and which of several ports takes a
 channel first, is free. Each channel serves the ports that request it in
 round-robin order, so a port that keeps requesting a channel waits for at most
 three grants of that channel to other ports. A port whose frame is eligible for
 no channel waits, with ``tready`` low once its lookahead buffer is full.
+
+A channel whose ``CHANNEL_ENABLE`` bit is 0 is granted no frame. A frame
+granted to it before is packed and sent as usual, and its capacity counters,
+symbol markers and codeword closes go on as on an enabled channel. With all six
+bits at 0 every port waits, and no frame is lost.
+
+The core performs a write of ``CHANNEL_ENABLE`` at one ``clk`` edge inside the
+access. A grant decided in the ``clk`` cycle that ends at that edge uses the
+old value, and a grant decided in any later cycle uses the new value. Seen from
+the register port, every grant before the access starts (``cfg_req`` sampled
+high) uses the old value, every grant after the ``cfg_clk`` edge that samples
+``cfg_ack`` high uses the new value, and a grant in between may use either. The
+bits are 1 after a core reset, and a register reset leaves them unchanged.
 
 4.2 Capacity
 ------------
@@ -366,6 +380,7 @@ Address          Name                       Bits  Reset Description
 ================ ========================== ===== ===== ==========================================================================================
 0x000            ``ID``                     31:0        0x43575201, read only
 0x001            ``SYMBOL``                 3:0   0     symbol count, read only
+0x002            ``CHANNEL_ENABLE``         5:0   0x3F  bit c: channel c can be granted frames (section 4.1)
 0x010 + g        ``RBA_SHADOW[g]``          11:0  0     bit 3t + k: channel 3 + k downstream for transmission group t
 0x014 + g        ``RBA_ACTIVE[g]``          11:0  0     active bank, read only
 0x020 + 8g + c   ``RELOAD[g][c]``           19:0  0     capacity per symbol, in units

@@ -139,6 +139,17 @@ plan first took 24, the middle of the accepted range, but the byte-stream
 buffer of section 3.1 grew the partition past its planned 20,000 cells, and
 16 is the depth that comes nearest that size (section 6.1).
 
+The channel enables of ``CHANNEL_ENABLE`` gate the allocation in cycle 3, on
+the registered requests of cycle 2, so that a write applies from the first
+grant after the edge that writes it. On the routed top of the spare-cell base,
+the worst path from a request register had 82.9 ps of setup slack at SS,
+against 51.3 ps from the crossbar's state registers through ``channel_open``
+and 25.1 to 30.5 ps for the worst paths of the level, so an OR gate behind
+each request register's inverted output costs no slack that binds. Gating the
+request of cycle 2 instead would put the gate on the capacity compare, the
+level's worst path at synthesis, and would let a grant use a value one cycle
+old.
+
 3.1 Codeword buffer layout
 --------------------------
 
