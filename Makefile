@@ -106,11 +106,6 @@ $(BUILD)/$(1)/results/7_droute.odb: $(BUILD)/$(1)/results/6_groute.odb flow/$(1)
 $(BUILD)/$(1)/results/8_route_eco.odb: $(BUILD)/$(1)/results/7_droute.odb flow/$(1)/route_eco.tcl tools/route_repair.tcl
 	$(call layout_environment,$(1)) $(call run_layout,flow/$(1)/route_eco.tcl,$(BUILD)/$(1)/logs/8_route_eco.log)
 
-$(BUILD)/$(1)/results/9_final.odb: $(BUILD)/$(1)/results/8_route_eco.odb flow/$(1)/final.tcl
-	mkdir -p $(BUILD)/$(1)/final
-	$(call layout_environment,$(1)) FINAL_DIR=$(abspath $(BUILD))/$(1)/final \
-	  $(call run_layout,flow/$(1)/final.tcl,$(BUILD)/$(1)/logs/9_final.log)
-
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) eco-$(1) groute-$(1) route-$(1)
 floorplan-$(1): $(BUILD)/$(1)/results/1_floorplan.odb
 pdn-$(1):       $(BUILD)/$(1)/results/2_pdn.odb
@@ -121,8 +116,79 @@ groute-$(1):    $(BUILD)/$(1)/results/6_groute.odb
 route-$(1):     $(BUILD)/$(1)/results/8_route_eco.odb
 endef
 
+define final_stage
+$(BUILD)/$(1)/results/9_final.odb: $(BUILD)/$(1)/results/8_route_eco.odb flow/$(1)/final.tcl
+	mkdir -p $(BUILD)/$(1)/final
+	$(call layout_environment,$(1)) FINAL_DIR=$(abspath $(BUILD))/$(1)/final \
+	  $(call run_layout,flow/$(1)/final.tcl,$(BUILD)/$(1)/logs/9_final.log)
+endef
+
 $(eval $(call layout_stages,cwr_packer))
 $(eval $(call layout_stages,cwr))
+$(eval $(call final_stage,cwr_packer))
+
+# ------------------------------------------------------------------------------
+# Metal-only change of the top
+# ------------------------------------------------------------------------------
+# The top's base layers are those of release 1.5, built again from its commit
+# in a folder of their own, partition included. The changed RTL reaches the
+# top only as a patch on the base's spare cells, derived from the new
+# synthesis and wired in by the router. With TOP_BASE_COMMIT empty, the top
+# runs the whole flow.
+TOP_BASE_COMMIT ?=
+BASE_DIR        := $(BUILD)/base
+BASE_BUILD      := $(abspath $(BASE_DIR))/build
+BASE_STAMP      := $(BASE_DIR)/source/.from_$(TOP_BASE_COMMIT)
+BASE_FINAL      := $(BASE_BUILD)/cwr/final/cwr
+ECO_DIR         := $(BUILD)/cwr/eco
+
+ifeq ($(TOP_BASE_COMMIT),)
+$(eval $(call final_stage,cwr))
+TOP_POWER_REPORTS := $(BUILD)/cwr/reports
+TOP_POWER_STAGE   := $(BUILD)/cwr/results/2_pdn.odb
+else
+$(BASE_STAMP):
+	rm -rf $(BASE_DIR)/source
+	mkdir -p $(BASE_DIR)/source
+	git archive $(TOP_BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	touch $@
+
+$(BASE_FINAL).def $(BASE_FINAL).v $(BASE_BUILD)/cwr/results/9_final.odb &: $(BASE_STAMP)
+	$(MAKE) -C $(BASE_DIR)/source BUILD=$(BASE_BUILD) TOOL_THREADS=$(TOOL_THREADS) final-cwr
+
+$(ECO_DIR)/patch.json $(ECO_DIR)/cwr_patched.v &: $(BASE_FINAL).v $(BASE_FINAL).def $(BUILD)/cwr/synth/cwr.v scripts/eco_patch.py $(cwr_BLOCK_LIBS)
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py --base $(BASE_FINAL).v --def $(BASE_FINAL).def --new $(BUILD)/cwr/synth/cwr.v \
+	  --liberty $(SLOW_LIBS) $(cwr_BLOCK_LIBS) --out $(ECO_DIR) > $(ECO_DIR)/patch.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	cat $(ECO_DIR)/eco_patch.rpt
+
+# The own check of the patch must reject one with two reconnections swapped
+# (exit 1, a mismatch), not stop on its input (exit 2).
+.PHONY: eco-patch-case
+eco-patch-case: $(ECO_DIR)/patch.json
+	mkdir -p $(BUILD)/cases
+	status=0; python3 scripts/eco_patch.py --base $(BASE_FINAL).v --new $(BUILD)/cwr/synth/cwr.v \
+	  --liberty $(SLOW_LIBS) $(cwr_BLOCK_LIBS) --patch $(ECO_DIR)/patch.json \
+	  --edit tests/cases/eco_patch_swapped.json --out $(BUILD)/cases/eco_patch \
+	  > $(BUILD)/cases/eco_patch.log 2>&1 || status=$$?; \
+	grep -E '^(edit|FAIL)' $(BUILD)/cases/eco_patch.log; \
+	test $$status -eq 1 || { echo "the patch check exited $$status on tests/cases/eco_patch_swapped.json"; exit 1; }
+
+$(BUILD)/cwr/results/9_final.odb: $(BASE_BUILD)/cwr/results/9_final.odb $(ECO_DIR)/patch.json flow/cwr/metal_eco.tcl $(COMMON_FLOW)
+	mkdir -p $(BUILD)/cwr/results $(BUILD)/cwr/reports $(BUILD)/cwr/logs $(BUILD)/cwr/final
+	$(call layout_environment,cwr) FINAL_DIR=$(abspath $(BUILD))/cwr/final \
+	  BASE_ODB=$(BASE_BUILD)/cwr/results/9_final.odb ECO_PATCH=$(abspath $(ECO_DIR))/patch.json \
+	  $(call run_layout,flow/cwr/metal_eco.tcl,$(BUILD)/cwr/logs/10_metal_eco.log)
+
+TOP_POWER_REPORTS := $(BASE_BUILD)/cwr/reports
+TOP_POWER_STAGE   := $(BASE_BUILD)/cwr/results/9_final.odb
+endif
+
+.PHONY: base-cwr eco-patch-cwr metal-eco-cwr
+base-cwr:      $(BASE_FINAL).def
+eco-patch-cwr: $(ECO_DIR)/patch.json
+metal-eco-cwr: $(BUILD)/cwr/results/9_final.odb
 
 # ------------------------------------------------------------------------------
 # Final views, layer report and picture
@@ -575,8 +641,8 @@ signoff-cwr_packer: final-cwr_packer views-cwr_packer
 # The top's power sources are the bumps of its current outline, written by the
 # grid stage and copied into its configuration, which is then committed.
 .PHONY: power-sources
-power-sources: $(BUILD)/cwr/results/2_pdn.odb scripts/power_sources.py
-	python3 scripts/power_sources.py $(BUILD)/cwr/reports/power_sources.toml signoff/cwr.toml
+power-sources: $(TOP_POWER_STAGE) scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP_POWER_REPORTS)/power_sources.toml signoff/cwr.toml
 
 signoff-cwr: final-cwr power-sources
 	signoff run signoff/cwr.toml --out $(BUILD)/signoff/cwr -j $(SIGNOFF_CORES)
