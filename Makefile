@@ -135,7 +135,7 @@ $(eval $(call final_stage,cwr_packer))
 # top only as a patch on the base's spare cells, derived from the new
 # synthesis and wired in by the router. With TOP_BASE_COMMIT empty, the top
 # runs the whole flow.
-TOP_BASE_COMMIT ?=
+TOP_BASE_COMMIT ?= 73161196e20b771fed133d04c4e8befb7957bdcb
 BASE_DIR        := $(BUILD)/base
 BASE_BUILD      := $(abspath $(BASE_DIR))/build
 BASE_STAMP      := $(BASE_DIR)/source/.from_$(TOP_BASE_COMMIT)
