@@ -230,13 +230,56 @@ R5   low      Pads of the long arm's top ``VDD`` row       Section 7.3 states th
 R6   low      Back-to-back SRAMs stood 3.962 um apart,     SRAM origins are rounded up to a site: gaps    floorplan check, halo item, which now
               under the two halos that the plan states.    of 4.016 um (plan, section 6.1).               fails on SRAMs within two halos (the
                                                                                                           bad-floorplan case fails it)
-R7   low      The last ground strap of each partition lay  Straps stand only over the pins: 105 ``VDD``   grid stage log; grid of the top's whole
-              past the M6 pins, at the die edge, and       and 104 ``VSS`` straps a copy (plan, section   sign-off run
-              landed on no pin.                            7.2).
+R7   low      The last ground strap of each partition lay  Straps stand only over the pins: 105          grid stage log; grid of the top's whole
+              past the M6 pins, at the die edge, and       ``VDD`` and 104 ``VSS`` straps a copy (plan,   sign-off run
+              landed on no pin.                            section 7.2).
 R8   low      The mouth table's layer counts add to 560    The total counts distinct nets, and a net      run record 16
               and 497, not 559 and 495.                    that crosses on two layers counts once; the
                                                            table says so.
 R9   low      Section 6.2's 1,760 tracks at the column of  It is the global router's count at that       run record 4
               ``u_packer1`` exceed the 1,370 raw tracks    column in the run that overflowed, and the
               of the two channels.                         plan now says so.
+==== ======== ============================================ ============================================== ===========================================
+
+8 Channel enable and its metal-only patch
+=========================================
+
+The interface specification's sections 4.1, 7.1, 7.2 and 8, plan sections
+3 and 6.5 and the derived patch's report were read against the requirements
+by a reader who had no part in the change. Where the text left a case open,
+the reader took the RTL, and traced the patched netlist of the working run
+(run record 25) with a script. Nothing was simulated for this reading. The
+write edge against a grant, the core and register resets, an access in
+flight at a reset, the register map, and the spare types against those
+placed were found consistent. The cases below were found.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix or reason for none                         Covered by
+==== ======== ============================================ ============================================== ===========================================
+E1   high     Traced through the patched netlist, each     Open. The write enable is a rare event that    nothing yet; the patch's own check passed,
+              enable bit's data input reduces to its       random vectors never raise, so the patch       so it is shown blind to this case. A
+              output or the reset: a write never changes   script took a net that matches it on every     gate-level run of the bench's enable
+              the register, which reads 0x3F for ever.     vector. The new registers' cones must be       tests on the patched netlist, and a proof
+                                                           copied whole, and the check needs directed     of the layout against the RTL, would show
+                                                           vectors for each register's enable.            it.
+E2   high     The working run misses setup by 281.9 ps     Open. A spare gate with its inputs joined      ``slack`` and ``electrical`` of run
+              at SS and has 40 pins over the slew limit:   can buffer each bit, and AO22 spares with      record 25
+              each enable flop drives its OR gates up to   paired inputs can serve as OR gates nearer
+              61 um away, and the OR gates stand up to     the request registers. No base-layer change
+              79 um from the request registers. Plan       is needed for either.
+              section 3's slack applies to the RTL's
+              gate, not to the patch's.
+E3   medium   The patch takes 35 of the 48 OR2 over the    Plan section 6.6 gives what is left. A next    plan section 6.6
+              top logic, and none is left in the two       base should place more OR2 (or NOR2 and INV)
+              south rows, where the request registers      in the south rows.
+              and the register file stand.
+E4   medium   Section 4.1's window ("a grant in between    Section 4.1 now says that the value changes    the bench's model logs the write windows;
+              may use either") would allow a value that    only at the write's ``clk`` edge.              it does not check a single switch, and
+              switches back within the access.                                                            only the RTL's assertion sees the edge
+E5   low      "A frame granted to it before" does not say  Section 4.1 now says before the bit fell, a    ``backtoback`` run (enable writes at eight
+              before what, or that a frame waiting         waiting granted frame included.                clock phases)
+              behind the one being sent counts.
+E6   low      With all six bits at 0, the text does not    Open.                                          none
+              say whether frames that section 3.2
+              discards are still taken.
 ==== ======== ============================================ ============================================== ===========================================

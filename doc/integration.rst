@@ -483,7 +483,21 @@ has loaded the capacity counters. A typical start-up is the sequence below.
 The encoders fetch a symbol's codewords 2,600 cycles or more after the strobe
 that ends it, as the interface specification derives in section 6.3.
 
-10 Open
+10 Metal-only change
+====================
+
+``CHANNEL_ENABLE`` (interface specification, sections 4.1 and 7.2) is added
+to the top as a change of wiring on release 1.5's routed top. It uses 66 of
+the top's spare cells, among them six spare flip-flops for the register, and
+rewires 161 nets on M1 to M7. The cells, their places, the fill, the clock
+tree, the pins, the pin order, the outline and the M8 and M9 supply mesh are
+those of release 1.5, and the partitions are unchanged. The register is 0x3F
+after a core reset, so start-up (section 9) needs no write of it. Release
+1.6, which carries the change, has no hand-off views yet: the LEF and pin
+order are those of release 1.5, which the change cannot move, and the
+timing views and the netlist will change (run record 25).
+
+11 Open
 =======
 
 Release 1.2 (commit ``7252ab0``) is signed off at both levels. The items

@@ -180,12 +180,13 @@ three grants of that channel to other ports. A port whose frame is eligible for
 no channel waits, with ``tready`` low once its lookahead buffer is full.
 
 A channel whose ``CHANNEL_ENABLE`` bit is 0 is granted no frame. A frame
-granted to it before is packed and sent as usual, and its capacity counters,
+granted to it before the bit fell, one waiting behind the frame being sent
+included, is packed and sent as usual, and its capacity counters,
 symbol markers and codeword closes go on as on an enabled channel. With all six
 bits at 0 every port waits, and no frame is lost.
 
 The core performs a write of ``CHANNEL_ENABLE`` at one ``clk`` edge inside the
-access. A grant decided in the ``clk`` cycle that ends at that edge uses the
+access, and the value changes only at that edge. A grant decided in the ``clk`` cycle that ends at that edge uses the
 old value, and a grant decided in any later cycle uses the new value. Seen from
 the register port, every grant before the access starts (``cfg_req`` sampled
 high) uses the old value, every grant after the ``cfg_clk`` edge that samples

@@ -890,6 +890,44 @@ count in the top logic width of section 6.2, 5,037.2 um2, which still needs
 27 units, so the box is unchanged. The top's own chains hold 5,315 flops, at
 most 228 a chain.
 
+6.6 Metal-only change of the top
+--------------------------------
+
+``CHANNEL_ENABLE`` reaches the top as a change in the wiring alone, on the
+routed top of release 1.5. The build makes that base again from its commit,
+in a folder of its own, and derives the patch from the base's netlist and a
+synthesis of the changed RTL. Endpoints whose functions differ in a random
+simulation of both netlists are the changed ones. Twenty-four rectification
+points, the inverted outputs of the request registers, each become an OR with
+the inverted output of its channel's enable bit. The six new register bits
+and six bits of the read data's register get logic copied from the new
+synthesis, which stops at every net that the base already carries. The
+patch is covered by the spare types and each cell takes the nearest free
+spare of its type. The patched netlist is compared with the new synthesis on
+every endpoint before the layout is touched.
+
+=================== ======= ==== =================================================
+Spare               Placed  Used Use
+=================== ======= ==== =================================================
+``OR2x2``           72      36   request gating (24), read data and enable write
+``AND2x2``          72      9    decode and read data
+``NOR2x1``          72      7    decode
+``INVx2``           72      7    polarity
+``NAND2x1``         72      1    decode
+``SDFHx1``          36      6    ``CHANNEL_ENABLE`` bits
+=================== ======= ==== =================================================
+
+The flops keep their clock, scan enable and chain, and their inverted
+output, already the chain's link, also becomes the register's output. The
+stage connects the spares, moves the loads of the rectified nets, destroys
+the wires of every touched net and routes those nets again. No cell is
+added, removed, resized or moved, and the fill stays as it was. The OR
+gates take 35 OR2 from ten of the twelve top-logic clusters and one from the
+channel cluster below ``u_packer0``, up to 79 um from their loads, and the
+flops stand up to 61 um from theirs. That leaves 13 OR2 over the top logic
+and 23 in the channels for a later change, and OR2 is the type that a second
+gating change would run short of first.
+
 7 Power
 =======
 
@@ -1202,7 +1240,7 @@ routed top of release 1.4, with 39.57 mW a partition, is listed below.
 Figure                                 ``VDD``       ``VSS``
 ====================================== ============= =============
 Model of section 7.5, worst copy       9.43 mV       9.95 mV
-                                       (``u_packer4``) (``u_packer0``)
+                                       (copy 4)      (copy 0)
 Worst entry, M6 pin piece              4.2 mV        4.1 mV
 Worst entry, V6                        0.9 mV        0.9 mV
 Worst entry, M8 to the bump column     3.9 mV        3.8 mV

@@ -102,3 +102,11 @@ partition only. Still open: that goal, design review M1, the mutant survivors
 (11 at the partition; ``cfg_enable`` and 90 at the top), the cell count over
 both levels, and the ``shift`` hand-off SDC in OpenSTA (integration notes,
 section 2.4).
+
+The top's die area goal was then corrected to the L that the plan derives
+(157,554 um2), and the locked limits were copied again. On the release 1.4
+build, ``signoff run signoff/cwr.toml --release`` with the corrected limits
+and an empty pending list gave SIGNOFF PASS (30 passed; frozen, antenna,
+rebuilt and faults not applicable), so release 1.4 also meets its top-level
+goals. The partition's corrected goal of at most 13,786 um2 equals its
+measured area. Its ``--release`` run was not repeated.

@@ -58,6 +58,9 @@ top, logic of 31 units   route eco    +21.3    0        +11.1    0        842   
 partition, 53 x 49       route eco    +3.3     0        +8.7     0        0     25,351
 partition, setup margin  whole run    +27.8    0        +3.6     0        0     25,515
 top, one-track pairs     whole run    +25.1    0        +10.6    0        0     44,336
+partition, spare cells   whole run    +27.8    0        +6.0     0        0     25,574
+top, spare cells         whole run    +24.0    0        +6.0     0        0     47,801
+top, metal-only change   eco route    n/a      n/a      n/a      n/a      842   47,807
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
@@ -88,5 +91,8 @@ derives both outlines again (a 53 x 49 unit partition and a 265 x 112 unit
 L), draws the top's M7 straps over the partitions as one-track pairs, and
 probes mutants 90 and 96. Record 23 is release 1.4 (commit ``e364379``),
 signed off at the partition and open at the top on its die area goal.
+Record 24 is release 1.5 (commit ``7316119``), which adds the spare cells;
+its top failed the record check and the project's layer report. Record 25
+is the metal-only change that adds ``CHANNEL_ENABLE`` on release 1.5's base.
 Sign-off excerpts are in
 ``signoff/`` here, and ``signoff.csv`` holds the recorded figures.

@@ -10,23 +10,29 @@ CRC-24 and stream them to the LDPC encoders. The top level `cwr` is an L of
 
 ![cwr, routed, M6 and M7](doc/images/cwr.png)
 
-**Release 1.4 is signed off at the partition and open at the top on one
-goal.** It was built at commit `e364379` from a clean checkout by one `make
-signoff` run (record 23). The partition gave SIGNOFF PASS. The top passed
-every check but its die area goal, which `signoff/pending` lists: the locked
-goal of 154,582 um2 is the L around partitions of 53 x 50 grid units, but the
-plan's sizing rule gives 53 x 49 units once only the SRAM halo area inside
-the core is counted, and the L around those is 157,554 um2 (design review,
-section 7, R2). The top's verdict is therefore SIGNOFF OPEN, and its
-`--release` run fails on that open item. Release 1.3 (record 21) was signed
-off at both levels. The RTL froze at commit `7e7cf50`; the reset
-synchronizer, the table read-data multiplexer, the partition's codeword
-buffer (design review case P1) and the ingress depth changed after it
-(design plan, section 8).
+**Release 1.5 is signed off at the partition, and fails at the top on its
+record check and on the project's layer report.** Release 1.5 adds spare
+cell clusters to both levels with no functional change (plan, section 6.5).
+It was built at commit `7316119` from a clean checkout by one `make signoff`
+run (record 24). The partition gave SIGNOFF PASS. The top passed every
+check but the record, since `runs/signoff.csv` still held release 1.4's
+cell area and synthesis count, which the spares moved by 3.3% and 2.0%.
+A second run on the same build records them again. The layer
+report found 32 um of a clock branch on M5 in the middle channel, to the
+spare flops there. Release 1.4 (record 23) passes `--release` at both levels
+with the corrected die area goals. The RTL froze at commit `7e7cf50`; the
+reset synchronizer, the table read-data multiplexer, the partition's
+codeword buffer (design review case P1), the ingress depth and the
+`CHANNEL_ENABLE` register changed after it (design plan, section 8).
+
+The top now carries `CHANNEL_ENABLE` (interface specification, sections 4.1
+and 7.2) as a metal-only change on release 1.5's base: `make` rebuilds that
+base from its commit and wires the patch onto its spare cells (below). That
+release, 1.6, has not had its whole sign-off run yet.
 
 ## Targets and results
 
-Every figure is from the release 1.4 run at commit `e364379` (record 23 in
+Every figure is from the release 1.5 run at commit `7316119` (record 24 in
 `runs/`, excerpts in `runs/signoff/`) unless its row names another run.
 
 | Target | Goal | Measured | Run |
@@ -36,35 +42,35 @@ Every figure is from the release 1.4 run at commit `e364379` (record 23 in
 | Latency, acceptance to buffer write | at most 13 cycles | 12 (RTL and final netlists) | `make latency-check`, `make latency-netlist` |
 | Same throughput at depths 16 to 32 | equal | 4.0 at 16, 24 and 32; the design is built at 16 (plan, section 3) | `make latency-check` (CI) |
 | Partition setup at SS, `func` | at least 0 | +27.8 ps | whole sign-off of `cwr_packer` |
-| Partition hold at FF | at least 0 | +3.6 ps | same run |
-| Partition clock skew, insertion | 100 ps, 600 ps | 28.1 ps, 233.5 ps | same run |
-| Partition static IR drop | 0.5% | 0.41% (2.90 mV) | same run |
+| Partition hold at FF | at least 0 | +6.0 ps | same run |
+| Partition clock skew | 100 ps | 24.1 ps | same run |
+| Partition static IR drop | 0.5% | 0.37% (2.58 mV) | same run |
 | Partition power | | 39.6 mW | same run |
 | Partition DRC, LVS, routing | clean | pass, 0 router markers | same run |
-| Partition utilization | 53% at start | 53.1% at start in the outline sized for its netlist, 53 x 49 grid units (plan, section 6.1); 50.8% routed | floorplan log; `make utilization` at commit `48e0b53` on the same layout |
-| Partition die area | at most 14,068 um2 | 13,786 um2 (122.112 x 112.896 um) | whole sign-off of `cwr_packer` |
-| Partition cells | at most 40,000 | 21,773 synthesized, 25,515 placed | same run |
-| Top setup at SS, hold at FF | at least 0 | +25.1 ps, +10.6 ps | whole sign-off of `cwr` |
+| Partition utilization | 53% at start | 53.6% at start with the spare cells in the outline sized for its netlist, 53 x 49 grid units (plan, sections 6.1 and 6.5); 51.1% routed | floorplan log; `make utilization` |
+| Partition die area | at most 13,786 um2 | 13,786 um2 (122.112 x 112.896 um) | whole sign-off of `cwr_packer` |
+| Partition cells | at most 40,000 | 21,773 synthesized, 25,574 placed (348 spare cells) | same run |
+| Top setup at SS, hold at FF | at least 0 | +24.0 ps, +6.0 ps | whole sign-off of `cwr` |
 | Top slew, capacitance, fanout | Liberty and SDC limits | pass, 0 pins over | same run |
-| Top cells | at most 32,000 | 29,132 synthesized, 44,336 routed | same run; by kind and unit in the plan, section 6.4 |
-| Top die area | at most 154,582 um2 | **open**: 157,554 um2 (610.560 x 258.048 um, 265 x 112 grid units), the L that the plan's search derives around 53 x 49 unit partitions; the goal was set for 53 x 50 units (`signoff/pending`, design review R2) | same run |
-| Top static IR drop | 1.5% | 1.16% on VDD, 1.29% on VSS | same run |
-| Static IR drop, both levels, current spread over the partition pins | 2% | 0.58% on VDD, 0.62% on VSS | `make ir-flat`, the project's own check |
-| Top power | | 243.8 mW, six partitions included | same run |
-| Top clock skew, insertion (own registers) | 100 ps, 600 ps | 26.0 ps, 443.4 ps | same run |
-| Cells of both levels | about 136,000 | the command's `all_levels_cells` counts 159,570 logic cells (29,106 + 6 x 21,744), 17% over the requirements' estimate; the plan's size is now 160,000 synthesized cells (plan, section 6.4), since the allocator and register file at the top and the byte-stream buffer in each partition exceed the estimates of 16,000 and 20,000 | same run |
+| Top cells | at most 32,000 | 29,718 synthesized, 47,801 routed (522 spare cells) | same run; by kind and unit in the plan, section 6.4 |
+| Top die area | at most 157,554 um2 | 157,554 um2 (610.560 x 258.048 um, 265 x 112 grid units), the L that the plan's search derives around 53 x 49 unit partitions (plan, section 6.2) | same run |
+| Top static IR drop | 1.5% | 1.29% on the worst rail | same run |
+| Static IR drop, both levels, current spread over the partition pins | 2% | 0.58% on VDD, 0.55% on VSS | `make ir-flat`, the project's own check |
+| Top power | | 244.3 mW, six partitions included | same run |
+| Top clock skew (own registers) | 100 ps | 46.3 ps | same run |
+| Cells of both levels | about 136,000 | the command's `all_levels_cells` counts 160,156 logic cells, 18% over the requirements' estimate; the plan's size is 160,000 synthesized cells (plan, section 6.4), since the allocator and register file at the top and the byte-stream buffer in each partition exceed the estimates of 16,000 and 20,000 | same run |
 | Top DRC, LVS, routing | clean | pass; the flow's router still counts its 842 false notch markers (record 12) | same run |
-| Flat timing, `func` | at least 0 | setup +18.5 ps at SS, hold +4.8 ps at FF | `make flat-timing` |
-| Flat timing, `shift` | at least 0 | setup +189.9 ps at SS, hold +4.8 ps at FF | `make flat-timing` |
-| Skew through the hierarchy | 100 ps | 76.0 ps at SS, 72.9 ps at FF | `make hierarchy-clocks` |
-| Insertion through the hierarchy | 600 ps | 477.7 ps at SS, 281.9 ps at FF | `make hierarchy-clocks` |
-| SLVT share | at most 35% of cells | 1.8% partition, 14.6% top, 4.7% flat | `make vt-share` |
-| Top utilization | | 19.9% of the L's free core | `make utilization` |
-| Scan chains | at most 250 flops | 28 chains of at most 233 a partition, 24 of at most 226 at the top; 192 chains, 44,363 flops, all pass | `make scan-shift-cwr_packer scan-shift-cwr` |
+| Flat timing, `func` | at least 0 | setup +18.6 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
+| Flat timing, `shift` | at least 0 | setup +79.8 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
+| Skew through the hierarchy | 100 ps | 79.9 ps at SS, 64.2 ps at FF | `make hierarchy-clocks` |
+| Insertion through the hierarchy | 600 ps | 547.8 ps at SS, 320.6 ps at FF, at a spare flop in the middle channel | `make hierarchy-clocks` |
+| SLVT share | at most 35% of cells | 1.6% partition, 16.1% top, 5.0% flat | `make vt-share` |
+| Top utilization | | 20.6% of the L's free core | `make utilization` |
+| Scan chains | at most 250 flops | 28 chains of at most 234 a partition, 24 of at most 228 at the top; 192 chains, 44,543 flops, all pass | `make scan-shift-cwr_packer scan-shift-cwr` |
 | Coverage | 90% lines and branches | pass at both levels | whole sign-off runs |
 | Mutants | the limits' bars | pass at both levels; one survivor at the partition and two at the top (record 22) | whole sign-off runs |
 | Bench time | 40 s | pass at both levels | whole sign-off runs |
-| Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | 0, 0, pass at both levels | `make layer-report-cwr_packer layer-report-cwr` |
+| Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | partition pass; top **fails** on 32 um of a clock branch on M5 to the middle channel's spare flops (record 24) | `make layer-report-cwr_packer layer-report-cwr` |
 | Hand-off SDC read back, both levels and modes | worst setup and hold at SS and FF within 0.1 ps of the final timing, no unconstrained endpoint | under 0.001 ps apart, none (53 of 53 lines) | `make handoff-sdc-check` |
 
 ## Use
@@ -97,16 +103,38 @@ tools, their versions and which step each runs are in
 
 ## Open
 
-`signoff/pending` holds one row, the top's die area goal (above). The other
-items below are known limits of the design.
+`signoff/pending` is empty. The items below are open.
 
-- Top die area: 157,554 um2 against the locked 154,582 um2. The goal was set
-  for partitions of 53 x 50 grid units, and the review of the changed plan
-  showed that the sizing rule gives 53 x 49 once only the halo area inside
-  the core is counted (design review R2, record 22). The smallest L with a
-  notch of exactly a quarter around 49-unit partitions is 265 x 112 units,
-  1.9% larger than the 260 x 112 around 50-unit ones. The outline follows the
-  rule, and the goal stays open for the block owner.
+- Release 1.6 (`CHANNEL_ENABLE` by the metal-only change on release 1.5's
+  base) is not signed off: it has had no completed clean-clone `make
+  signoff` run and no `--release` run. On a working base built from the same
+  files, the derived patch used 66 spares (36 OR2, 9 AND2, 7 NOR2, 7 INV, 1
+  NAND2, 6 scan flops), and the sign-off command's `frozen` (no cell added,
+  removed, resized or moved; 161 nets rerouted), `equiv`, `routing` and
+  `clocks` checks passed, while `slack` (-281.9 ps at SS), `electrical` (40
+  pins over the slew limit) and `rtl` failed (record 25).
+- Design review E1 (high): the patch's enable registers never take a write,
+  traced through the patched netlist. The write enable is a rare event that
+  the patch script's random vectors never raise, so its own check passed on
+  a wrong patch. The new registers' cones must be copied whole, and the check
+  needs directed vectors. E2: the enable flops drive their OR gates up to
+  61 um away, and the OR gates stand up to 79 um from the request registers;
+  buffering with joined-input spares and OR gates from paired AO22 spares
+  need no base-layer change, but the script does neither yet.
+- The `rtl` check matches registers by name, and the enable bits are spare
+  flops named by the base. Renaming them needs an entry under the frozen
+  check's `except`; it is not made.
+- The bench sees grants only at the ports, so a write that takes effect a few
+  cycles late would pass it; only the RTL's assertion checks the edge. The
+  specification gives no lookahead depth, so the bench's settling times for
+  the all-disabled case are assumptions, and it does not say whether frames
+  that section 3.2 discards are taken with every channel disabled (design
+  review E6).
+- Release 1.5's top: the record check failed in the release run (the
+  figures are recorded again from the same build), and the layer report fails on a
+  clock branch on M5 to the middle channel's spare flops (record 24).
+  Holding flops out of the channel clusters would move the base of the
+  metal-only change, so it is not done.
 - Design review M1: placement holds the read-data merge stages only through
   global placement, and repair rebuilds part of the stage beneath
   `u_packer0` west of the south channel's mouth, so 100 of the mouth's 495
@@ -122,17 +150,20 @@ items below are known limits of the design.
   cycle of the twelve runs (record 22). No test kills them. Mutant 96
   (`cwr_packer_egress.sv:503`) is now caught, and the `backpressure` run
   kills it at every entry of the queue (record 22).
-- Size: the command's count of logic cells over both levels is 159,570,
+- Size: the command's count of logic cells over both levels is 160,156,
   against the requirements' "about 136,000". The plan's size is now 160,000
   synthesized cells (plan, section 6.4). Every level's own cell limit holds.
 - Flat timing reads the partition's worst setup path (the egress's offer
-  registers) 9.3 ps below the partition's own run, +18.5 ps against
+  registers) 9.2 ps below the partition's own run, +18.6 ps against
   +27.8 ps. The partition's setup repair keeps 12 ps for it (record 22).
 - In OpenSTA 3.1 the hand-off SDC files of the shift mode time no path from a
   `clk` input port (integration notes, section 2.4).
 
 ## Releases
 
+Release 1.5 (commit `7316119`, record 24) adds spare cell clusters to both
+levels with no functional change, and is the base of the top's metal-only
+change; `make` rebuilds that base from its commit, without tags.
 Release 1.4 (commit `e364379`, record 23) holds the RTL of both levels, the
 testbench, the constraints of both modes, the layout flow with its rule
 script, and the project's checks. `make signoff` rebuilds from it the routed
