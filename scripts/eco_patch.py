@@ -1227,6 +1227,11 @@ def derive(args, log):
                 return ('const', 1 if word else 0)
         if word in (0, mask):
             return None
+        # Only register, macro and port outputs are taken from N0. A gate's net
+        # can match an N0 net on every vector and still differ where a rare
+        # event, such as a register write, is 1, so gates are always copied.
+        if driver and driver[0] == 'cell' and new_library[new.cells[driver[1]].master].kind == 'comb':
+            return None
         key, polarity = canonical(word, mask)
         if key in available:
             node, own = available[key]
