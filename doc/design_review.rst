@@ -256,12 +256,12 @@ placed were found consistent. The cases below were found.
 ==== ======== ============================================ ============================================== ===========================================
 Id   Severity Failing case                                 Fix or reason for none                         Covered by
 ==== ======== ============================================ ============================================== ===========================================
-E1   high     Traced through the patched netlist, each     Open. The write enable is a rare event that    nothing yet; the patch's own check passed,
-              enable bit's data input reduces to its       random vectors never raise, so the patch       so it is shown blind to this case. A
-              output or the reset: a write never changes   script took a net that matches it on every     gate-level run of the bench's enable
-              the register, which reads 0x3F for ever.     vector. The new registers' cones must be       tests on the patched netlist, and a proof
-                                                           copied whole, and the check needs directed     of the layout against the RTL, would show
-                                                           vectors for each register's enable.            it.
+E1   high     Traced through the patched netlist, each     The patch script now copies every gate of the  nothing that covers the write yet: the
+              enable bit's data input reduces to its       cones and takes only register, macro and port  own check passed on the wrong patch, and
+              output or the reset: a write never changes   outputs from the base. A gate net had matched  no gate-level run of the bench's enable
+              the register, which reads 0x3F for ever.     the core reset on every random vector, since   tests or proof against the RTL has been
+                                                           the write that tells them apart was 1 in       run on the new patch
+                                                           none.
 E2   high     The working run misses setup by 281.9 ps     Open. A spare gate with its inputs joined      ``slack`` and ``electrical`` of run
               at SS and has 40 pins over the slew limit:   can buffer each bit, and AO22 spares with      record 25
               each enable flop drives its OR gates up to   paired inputs can serve as OR gates nearer

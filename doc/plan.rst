@@ -901,7 +901,10 @@ simulation of both netlists are the changed ones. Twenty-four rectification
 points, the inverted outputs of the request registers, each become an OR with
 the inverted output of its channel's enable bit. The six new register bits
 and six bits of the read data's register get logic copied from the new
-synthesis, which stops at every net that the base already carries. The
+synthesis, down to the register, macro and port outputs that the base
+already carries. A gate net of the base is never reused by its signature,
+because a rare event such as a register write can tell two nets apart that
+agree on every random vector. The
 patch is covered by the spare types and each cell takes the nearest free
 spare of its type. The patched netlist is compared with the new synthesis on
 every endpoint before the layout is touched.
@@ -909,11 +912,12 @@ every endpoint before the layout is touched.
 =================== ======= ==== =================================================
 Spare               Placed  Used Use
 =================== ======= ==== =================================================
-``OR2x2``           72      36   request gating (24), read data and enable write
-``AND2x2``          72      9    decode and read data
-``NOR2x1``          72      7    decode
-``INVx2``           72      7    polarity
-``NAND2x1``         72      1    decode
+``OR2x2``           72      39   request gating (24), read data, decode
+``AND2x2``          72      23   decode, read data, enable write
+``INVx2``           72      14   polarity
+``NOR2x1``          72      12   decode
+``NAND2x1``         72      2    decode
+``AO22x1``          36      1    enable write
 ``SDFHx1``          36      6    ``CHANNEL_ENABLE`` bits
 =================== ======= ==== =================================================
 
@@ -922,11 +926,11 @@ output, already the chain's link, also becomes the register's output. The
 stage connects the spares, moves the loads of the rectified nets, destroys
 the wires of every touched net and routes those nets again. No cell is
 added, removed, resized or moved, and the fill stays as it was. The OR
-gates take 35 OR2 from ten of the twelve top-logic clusters and one from the
-channel cluster below ``u_packer0``, up to 79 um from their loads, and the
-flops stand up to 61 um from theirs. That leaves 13 OR2 over the top logic
-and 23 in the channels for a later change, and OR2 is the type that a second
-gating change would run short of first.
+gates take 38 OR2 from eleven of the twelve top-logic clusters and one from
+the channel cluster below ``u_packer0``, up to 79 um from their loads, and
+the flops stand up to 63 um from theirs. That leaves 10 OR2 over the top
+logic and 23 in the channels for a later change, and OR2 is the type that a
+second gating change would run short of first.
 
 7 Power
 =======

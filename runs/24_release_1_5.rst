@@ -31,8 +31,11 @@ release 1.4's figures, and the spares moved two of them past 2%::
 The spares add 60.4 um2 of cells at the top, and the partition's changed
 timing views gave a top synthesis of 29,718 cells. The release run itself is
 therefore not signed off at the top, and ``--release`` was not run on it. A
-second top run on the same build with ``--record`` renews the figures in
-``runs/signoff.csv``. Every other check of the top passed: setup +24.0 ps at SS, hold
+second top run on the same build with ``--record`` was started to renew the
+figures in ``runs/signoff.csv``, and stopped after 40 minutes when the
+machine's disk filled, so the file still holds release 1.4's figures and
+the next release run's record check will fail the same two items until it
+is recorded again. Every other check of the top passed: setup +24.0 ps at SS, hold
 +6.0 ps at FF, drop 1.29%, power 244.3 mW, DRC, LVS, routing, mutants, the
 bench and coverage.
 

@@ -7,9 +7,11 @@ CHANNEL_ENABLE as a metal-only change
 
 ``CHANNEL_ENABLE`` (interface specification, sections 4.1 and 7.2) is added
 at the top by a metal-only change on release 1.5's routed top (plan,
-section 6.6). This record covers a working run of that stage. Release 1.6,
-a clean-clone ``make signoff`` of the change, has not completed, and no
-``--release`` run of it was made.
+section 6.6). This record covers working runs of that stage. A clean-clone ``make
+signoff`` of commit ``9ff48a9`` rebuilt the base from release 1.5's commit
+and made the changed top with the first patch (its final step and the
+top's layer report passed), but every later step failed when the machine's
+disk filled. No ``--release`` run of the change was made.
 
 Working run
 -----------
@@ -79,6 +81,38 @@ the register's own output, and the self-check, which uses the same kind of
 vectors, passed. The patch therefore never writes the register. The cones of
 new registers must be copied whole, and the check needs directed vectors for
 every register's enable.
+
+Second patch
+------------
+
+The script was then changed to copy every gate of the cones and to take only
+register, macro and port outputs from the base. The enable bits' cones now
+reach ``u_regs.write_data``, ``u_regs.address``, ``u_regs.state``,
+``u_regs.write`` and the reset, and the patch grew to 91 gates and 97
+spares (39 OR2, 23 AND2, 14 INV, 12 NOR2, 2 NAND2, 1 AO22, 6 scan flops).
+Its self-check passed on 7,159 endpoints and rejected the swapped case (76
+endpoints). The stage routed 188 touched nets. On the same working base the
+sign-off command gave the following.
+
+============ ======== =========================================================
+Check        Verdict  Items
+============ ======== =========================================================
+equiv        PASS     the final netlist against the patched one
+frozen       PASS     7 of 7, no cell added, removed, resized or moved
+slack        FAIL     setup at SS -612.6 ps from ``u_regs.address[9]`` to an
+                      enable bit's data input, 788 endpoints; recovery at SS
+                      -8.4 ps from ``rst_n``
+electrical   FAIL     86 pins over the slew limit at SS; ``rst_n`` meets logic
+                      with no buffer
+============ ======== =========================================================
+
+The copied cones now end on the ``rst_n`` port's own net, ahead of its
+input buffer, where the new synthesis takes the reset in test mode, so the
+patch loads the port and breaks the port-buffer rule and the reset's
+recovery. A port leaf must be taken after the base's input buffer. The
+decode cones are copied onto spares up to 131 um from their loads, which
+gives the -612.6 ps. Both are faults of the patch script, not of the base.
+The ``rtl`` check was not run on this patch.
 
 The ``rtl`` check matches registers by name. The enable bits are spare flops
 named ``spare_NN_sdfhx1_K`` in the base, which the check does not match to

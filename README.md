@@ -17,7 +17,8 @@ It was built at commit `7316119` from a clean checkout by one `make signoff`
 run (record 24). The partition gave SIGNOFF PASS. The top passed every
 check but the record, since `runs/signoff.csv` still held release 1.4's
 cell area and synthesis count, which the spares moved by 3.3% and 2.0%.
-A second run on the same build records them again. The layer
+A second run to record them again stopped when the disk filled, so they are
+not yet recorded. The layer
 report found 32 um of a clock branch on M5 in the middle channel, to the
 spare flops there. Release 1.4 (record 23) passes `--release` at both levels
 with the corrected die area goals. The RTL froze at commit `7e7cf50`; the
@@ -106,21 +107,31 @@ tools, their versions and which step each runs are in
 `signoff/pending` is empty. The items below are open.
 
 - Release 1.6 (`CHANNEL_ENABLE` by the metal-only change on release 1.5's
-  base) is not signed off: it has had no completed clean-clone `make
-  signoff` run and no `--release` run. On a working base built from the same
-  files, the derived patch used 66 spares (36 OR2, 9 AND2, 7 NOR2, 7 INV, 1
-  NAND2, 6 scan flops), and the sign-off command's `frozen` (no cell added,
-  removed, resized or moved; 161 nets rerouted), `equiv`, `routing` and
-  `clocks` checks passed, while `slack` (-281.9 ps at SS), `electrical` (40
-  pins over the slew limit) and `rtl` failed (record 25).
-- Design review E1 (high): the patch's enable registers never take a write,
-  traced through the patched netlist. The write enable is a rare event that
-  the patch script's random vectors never raise, so its own check passed on
-  a wrong patch. The new registers' cones must be copied whole, and the check
-  needs directed vectors. E2: the enable flops drive their OR gates up to
-  61 um away, and the OR gates stand up to 79 um from the request registers;
-  buffering with joined-input spares and OR gates from paired AO22 spares
-  need no base-layer change, but the script does neither yet.
+  base) is not signed off. A clean-clone `make signoff` of commit `9ff48a9`
+  rebuilt the base from release 1.5's commit and wired the first patch in
+  (the top's final step and layer report passed), but every later step
+  failed when the machine's disk filled, and no `--release` run was made. On
+  a working base built from the same files, the first patch (66 spares)
+  passed the sign-off command's `frozen` (no cell added, removed, resized or
+  moved; 161 nets rerouted), `equiv`, `routing` and `clocks` checks, and
+  failed `slack` (-281.9 ps at SS), `electrical` (40 pins over the slew
+  limit) and `rtl` (record 25).
+- Design review E1 (high): the first patch's enable registers never took a
+  write. A gate net had matched the base's core reset on every random
+  vector, since the register write that tells them apart was 1 in none, and
+  the patch's own check, with the same kind of vectors, passed. The script
+  now copies every gate of the cones and takes only register, macro and port
+  outputs from the base, so the enable bits' cones reach the write data,
+  address, state and write registers (91 gates, 97 spares with the flops).
+  No gate-level run of the bench and no proof against the RTL has checked
+  the new patch, and the own check still uses random vectors only. On the
+  working base the new patch passes `frozen` and `equiv` but misses setup by
+  612.6 ps at SS, has 86 pins over the slew limit, and loads the `rst_n`
+  port ahead of its input buffer (record 25). E2: the
+  enable flops drive their OR gates up to 63 um away, and the OR gates stand
+  up to 79 um from the request registers; buffering with joined-input spares
+  and OR gates from paired AO22 spares need no base-layer change, but the
+  script does neither yet.
 - The `rtl` check matches registers by name, and the enable bits are spare
   flops named by the base. Renaming them needs an entry under the frozen
   check's `except`; it is not made.
@@ -130,8 +141,9 @@ tools, their versions and which step each runs are in
   the all-disabled case are assumptions, and it does not say whether frames
   that section 3.2 discards are taken with every channel disabled (design
   review E6).
-- Release 1.5's top: the record check failed in the release run (the
-  figures are recorded again from the same build), and the layer report fails on a
+- Release 1.5's top: the record check failed in the release run, and
+  `runs/signoff.csv` is not yet recorded again (the run for it stopped on a
+  full disk). The layer report fails on a
   clock branch on M5 to the middle channel's spare flops (record 24).
   Holding flops out of the channel clusters would move the base of the
   metal-only change, so it is not done.
