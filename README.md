@@ -20,8 +20,9 @@ cell area and synthesis count, which the spares moved by 3.3% and 2.0%.
 A second run to record them again stopped when the disk filled, so they are
 not yet recorded. The layer
 report found 32 um of a clock branch on M5 in the middle channel, to the
-spare flops there. Release 1.4 (record 23) passes `--release` at both levels
-with the corrected die area goals. The RTL froze at commit `7e7cf50`; the
+spare flops there. Release 1.4's top passes `--release` with the corrected
+die area goal, and its partition passed `--release` in its own release run
+(record 23). The RTL froze at commit `7e7cf50`; the
 reset synchronizer, the table read-data multiplexer, the partition's
 codeword buffer (design review case P1), the ingress depth and the
 `CHANNEL_ENABLE` register changed after it (design plan, section 8).
@@ -29,7 +30,8 @@ codeword buffer (design review case P1), the ingress depth and the
 The top now carries `CHANNEL_ENABLE` (interface specification, sections 4.1
 and 7.2) as a metal-only change on release 1.5's base: `make` rebuilds that
 base from its commit and wires the patch onto its spare cells (below). That
-release, 1.6, has not had its whole sign-off run yet.
+release, 1.6, is not signed off: its patch does not yet meet timing, and no
+whole sign-off run of it has completed (Open, below).
 
 ## Targets and results
 
