@@ -130,12 +130,12 @@ $(eval $(call final_stage,cwr_packer))
 # ------------------------------------------------------------------------------
 # Metal-only change of the top
 # ------------------------------------------------------------------------------
-# The top's base layers are those of release 1.5, built again from its commit
-# in a folder of their own, partition included. The changed RTL reaches the
-# top only as a patch on the base's spare cells, derived from the new
-# synthesis and wired in by the router. With TOP_BASE_COMMIT empty, the top
-# runs the whole flow.
-TOP_BASE_COMMIT ?= 73161196e20b771fed133d04c4e8befb7957bdcb
+# Kept for the metal-only change of release 1.6, outside the build and CI.
+# With TOP_BASE_COMMIT set to a base's commit, the top's base layers are built
+# again from it in a folder of their own, and the changed RTL reaches the top
+# only as a patch on the base's spare cells, wired in by the router. Empty,
+# the default, the top runs the whole flow.
+TOP_BASE_COMMIT ?=
 BASE_DIR        := $(BUILD)/base
 BASE_BUILD      := $(abspath $(BASE_DIR))/build
 BASE_STAMP      := $(BASE_DIR)/source/.from_$(TOP_BASE_COMMIT)
