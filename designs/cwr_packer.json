@@ -8,6 +8,7 @@
     "rtl/cwr_packer_ingress.sv",
     "rtl/cwr_packer_table.sv",
     "rtl/cwr_packer_align.sv",
+    "rtl/cwr_packer_spill.sv",
     "rtl/cwr_packer_cw.sv",
     "rtl/cwr_packer_buf.sv",
     "rtl/cwr_packer_egress.sv",

@@ -181,10 +181,10 @@ Pointers wrap, so every comparison between two of them is made on their 12-bit
 distance. No two pointers of a group are more than 2,048 bytes apart, since
 the buffer holds 256 words.
 
-A codeword's descriptor holds its payload length *P* and its first byte's
-pointer. The group's read-out takes codewords in the order they were closed,
-so each one starts where the previous one ended, and only *P* is needed to
-send it.
+A codeword's descriptor holds its payload length *P* and the fields of its
+NCP word (section 3.3). The group's read-out takes codewords in the order
+they were closed, so each one starts where the previous one ended, and no
+pointer is stored. Section 3.6 sizes the descriptor queues.
 
 3.2 Read-out and realignment
 ----------------------------
@@ -319,6 +319,46 @@ Read cycle  Word read    Words sent
 
 Six words leave in three read cycles, six cycles, against six beats, so the
 port, the reads and the writes all run at one beat per cycle.
+
+3.6 Closed codeword queues
+--------------------------
+
+A codeword leaves only once it is closed, since its NCP word goes first and
+holds its length and frame start. When one group takes the whole input of
+a channel, its buffer gives the reads half a word a cycle, which is the
+input's rate, so once a codeword of *P* bytes has closed, the group's
+read-out trails its writes by the time that codeword takes to read, and
+keeps that lag while the input runs. Every codeword that closes in the lag
+waits as a descriptor. A close comes at most every second cycle, since a
+frame has at least two beats and a codeword of 64 bytes or more takes 16.
+Behind a codeword of 1,784 bytes, read at one word a read cycle in 446
+cycles, up to 223 descriptors wait, one for each following frame of 5 to 8
+bytes that closes a codeword.
+
+A descriptor holds 33 bits: length (11), frame start (11), profile (4),
+transmission group (2), symbol (4) and the shortened flag. Each group has
+a queue of ``DESCRIPTOR_DEPTH`` (8) descriptors, whose first two entries feed
+the egress. The four queues share a store of ``SPILL_DEPTH`` (240)
+descriptors with a 2-bit group tag and a head register, one clock gate an
+entry, written one close a cycle. A close goes to the store while its
+group's queue is full or while the group has entries in the store, so each
+group keeps its order. The store's head moves into its group's queue when
+that has room, one entry a cycle, and the store is a single queue in the
+order of the closes. One group can so hold 8 + 240 + 1 = 249 descriptors,
+against the 223 of the lag, up to four of the egress pipeline and three
+that a symbol marker closes in the other groups.
+
+A symbol marker closes every open codeword at once. When it would send the
+closes of two or more groups to the store, it waits, and in each of those
+cycles closes the first of them alone, until one is left. A marker thus
+costs at most three cycles. A beat waits only when its group must use the
+store and the store is full, which the sizing above keeps for traffic
+beyond one beat per cycle.
+
+Per-group queues of 256 entries would hold the same lag in 33,792 flops.
+The shared store needs 8,435 and the queues 1,056, against 2,816 in the
+16-entry queues that it replaces. The store's flip-flops are left out of the
+scan chains (section 5).
 
 4 Clocks, resets and modes
 ==========================

@@ -105,7 +105,6 @@ module cwr_packer #(
   logic [3:0]       descriptor_next_valid;
   logic [3:0][3:0]  descriptor_next_symbol;
   logic [3:0][10:0] descriptor_length;
-  logic [3:0][10:0] descriptor_pointer;
   logic [3:0][10:0] descriptor_start;
   logic [3:0][3:0]  descriptor_profile;
   logic [3:0][1:0]  descriptor_tgroup;
@@ -205,7 +204,6 @@ module cwr_packer #(
     .descriptor_next_valid  (descriptor_next_valid),
     .descriptor_next_symbol (descriptor_next_symbol),
     .descriptor_length    (descriptor_length),
-    .descriptor_pointer   (descriptor_pointer),
     .descriptor_start     (descriptor_start),
     .descriptor_profile   (descriptor_profile),
     .descriptor_tgroup    (descriptor_tgroup),
@@ -264,7 +262,6 @@ module cwr_packer #(
     .descriptor_next_valid  (descriptor_next_valid),
     .descriptor_next_symbol (descriptor_next_symbol),
     .descriptor_length    (descriptor_length),
-    .descriptor_pointer   (descriptor_pointer),
     .descriptor_start     (descriptor_start),
     .descriptor_profile   (descriptor_profile),
     .descriptor_tgroup    (descriptor_tgroup),

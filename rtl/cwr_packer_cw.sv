@@ -43,7 +43,6 @@ module cwr_packer_cw (
   output logic [3:0]        descriptor_next_valid,
   output logic [3:0][3:0]   descriptor_next_symbol,
   output logic [3:0][10:0]  descriptor_length,
-  output logic [3:0][10:0]  descriptor_pointer,
   output logic [3:0][10:0]  descriptor_start,
   output logic [3:0][3:0]   descriptor_profile,
   output logic [3:0][1:0]   descriptor_tgroup,
@@ -54,10 +53,12 @@ module cwr_packer_cw (
 
   import cwr_pkg::*;
 
-  localparam int DESCRIPTOR_WIDTH = 44;
+  localparam int DESCRIPTOR_WIDTH = 33;
+  localparam int SPILL_WIDTH = DESCRIPTOR_WIDTH + 2;
   localparam int DEPTH = DESCRIPTOR_DEPTH;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int FILL_WIDTH = $clog2(DEPTH + 1);
+  localparam int COUNT_WIDTH = $clog2(SPILL_DEPTH + 1);
   localparam logic [10:0] NO_START = 11'd2047;
 
   // ==========================================================================
@@ -69,7 +70,6 @@ module cwr_packer_cw (
   logic [3:0][10:0] room;
   logic [3:0][10:0] limit;
   logic [3:0][10:0] start;
-  logic [3:0][10:0] base;
   logic [3:0][8:0]  word_address;
   logic [3:0][2:0]  lane;
   logic [3:0][3:0]  profile;
@@ -93,8 +93,6 @@ module cwr_packer_cw (
   logic [2:0]  first_part;
   logic [2:0]  second_part;
   logic [3:0]  beat_end;
-  logic [11:0] position;
-  logic [11:0] split_position;
   logic [10:0] start_now;
   logic [10:0] length_full;
 
@@ -118,8 +116,6 @@ module cwr_packer_cw (
   // Bytes of one group follow one another in its buffer across codeword
   // ends, so a beat lands at the write position whatever it closes.
   assign beat_end = {1'b0, offset_now} + {1'b0, bytes};
-  assign position = {word_address[group], offset_now};
-  assign split_position = position + 12'(first_part);
 
   assign start_now = (transfer_sop & ~opening & (start[group] == NO_START)) ? count[group] : start[group];
   assign length_full = limit[group];
@@ -128,12 +124,34 @@ module cwr_packer_cw (
   // Acceptance
   // ==========================================================================
 
-  logic [3:0] descriptor_full;
+  logic [3:0] queue_full;
+  logic [3:0] spill_waiting;
+  logic [3:0] spill_needed;
+  logic [3:0] spill_blocked;
+  logic [3:0] marker_spills;
+  logic       marker_shared;
+  logic [3:0] marker_first;
+  logic       marker_split;
+  logic       marker_stall;
+  logic       spill_full;
   logic [3:0] nearly_full;
   logic       stall;
   logic       accept;
 
-  assign stall = beat ? (descriptor_full[group] | nearly_full[group]) : |(descriptor_full & open);
+  // A close goes to the shared store while its group's queue is full or the
+  // group has entries there, so that each group keeps its order. The store
+  // takes one close a cycle, so a marker that would spill several groups
+  // waits, and closes the first of them in each cycle until one is left.
+  assign spill_needed = queue_full | spill_waiting;
+  assign spill_blocked = spill_needed & {4{spill_full}};
+  assign marker_spills = open & spill_needed;
+  assign marker_shared = (marker_spills[0] & |marker_spills[3:1])
+                       | (marker_spills[1] & |marker_spills[3:2])
+                       | (marker_spills[2] & marker_spills[3]);
+  assign marker_first = marker_spills & ~(marker_spills - 4'd1);
+  assign marker_split = marker & ~hold & marker_shared & ~spill_full;
+  assign marker_stall = |(open & spill_blocked) | marker_shared;
+  assign stall = beat ? (spill_blocked[group] | nearly_full[group]) : marker_stall;
   assign transfer_ready = ~hold & ~stall;
   assign accept = transfer_valid & transfer_ready;
 
@@ -146,7 +164,7 @@ module cwr_packer_cw (
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       if (marker) begin
-        close[g] = accept & open[g];
+        close[g] = (accept & open[g]) | (marker_split & marker_first[g]);
       end else begin
         close[g] = accept & (group == 2'(g)) & (header_change | full_close);
       end
@@ -165,7 +183,7 @@ module cwr_packer_cw (
       lane <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (marker & accept) begin
+        if ((marker & accept) | (marker_split & marker_first[g])) begin
           open[g] <= 1'b0;
           count[g] <= '0;
         end else if (beat & accept & (group == 2'(g))) begin
@@ -195,12 +213,10 @@ module cwr_packer_cw (
           room[g] <= limit_now - 11'(second_part);
           limit[g] <= limit_now;
           start[g] <= NO_START;
-          base[g] <= split_position[10:0];
         end else if (opening) begin
           room[g] <= limit_now - 11'(bytes);
           limit[g] <= limit_now;
           start[g] <= transfer_sop ? 11'd0 : NO_START;
-          base[g] <= position[10:0];
         end else begin
           room[g] <= room[g] - 11'(bytes);
           start[g] <= start_now;
@@ -266,7 +282,7 @@ module cwr_packer_cw (
   end
 
   // ==========================================================================
-  // Descriptor queues
+  // Closed codewords
   // ==========================================================================
 
   logic [3:0][DESCRIPTOR_WIDTH-1:0] closing;
@@ -274,19 +290,90 @@ module cwr_packer_cw (
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       if (beat & (group == 2'(g)) & full_close) begin
-        closing[g] = {length_full, base[g], start_now, profile[g], tgroup[g], symbol[g], 1'b0};
+        closing[g] = {length_full, start_now, profile[g], tgroup[g], symbol[g], 1'b0};
       end else begin
-        closing[g] = {count[g], base[g], start[g], profile[g], tgroup[g], symbol[g], 1'b1};
+        closing[g] = {count[g], start[g], profile[g], tgroup[g], symbol[g], 1'b1};
       end
     end
   end
 
+  // ==========================================================================
+  // Shared store
+  // ==========================================================================
+
+  logic [3:0]                   to_spill;
+  logic                         spill_write;
+  logic [SPILL_WIDTH-1:0]       spill_entry;
+  logic                         spill_valid;
+  logic [SPILL_WIDTH-1:0]       spill_head;
+  logic [1:0]                   spill_group;
+  logic [3:0]                   drain;
+  logic [3:0][COUNT_WIDTH-1:0]  spill_count;
+
+  assign to_spill = close & spill_needed;
+  assign spill_write = |to_spill;
+
+  always_comb begin
+    spill_entry = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      spill_entry |= {2'(g), closing[g]} & {SPILL_WIDTH{to_spill[g]}};
+    end
+  end
+
+  cwr_packer_spill #(
+    .WIDTH (SPILL_WIDTH),
+    .DEPTH (SPILL_DEPTH)
+  ) u_spill (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .check_enable (check_enable),
+    .scan_en      (scan_en),
+    .write        (spill_write),
+    .write_entry  (spill_entry),
+    .full         (spill_full),
+    .head_valid   (spill_valid),
+    .head_entry   (spill_head),
+    .pop          (|drain)
+  );
+
+  assign spill_group = spill_head[SPILL_WIDTH-1 -: 2];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      drain[g] = spill_valid & (spill_group == 2'(g)) & ~queue_full[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_count <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        spill_count[g] <= spill_count[g] + COUNT_WIDTH'(to_spill[g]) - COUNT_WIDTH'(drain[g]);
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_waiting
+    assign spill_waiting[g] = spill_count[g] != '0;
+  end
+
+  // ==========================================================================
+  // Queues of the four groups
+  // ==========================================================================
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_queue
     logic [DESCRIPTOR_WIDTH-1:0] entries [DEPTH];
+    logic [DESCRIPTOR_WIDTH-1:0] push_entry;
     logic [POINTER_WIDTH-1:0]    write_pointer;
     logic [POINTER_WIDTH-1:0]    read_pointer_queue;
     logic [FILL_WIDTH-1:0]       fill;
+    logic                        push;
     logic                        pop;
+
+    // While the group has entries in the store, only the store writes here
+    assign push = (close[g] & ~spill_needed[g]) | drain[g];
+    assign push_entry = spill_waiting[g] ? spill_head[DESCRIPTOR_WIDTH-1:0] : closing[g];
 
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
       logic                        entry_clk;
@@ -294,13 +381,13 @@ module cwr_packer_cw (
 
       cwr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (close[g] & (write_pointer == POINTER_WIDTH'(index))),
+        .enable      (push & (write_pointer == POINTER_WIDTH'(index))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry <= closing[g];
+        entry <= push_entry;
       end
 
       assign entries[index] = entry;
@@ -314,18 +401,18 @@ module cwr_packer_cw (
         read_pointer_queue <= '0;
         fill <= '0;
       end else begin
-        write_pointer <= write_pointer + POINTER_WIDTH'(close[g]);
+        write_pointer <= write_pointer + POINTER_WIDTH'(push);
         read_pointer_queue <= read_pointer_queue + POINTER_WIDTH'(pop);
-        fill <= fill + FILL_WIDTH'(close[g]) - FILL_WIDTH'(pop);
+        fill <= fill + FILL_WIDTH'(push) - FILL_WIDTH'(pop);
       end
     end
 
     logic [DESCRIPTOR_WIDTH-1:0] next_entry;
 
-    assign descriptor_full[g] = fill == FILL_WIDTH'(DEPTH);
+    assign queue_full[g] = fill == FILL_WIDTH'(DEPTH);
     assign descriptor_valid[g] = fill != '0;
     assign descriptor_next_valid[g] = fill > FILL_WIDTH'(1);
-    assign {descriptor_length[g], descriptor_pointer[g], descriptor_start[g], descriptor_profile[g],
+    assign {descriptor_length[g], descriptor_start[g], descriptor_profile[g],
             descriptor_tgroup[g], descriptor_symbol[g], descriptor_shortened[g]} = entries[read_pointer_queue];
 
     // Only the symbol of the next codeword is needed, for the read-out's
@@ -334,11 +421,15 @@ module cwr_packer_cw (
     assign descriptor_next_symbol[g] = next_entry[4:1];
 
     descriptor_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-    ~close[g] | (fill < FILL_WIDTH'(DEPTH)));
+    ~push | (fill < FILL_WIDTH'(DEPTH)));
 
     descriptor_underflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ~pop | (fill != '0));
   end
+
+  // A marker spills one group at most
+  spill_single : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    (to_spill & (to_spill - 4'd1)) == '0);
 
   // ==========================================================================
   // Hazards

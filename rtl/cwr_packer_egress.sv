@@ -12,7 +12,6 @@ module cwr_packer_egress (
   input  logic [3:0]        descriptor_next_valid,
   input  logic [3:0][3:0]   descriptor_next_symbol,
   input  logic [3:0][10:0]  descriptor_length,
-  input  logic [3:0][10:0]  descriptor_pointer,
   input  logic [3:0][10:0]  descriptor_start,
   input  logic [3:0][3:0]   descriptor_profile,
   input  logic [3:0][1:0]   descriptor_tgroup,
@@ -597,10 +596,6 @@ module cwr_packer_egress (
     (5'(fill) + 5'(pushes)) <= 5'(DEPTH));
 
   for (genvar h = 0; h < GROUPS; h++) begin : g_order
-    // Each codeword starts where the group's previous one ended
-    contiguous_codeword : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-    ~descriptor_valid[h] | (cw_start[h][10:0] == descriptor_pointer[h]));
-
     // Only committed bytes are staged, and no word is sent before it is staged
     logic [11:0] unstaged;
     logic [11:0] unsent;

@@ -46,12 +46,13 @@ package cwr_pkg;
   // Packer partition
   // ==========================================================================
 
-  // Closed codewords per group, a power of two. A codeword leaves only once
-  // closed, so a group's read-out trails its writes by up to 223 words (446
-  // cycles), in which it closes at most 223 / W codewords of W words. Sixteen
-  // entries cover codewords of 14 words and more, and shorter ones stall the
-  // input for a while.
-  localparam int DESCRIPTOR_DEPTH   = 16;
+  // Closed codewords: a queue for each group and a store that the four
+  // share. A codeword leaves only once closed, so a group's read-out can
+  // trail its writes by a whole codeword of 1,784 bytes, 446 cycles, and a
+  // close comes at most every second cycle. 248 entries hold every close of
+  // that lag with the egress pipeline and one marker's closes on top.
+  localparam int DESCRIPTOR_DEPTH   = 8;
+  localparam int SPILL_DEPTH        = 240;
 
   // Finished words per group: one from each beat, behind a partial word
   localparam int WRITE_QUEUE_DEPTH  = 3;
