@@ -70,9 +70,9 @@ set logic_height [expr {$long_arm_units * $unit}]
 set logic_units  [expr {int(ceil(max($logic_least_width, $logic_area / $logic_utilization / $logic_height) / $unit))}]
 
 set best {}
-for {set extra 0} {$extra <= 12} {incr extra} {
-    for {set east 1} {$east <= 12} {incr east} {
-        for {set north 1} {$north <= 12} {incr north} {
+for {set extra 0} {$extra <= 24} {incr extra} {
+    for {set east 1} {$east <= 24} {incr east} {
+        for {set north 1} {$north <= 24} {incr north} {
             set width  [expr {$logic_units + $extra + ($long_arm_count - 1) * $pitch_units + $partition_units_x + $east}]
             set height [expr {$long_arm_units + $partition_units_y + $north}]
             set notch_height [expr {$height - $long_arm_units}]
