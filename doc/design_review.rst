@@ -230,13 +230,13 @@ R5   low      Pads of the long arm's top ``VDD`` row       Section 7.3 states th
 R6   low      Back-to-back SRAMs stood 3.962 um apart,     SRAM origins are rounded up to a site: gaps    floorplan check, halo item, which now
               under the two halos that the plan states.    of 4.016 um (plan, section 6.1).               fails on SRAMs within two halos (the
                                                                                                           bad-floorplan case fails it)
-R7   low      The last ground strap of each partition lay  Straps stand only over the pins: 105          grid stage log; grid of the top's whole
+R7   low      The last ground strap of each partition lay  Straps stand only over the pins: 105           grid stage log; grid of the top's whole
               past the M6 pins, at the die edge, and       ``VDD`` and 104 ``VSS`` straps a copy (plan,   sign-off run
               landed on no pin.                            section 7.2).
 R8   low      The mouth table's layer counts add to 560    The total counts distinct nets, and a net      run record 16
               and 497, not 559 and 495.                    that crosses on two layers counts once; the
                                                            table says so.
-R9   low      Section 6.2's 1,760 tracks at the column of  It is the global router's count at that       run record 4
+R9   low      Section 6.2's 1,760 tracks at the column of  It is the global router's count at that        run record 4
               ``u_packer1`` exceed the 1,370 raw tracks    column in the run that overflowed, and the
               of the two channels.                         plan now says so.
 ==== ======== ============================================ ============================================== ===========================================
@@ -279,7 +279,9 @@ E4   medium   Section 4.1's window ("a grant in between    Section 4.1 now says 
 E5   low      "A frame granted to it before" does not say  Section 4.1 now says before the bit fell, a    ``backtoback`` run (enable writes at eight
               before what, or that a frame waiting         waiting granted frame included.                clock phases)
               behind the one being sent counts.
-E6   low      With all six bits at 0, the text does not    Open.                                          none
-              say whether frames that section 3.2
-              discards are still taken.
+E6   low      With all six bits at 0, the text does not    Closed. Section 4.1 now says that such a frame none: the bench's all-disabled case sends no
+              say whether frames that section 3.2          needs no channel and is still taken, unless    such frame
+              discards are still taken.                    frames waiting ahead of it have filled the
+                                                           port's lookahead buffer. The parser discards
+                                                           it without a grant.
 ==== ======== ============================================ ============================================== ===========================================

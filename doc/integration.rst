@@ -83,6 +83,12 @@ the partitions' timing. For example, ``cw0_data[0]`` rises 721 ps after
 partition's own ``clk`` to ``cw_data[0]`` (views of ``make handoff`` on the
 layouts of section 1).
 
+The kit gives the SRAM one timing view, at TT, 0.7 V and 25 C, which the
+partition's sessions read at every corner with a 10% derate on the SRAM's cell
+delays. No path between a partition's ports passes through an SRAM, so the
+arcs of both levels' views, at SS and FF as at TT, do not rest on it. The
+partition's own timing does, and its figures in section 2.4 are estimates.
+
 The test controls are free in these constraints, so the views also hold the
 shift paths. For functional timing at the chip, ``scan_en`` and
 ``test_mode`` must be held low by case analysis, as ``cwr_func_case.sdc``
@@ -144,32 +150,33 @@ maximum delay instead.
 ``cwr_packer_func.sdc``, and it must fail on both. With the maximum input
 delay of ``xb_valid`` dropped every slack stays as it was, and the check
 fails on the port without delay. With every ``-reference_pin`` stripped the
-worst setup slack at SS falls from 21.0 ps to -194.1 ps. Both targets are
-steps of ``make signoff``.
+worst setup slack at SS falls from 21.0 ps to -194.1 ps (estimates). Both
+targets are steps of ``make signoff``.
 
 The figures of the check run on the build of the release 1.1 layout are
 listed below, in ps. The final stage reports setup at SS and hold at FF of
 ``func`` only, 21.001 and 8.968 ps in the partition and 8.999 and 10.091 ps at
 the top, which equal the writing session's. No read-back figure differs from
-its reference by 0.001 ps or more.
+its reference by 0.001 ps or more. The partition's figures rest on the SRAM's
+typical view (section 2.2) and are estimates.
 
-============== ============ ====== ========== ========== ========== ==========
-Level          Mode         Corner Setup,     Setup,     Hold,      Hold,
-                                   written    read back  written    read back
-============== ============ ====== ========== ========== ========== ==========
-``cwr_packer`` ``func``     SS     21.001     21.001     29.139     29.139
-``cwr_packer`` ``func``     FF     198.170    198.170    8.968      8.968
-``cwr_packer`` ``shift``    SS     3642.980   3642.980   29.139     29.139
-``cwr_packer`` ``shift``    FF     3807.545   3807.545   8.968      8.968
-``cwr``        ``func``     SS     8.999      8.999      26.039     26.039
-``cwr``        ``func``     FF     262.707    262.707    10.091     10.091
-``cwr``        ``func``,    SS     8.999      8.999      26.039     26.039
-               case
-``cwr``        ``func``,    FF     262.707    262.707    10.091     10.091
-               case
-``cwr``        ``shift``    SS     164.178    164.178    26.039     26.039
-``cwr``        ``shift``    FF     313.519    313.519    10.091     10.091
-============== ============ ====== ========== ========== ========== ==========
+========================== ============ ====== ========== ========== ========== ==========
+Level                      Mode         Corner Setup,     Setup,     Hold,      Hold,
+                                               written    read back  written    read back
+========================== ============ ====== ========== ========== ========== ==========
+``cwr_packer``, estimate   ``func``     SS     21.001     21.001     29.139     29.139
+``cwr_packer``, estimate   ``func``     FF     198.170    198.170    8.968      8.968
+``cwr_packer``, estimate   ``shift``    SS     3642.980   3642.980   29.139     29.139
+``cwr_packer``, estimate   ``shift``    FF     3807.545   3807.545   8.968      8.968
+``cwr``                    ``func``     SS     8.999      8.999      26.039     26.039
+``cwr``                    ``func``     FF     262.707    262.707    10.091     10.091
+``cwr``                    ``func``,    SS     8.999      8.999      26.039     26.039
+                           case
+``cwr``                    ``func``,    FF     262.707    262.707    10.091     10.091
+                           case
+``cwr``                    ``shift``    SS     164.178    164.178    26.039     26.039
+``cwr``                    ``shift``    FF     313.519    313.519    10.091     10.091
+========================== ============ ====== ========== ========== ========== ==========
 
 The check reads the files in the layout tool's timer only. OpenSTA 3.1
 (``sta``), run once by hand on the same views, reads every file and times

@@ -135,8 +135,10 @@ the last beat are ignored.
 
 The scheduler must keep ``tvalid`` high from a frame's first beat to its last.
 A pause inside a frame is tolerated and the frame is delivered unchanged, but
-the codewords of that channel may then miss the fetch offset of section 6.3,
-and the pause is counted in ``GAP_COUNT``.
+the codewords of that channel may then miss the fetch offset of section 6.3.
+A frame counts once in ``GAP_COUNT`` when ``tvalid`` is low in any cycle
+between its first and last beat, frames and beats that section 3.2 discards
+included.
 
 ``tready`` can be high while ``tvalid`` is low. Frames of one port are never
 reordered among themselves on one channel.
@@ -144,13 +146,15 @@ reordered among themselves on one channel.
 3.2 Length errors
 -----------------
 
-A frame is delivered with exactly ``length`` bytes in all of the cases below.
+A frame whose ``length`` or ``tlast`` is wrong is handled as listed below. A
+frame of 5 bytes or more is delivered with exactly ``length`` bytes.
 
 ========================================== ===========================================================
 Case                                       Outcome
 ========================================== ===========================================================
-``length`` below 5                         All beats up to ``tlast`` are accepted and discarded.
-                                           ``DROP_COUNT`` is incremented.
+``length`` below 5                         All beats up to ``tlast`` are accepted and discarded,
+                                           wherever ``tlast`` falls. ``DROP_COUNT`` is incremented,
+                                           and ``LENGTH_ERROR_COUNT`` is not.
 ``tlast`` before ``ceil(length/4)`` beats  The received beats are kept whole, and zero bytes follow
                                            up to ``length``.
                                            ``LENGTH_ERROR_COUNT`` is incremented.
@@ -183,7 +187,9 @@ A channel whose ``CHANNEL_ENABLE`` bit is 0 is granted no frame. A frame
 granted to it before the bit fell, one waiting behind the frame being sent
 included, is packed and sent as usual, and its capacity counters,
 symbol markers and codeword closes go on as on an enabled channel. With all six
-bits at 0 every port waits, and no frame is lost.
+bits at 0 no frame is granted and none is lost. A frame that section 3.2
+discards needs no channel, so it is still taken, unless frames waiting ahead
+of it have filled the port's lookahead buffer and ``tready`` is low.
 
 The core performs a write of ``CHANNEL_ENABLE`` at one ``clk`` edge inside the
 access, and the value changes only at that edge. A grant decided in the ``clk`` cycle that ends at that edge uses the
@@ -198,22 +204,24 @@ bits are 1 after a core reset, and a register reset leaves them unchanged.
 
 Capacity is counted in profile-independent units. The charge of a frame on
 channel *c* is ``length * COST[c][profile]`` units, where ``COST`` is an 8-bit
-cost per byte (16 after reset). ``RELOAD[g][c]`` is in the same units, so a
+cost per byte (16 after reset). The charge uses ``COST`` as it stands when the
+frame's first beat is accepted. ``RELOAD[g][c]`` is in the same units, so a
 symbol carries ``RELOAD[g][c] / COST[c][p]`` bytes of profile *p*.
 
 There is one signed counter ``CAP[g][c]`` for each service group and channel.
 A frame is admitted on channel *c* when either of the following holds.
 
 * ``CAP[g][c]`` is at least the charge.
-* ``CAP[g][c]`` equals ``RELOAD[g][c]``, and ``RELOAD[g][c]`` is not zero. The
-  symbol's capacity on that channel is then still whole, and a frame larger
-  than the whole symbol is taken. The counter goes negative, and the excess is
-  carried into the next reloads.
+* ``CAP[g][c]`` equals ``RELOAD[g][c]``, and ``RELOAD[g][c]`` is not zero.
+  The comparison uses ``RELOAD`` as it stands, also after a write in
+  mid-symbol. A frame whose charge exceeds ``RELOAD[g][c]`` is then taken,
+  the counter goes negative, and the excess is carried into the next reloads.
 
 At a grant the counter is decreased by the charge. At each strobe every counter
 is loaded with ``RELOAD[g][c] + min(CAP[g][c], 0)``, less the charge of a
-frame granted in the same cycle. After a core reset every counter is 0, so no frame with a charge above 0 is
-granted before the first strobe.
+frame granted in the same cycle. A frame granted in the cycle of the reload
+belongs to the new symbol. After a core reset every counter is 0, so no frame
+with a charge above 0 is granted before the first strobe.
 
 4.3 Symbols
 -----------
@@ -304,7 +312,10 @@ Bits     Field            Description
 The CRC-24 uses the polynomial 0x5D6DCB (x^24 + x^22 + x^20 + x^19 + x^18 +
 x^16 + x^14 + x^13 + x^11 + x^10 + x^8 + x^7 + x^6 + x^3 + x + 1). The register
 starts at 0xFFFFFF, bits 39 down to 0 are shifted in most significant first,
-and the result is neither reflected nor inverted.
+and the result is neither reflected nor inverted. Each bit is XORed into the
+register's top bit before the shift, and the polynomial is XORed into the
+shifted register when that sum is 1. Bits 39:0 of 0x123456789A give a CRC of
+0x95F057.
 
 6 Codeword ports
 ================
@@ -321,6 +332,15 @@ A channel chooses the next word as follows.
 1. Codewords of the oldest symbol go first.
 2. Among those, the group whose buffer has the least free space goes first.
 3. Among groups with equal free space the order is free.
+
+Rule 1 compares the next closed codeword of every group, whether or not that
+group has a word ready, so a group whose codeword is of a newer symbol waits.
+Rules 2 and 3 rank the groups that have a word ready in that cycle.
+
+Rule 1 holds while the codewords waiting on a channel are at most 7 symbol
+counts apart, which is the case unless ``cwC_ready`` is held low for about 7
+symbols or more. Beyond that the order between groups is free, and each
+group's codewords still leave whole and in order.
 
 6.2 Rate
 --------
@@ -367,9 +387,11 @@ An access starts when ``cfg_req`` is sampled high and ends with ``cfg_ack``
 high for one ``cfg_clk`` cycle. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 are held from the start of the access until ``cfg_ack``. The next access can
 start in the cycle after ``cfg_ack``. A read returns its data on
-``cfg_rdata`` in the ``cfg_ack`` cycle. A read of an unused address returns 0,
-and a write to it or to a read-only register is ignored. An access takes 12
-``cfg_clk`` cycles or less, plus the table link's time for a table access.
+``cfg_rdata`` in the ``cfg_ack`` cycle, with the register's value at one
+``clk`` edge inside the access. A read of an unused address returns 0, and a
+write to it or to a read-only register is ignored. An access takes 12
+``cfg_clk`` cycles or less, a table access included, also while frames of two
+beats pass back to back on its channel.
 
 7.2 Register map
 ----------------
@@ -390,17 +412,43 @@ Address          Name                       Bits  Reset Description
 0x100            ``TABLE_INDEX``            10:0  0     [10:8] channel (7 all, for writes only; 6 none), [7:0] entry {sg, profile, tgroup}
 0x101            ``TABLE_WDATA_LO``         31:0  0     entry bits 31:0 for the next write
 0x102            ``TABLE_WDATA_HI``         31:0  0     entry bits 63:32; a write here writes the entry
-0x104            ``TABLE_RDATA_LO``         31:0  0     a read here reads the entry and returns bits 31:0
-0x105            ``TABLE_RDATA_HI``         31:0  0     bits 63:32 of the last entry read
+0x104            ``TABLE_RDATA_LO``         31:0  0     a read here reads the entry and returns bits 31:0, read only
+0x105            ``TABLE_RDATA_HI``         31:0  0     bits 63:32 of the last entry read, read only
 0x200 + 4g       ``FRAME_COUNT[g]``         31:0  0     frames accepted, discarded ones included, read only
 0x201 + 4g       ``LENGTH_ERROR_COUNT[g]``  15:0  0     frames with a length error, read only
 0x202 + 4g       ``DROP_COUNT[g]``          15:0  0     frames discarded, read only
-0x203 + 4g       ``GAP_COUNT[g]``           15:0  0     frames with a pause, read only
+0x203 + 4g       ``GAP_COUNT[g]``           15:0  0     frames with a pause (section 3.1), read only
 0x220 + c        ``CODEWORD_COUNT[c]``      31:0  0     codewords sent on channel c, read only
 ================ ========================== ===== ===== ==========================================================================================
 
 Counters wrap. Every register of this map is in the core domain and is reset
 by the core reset.
+
+Each counter counts its event at a later ``clk`` edge, as listed below. A
+beat's edge is the edge at which its ``tvalid`` and ``tready`` are sampled
+high, and a word's edge the one at which ``cwC_valid`` and ``cwC_ready`` are.
+
+======================== ======================================== =============================================
+Counter                  Event                                    Counted at
+======================== ======================================== =============================================
+``FRAME_COUNT``          a frame's first beat                     at least 2 edges after the beat's edge, and at
+                                                                  most 1 edge after the edge of the port's next
+                                                                  beat
+``DROP_COUNT``           the first beat of a frame with           as ``FRAME_COUNT``
+                         ``length`` below 5
+``LENGTH_ERROR_COUNT``   in a frame with ``length`` 5 or more,    as ``FRAME_COUNT``, from that beat
+                         the beat with a ``tlast`` before beat
+                         ``ceil(length/4)``, or beat
+                         ``ceil(length/4)`` when it has no
+                         ``tlast``
+``GAP_COUNT``            the last beat of a frame with a pause    1 edge after the beat's edge
+``CODEWORD_COUNT``       the ``cwC_eop`` word                     1 edge after the word's edge
+======================== ======================================== =============================================
+
+An accepted beat can wait in the port while its lookahead buffer is full or a
+frame ahead is filled up with zero bytes (section 3.2), so a frame of one beat,
+or a length error from an early ``tlast``, can be counted long after the
+``tlast``.
 
 7.3 Capacity table
 ------------------
@@ -423,7 +471,8 @@ channel, or in all six for channel 7. A table read is ``TABLE_INDEX``, then a
 read of ``TABLE_RDATA_LO``, which ends when the entry has been read, and then,
 if wanted, ``TABLE_RDATA_HI``. The table is not reset. A write to ``TABLE_WDATA_HI`` with
 channel 6, and a read of ``TABLE_RDATA_LO`` with channel 6 or 7, end at once
-with no table access, and the read returns 0.
+with no table access, the read returns 0, and ``TABLE_RDATA_HI`` keeps the
+last entry read.
 
 A channel looks its table up when a frame's first beat enters it, and serves
 the table link only in cycles without a lookup. A frame that enters a channel
@@ -443,18 +492,22 @@ the top and all six channels leave it on the same edge.
 
 ``sN_axis_tready`` goes low as soon as ``rst_n`` is asserted, stays low while
 the core is in reset, and rises one cycle after the core leaves reset, 4 to 24
-cycles after ``rst_n`` rises. ``cwC_valid`` falls at the third ``clk`` edge after ``rst_n`` is
-asserted, since the reset reaches the partitions through the synchronizer and
-the partitions' reset pipeline, and stays low while the core is in reset. A
-word taken in the two cycles before is a whole word of the old traffic. The first beat after a reset can be accepted in the first cycle
-that ``tready`` is high again. A frame cut by the reset is not resumed: its
-remaining beats, if the scheduler still sends them, start a new frame and are
-parsed as one.
+cycles after ``rst_n`` rises. The reset reaches the partitions through the
+synchronizer and the partitions' reset pipeline, so ``cwC_valid`` is low at the
+third ``clk`` edge after ``rst_n`` is asserted, and a word can be taken at the
+first two edges only. ``cwC_valid`` stays low while the core is in reset. A
+word taken at those two edges is a whole word of the old traffic. The first
+beat after a reset can be accepted in the first cycle that ``tready`` is high
+again. A strobe counts from the first cycle in which ``sN_axis_tready`` is high
+again, and one given earlier may be lost. A frame cut by the reset is not
+resumed: its remaining beats, if the scheduler still sends them, start a new
+frame and are parsed as one.
 
 A register access in flight when the core reset begins is held. ``cfg_ack``
 stays low while the core is in reset, and the access is performed after the
 core leaves reset, on the reset registers, again if it had been performed
-before the reset.
+before the reset. It is acknowledged within 7 ``cfg_clk`` cycles after
+``sN_axis_tready`` rises.
 
 8.2 Register reset
 ------------------

@@ -94,8 +94,14 @@ Unit                   Level     Function
 
 Every memory is the kit's ``fakeram_256x64`` behind ``cwr_sram_256x64``. Each
 partition holds five, four codeword buffers and one capacity table, so 30 are
-placed. The kit gives the SRAM a typical timing view only, and every figure
-that rests on it is an estimate and is marked so.
+placed. The kit gives the SRAM one timing view, ``fakeram_256x64.lib`` at TT,
+0.7 V and 25 C, which every corner reads. The partition's constraints and the
+flat timing therefore derate the SRAM's cell delays by 10% (0.90 early, 1.10
+late), twice the 5% of the other cells. Every figure that rests on that view
+is an estimate and is marked so, which applies to the timing of the partition
+and of both levels flat. No path between a partition's ports passes through an
+SRAM, so the partition's timing views, and the top's timing that reads them,
+do not rest on it.
 
 3 Pipeline and latency
 ======================

@@ -44,8 +44,8 @@ Every figure is from the release 1.5 run at commit `7316119` (record 24 in
 | Codeword close without an input stall (review case P1) | at least 0.99 beats per cycle on one channel in every set | 1.0000 in all ten sets (9 to 12, 17 to 20, 25, 64 to 72 bytes and mixed to 1518, one group and four); release 1.2's RTL read 0.7501, 0.8335, 0.8751 and 0.9836 in the one-group sets | bench `backtoback`, whole runs of both levels; record 20 |
 | Latency, acceptance to buffer write | at most 13 cycles | 12 (RTL and final netlists) | `make latency-check`, `make latency-netlist` |
 | Same throughput at depths 16 to 32 | equal | 4.0 at 16, 24 and 32; the design is built at 16 (plan, section 3) | `make latency-check` (CI) |
-| Partition setup at SS, `func` | at least 0 | +27.8 ps | whole sign-off of `cwr_packer` |
-| Partition hold at FF | at least 0 | +6.0 ps | same run |
+| Partition setup at SS, `func` | at least 0 | +27.8 ps (estimate) | whole sign-off of `cwr_packer` |
+| Partition hold at FF | at least 0 | +6.0 ps (estimate) | same run |
 | Partition clock skew | 100 ps | 24.1 ps | same run |
 | Partition static IR drop | 0.5% | 0.37% (2.58 mV) | same run |
 | Partition power | | 39.6 mW | same run |
@@ -63,8 +63,8 @@ Every figure is from the release 1.5 run at commit `7316119` (record 24 in
 | Top clock skew (own registers) | 100 ps | 46.3 ps | same run |
 | Cells of both levels | about 136,000 | the command's `all_levels_cells` counts 160,156 logic cells, 18% over the requirements' estimate; the plan's size is 160,000 synthesized cells (plan, section 6.4), since the allocator and register file at the top and the byte-stream buffer in each partition exceed the estimates of 16,000 and 20,000 | same run |
 | Top DRC, LVS, routing | clean | pass; the flow's router still counts its 842 false notch markers (record 12) | same run |
-| Flat timing, `func` | at least 0 | setup +18.6 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
-| Flat timing, `shift` | at least 0 | setup +79.8 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
+| Flat timing, `func` | at least 0 | setup +18.6 ps at SS, hold +6.3 ps at FF (estimates) | `make flat-timing` |
+| Flat timing, `shift` | at least 0 | setup +79.8 ps at SS, hold +6.3 ps at FF (estimates) | `make flat-timing` |
 | Skew through the hierarchy | 100 ps | 79.9 ps at SS, 64.2 ps at FF | `make hierarchy-clocks` |
 | Insertion through the hierarchy | 600 ps | 547.8 ps at SS, 320.6 ps at FF, at a spare flop in the middle channel | `make hierarchy-clocks` |
 | SLVT share | at most 35% of cells | 1.6% partition, 16.1% top, 5.0% flat | `make vt-share` |
@@ -75,6 +75,10 @@ Every figure is from the release 1.5 run at commit `7316119` (record 24 in
 | Bench time | 40 s | pass at both levels | whole sign-off runs |
 | Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | partition pass; top **fails** on 32 um of a clock branch on M5 to the middle channel's spare flops (record 24) | `make layer-report-cwr_packer layer-report-cwr` |
 | Hand-off SDC read back, both levels and modes | worst setup and hold at SS and FF within 0.1 ps of the final timing, no unconstrained endpoint | under 0.001 ps apart, none (53 of 53 lines) | `make handoff-sdc-check` |
+
+Figures marked as estimates rest on the SRAM's only timing view, at TT,
+0.7 V and 25 C, which the flow reads at every corner with a 10% derate on the
+SRAM (plan, section 2). The top's own timing has no path through an SRAM.
 
 ## Use
 
@@ -140,9 +144,7 @@ tools, their versions and which step each runs are in
 - The bench sees grants only at the ports, so a write that takes effect a few
   cycles late would pass it; only the RTL's assertion checks the edge. The
   specification gives no lookahead depth, so the bench's settling times for
-  the all-disabled case are assumptions, and it does not say whether frames
-  that section 3.2 discards are taken with every channel disabled (design
-  review E6).
+  the all-disabled case are assumptions.
 - Release 1.5's top: the record check failed in the release run, and
   `runs/signoff.csv` is not yet recorded again (the run for it stopped on a
   full disk). The layer report fails on a
@@ -159,7 +161,8 @@ tools, their versions and which step each runs are in
   the offer of a non-last data word), argued equivalent and probed in all
   twelve bench runs. The top's leaves `u_reset_sync.cfg_enable` stuck at 1,
   which only moves the first register acknowledge after a core reset by one
-  cycle, a behaviour that the specification does not fix (record 13), and
+  cycle, within the bound of the interface specification, section 8.1
+  (record 13), and
   survivor 90 (`cwr_packer_buf.sv:83`), whose condition a probe found in no
   cycle of the twelve runs (record 22). No test kills them. Mutant 96
   (`cwr_packer_egress.sv:503`) is now caught, and the `backpressure` run
@@ -169,7 +172,8 @@ tools, their versions and which step each runs are in
   synthesized cells (plan, section 6.4). Every level's own cell limit holds.
 - Flat timing reads the partition's worst setup path (the egress's offer
   registers) 9.2 ps below the partition's own run, +18.6 ps against
-  +27.8 ps. The partition's setup repair keeps 12 ps for it (record 22).
+  +27.8 ps (both estimates). The partition's setup repair keeps 12 ps for it
+  (record 22).
 - In OpenSTA 3.1 the hand-off SDC files of the shift mode time no path from a
   `clk` input port (integration notes, section 2.4).
 
