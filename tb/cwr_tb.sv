@@ -376,8 +376,12 @@ module cwr_tb;
   // Symbol strobe
   // ==========================================================================
 
+  // An automatic strobe follows the last by strobe_period cycles, plus up to
+  // strobe_spread drawn at each strobe
   bit     strobe_auto;
   int     strobe_period;
+  int     strobe_spread;
+  int     strobe_extra;
   bit     strobe_request;
   longint strobe_driven;
   longint last_strobe_seen;
@@ -386,6 +390,8 @@ module cwr_tb;
     sym_strobe = 1'b0;
     strobe_auto = 0;
     strobe_period = 4096;
+    strobe_spread = 0;
+    strobe_extra = 0;
     strobe_request = 0;
     strobe_driven = -100000;
     last_strobe_seen = -100000;
@@ -398,10 +404,11 @@ module cwr_tb;
       last_strobe_seen = cycle;
     end
     sym_strobe <= 1'b0;
-    if (strobe_request || (strobe_auto && rst_n && cycle - strobe_driven >= strobe_period)) begin
+    if (strobe_request || (strobe_auto && rst_n && cycle - strobe_driven >= strobe_period + strobe_extra)) begin
       sym_strobe <= 1'b1;
       strobe_driven = cycle;
       strobe_request = 0;
+      strobe_extra = (strobe_spread > 0) ? $urandom_range(strobe_spread) : 0;
     end
   end
 
@@ -1260,10 +1267,12 @@ module cwr_tb;
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
-    // The command allows twelve runs, so the profile-change sets follow here
+    // The command allows twelve runs, so the profile-change and channel-rate
+    // sets follow here
     strobe_auto = 0;
     run_profile_change();
     enable_window_probe();
+    run_channel_rate();
     finish_run();
   endtask
 
@@ -2154,6 +2163,123 @@ module cwr_tb;
       profile_change_set(case_name, "64_72", ports, '{64, 65, 66, 67, 68, 69, 70, 71, 72});
       profile_change_set(case_name, "mixed", ports, lengths);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short codewords closing behind a long one, channel 0 alone
+  // --------------------------------------------------------------------------
+
+  // Each channel takes one beat per cycle from the crossbar (interface
+  // specification, section 6.2), and the README's table of targets holds one
+  // channel to at least MIN_CHANNEL_RATE in every set. The rate is counted
+  // after a warm-up, once the buffers' reads trail their writes by the steady
+  // lag that the closed codewords must queue behind.
+  localparam int RATE_WARMUP = 2000;
+  localparam int RATE_WINDOW = 10000;
+
+  // Group 0, tgroup 0: profiles 0 and 2 close codewords of 64 bytes, profile 1
+  // of 1784. Capacity never binds: a cost of 16 against a reload of 0xFFFFF
+  // lets a symbol carry 65,535 bytes on each channel.
+  task automatic open_channel_zero();
+    reload_all(20'hFFFFF);
+    rba_all(12'hFFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < 3; p++) cfg_write(ADDR_COST + 16 * c + p, COST_RESET);
+    end
+    table_write(7, table_entry(0, 0, 0), 64'd64);
+    table_write(7, table_entry(0, 1, 0), 64'd1784);
+    table_write(7, table_entry(0, 2, 0), 64'd64);
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h01);
+
+    // Strobes 4,096 to 4,700 cycles apart
+    strobe_period = 4096;
+    strobe_spread = 604;
+    strobe_now();
+    strobe_auto = 1;
+
+    // Codewords of the sets before, closed by the strobe's markers, leave first
+    for (int idle = 0; idle < 64; idle++) begin
+      @(posedge clk);
+      if (!channels_idle()) idle = 0;
+    end
+  endtask
+
+  // A 1,784-byte frame, then 100 to 223 frames of 8 bytes, each a codeword of
+  // one data word on profiles 0 and 2 in turn. The first two runs of short
+  // frames take both ends of the range.
+  function automatic void one_word_frames(int repeats, ref int lengths [$], ref int profiles [$]);
+    bit [31:0] state;
+    int        count;
+    state = 32'd1784;
+    lengths.delete();
+    profiles.delete();
+    for (int r = 0; r < repeats; r++) begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      if (r == 0) count = 223;
+      else if (r == 1) count = 100;
+      else count = 100 + int'(state[31:8] % 124);
+      lengths.push_back(1784);
+      profiles.push_back(1);
+      for (int k = 0; k < count; k++) begin
+        lengths.push_back(8);
+        profiles.push_back((k % 2 == 0) ? 0 : 2);
+      end
+    end
+  endfunction
+
+  // Port 0 cycles through the list with tvalid high and frames back to back
+  task automatic channel_rate_set(string set_name, int lengths [$], int profiles [$]);
+    int     next_frame;
+    int     sent_before [CHANNELS];
+    longint window_start;
+    longint beats_start;
+    longint beats;
+    real    rate;
+
+    for (int c = 0; c < CHANNELS; c++) sent_before[c] = model.codewords_sent[c];
+    next_frame = 0;
+    window_start = 0;
+    beats_start = 0;
+    for (int k = 0; k <= RATE_WARMUP + RATE_WINDOW; k++) begin
+      @(negedge clk);
+      if (k == RATE_WARMUP) begin
+        window_start = cycle;
+        beats_start = beats_accepted[0];
+      end
+      while (k < RATE_WARMUP + RATE_WINDOW && source[0].queue.size() < 2) begin
+        source[0].queue.push_back(source[0].make(next_id, lengths[next_frame], profiles[next_frame], 0));
+        next_frame = (next_frame + 1) % lengths.size();
+      end
+    end
+
+    beats = beats_accepted[0] - beats_start;
+    rate = real'(beats) / real'(cycle - window_start);
+    $display("FIGURE short_after_long_%s_beats_per_cycle %0.4f", set_name, rate);
+    if (rate < MIN_CHANNEL_RATE) begin
+      fail($sformatf("set %s: port 0 took %0d beats in %0d cycles (%0.4f a cycle) on channel 0 alone, expected at least %0.2f, since each channel takes one beat per cycle from the crossbar (interface specification, section 6.2)",
+                     set_name, beats, cycle - window_start, rate, MIN_CHANNEL_RATE));
+    end
+    while (!ports_idle()) @(posedge clk);
+
+    // The figure holds only if every frame took channel 0
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (model.codewords_sent[c] != sent_before[c]) begin
+        fail($sformatf("set %s: %0d codewords left channel %0d, expected channel 0 alone",
+                       set_name, model.codewords_sent[c] - sent_before[c], c));
+      end
+    end
+  endtask
+
+  // 1,517 bytes on 64-byte codewords and 1,500 on one of 1,784 in turn, then
+  // the one-word codewords
+  task automatic run_channel_rate();
+    int lengths [$];
+    int profiles [$];
+
+    open_channel_zero();
+    channel_rate_set("1517_1500", '{1517, 1500}, '{0, 1});
+    one_word_frames(24, lengths, profiles);
+    channel_rate_set("one_word", lengths, profiles);
   endtask
 
 endmodule
