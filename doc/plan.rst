@@ -347,21 +347,39 @@ a queue of ``DESCRIPTOR_DEPTH`` (8) descriptors, whose first two entries feed
 the egress. The four queues share a store of ``SPILL_DEPTH`` (240)
 descriptors with a 2-bit group tag and a head register, one clock gate an
 entry, written one close a cycle. A close goes to the store while its
-group's queue is full or while the group has entries in the store, so each
-group keeps its order. The store's head moves into its group's queue when
-that has room, one entry a cycle, and the store is a single queue in the
-order of the closes. One group can so hold 8 + 240 + 1 = 249 descriptors,
-against the 223 of the lag, up to four of the egress pipeline and three
-that a symbol marker closes in the other groups.
+group's queue is full or while the group has entries in the store, both as
+they stand at the start of the cycle, so each group keeps its order. The
+store's head moves into its group's queue when that has room, one entry a
+cycle, and the store is a single queue in the order of the closes. One
+group can so hold 8 + 240 + 1 = 249 descriptors, against the 223 of the
+lag, up to four of the egress pipeline and three that a symbol marker
+closes in the other groups.
 
 A symbol marker closes every open codeword at once. When it would send the
 closes of two or more groups to the store, it waits, and in each of those
-cycles closes the first of them alone, until one is left. A marker thus
-costs at most three cycles. A beat waits only when its group must use the
-store and the store is full, which the sizing above keeps for traffic
-beyond one beat per cycle.
+cycles closes the first of them alone, until one is left. While the store
+has room, a marker thus costs at most three cycles. A beat waits when its
+group must use the store and the store is full, and, as before, when its
+group's buffer holds 252 words (``BUFFER_MARGIN`` of 4), which is above the
+224 words that an open codeword of 1,784 bytes can span.
 
-Per-group queues of 256 entries would hold the same lag in 33,792 flops.
+The sizing holds for one group taking a channel's input. Several groups on
+one channel share its port, and a short codeword of one data word needs two
+port words for its two beats, so a stream of them keeps the port exactly
+full and a backlog of words never drains. When four groups each close a
+1,784-byte codeword at about the same time and then send such frames, the
+896 words of the long codewords leave first and about 450 short codewords
+close behind them, against the 273 entries of the queues and the store.
+The input then waits for the long codewords, about 300 cycles each time,
+or about 0.90 beats per cycle where the pattern repeats; with three groups
+about 330 wait, and the loss is about 130 cycles. The store also passes
+its entries in close order only, so a group whose queue is full holds back
+the entries of other groups behind its own. Holding 450 descriptors would
+take about 16,500 flip-flops and bring the partition to about 45,000
+cells, past its ceiling of 40,000, and no SRAM is free, so the store is
+sized for one group and these mixes stay below one beat per cycle.
+
+Per-group queues of 256 entries would hold one group's lag in 33,792 flops.
 The shared store needs 8,435 and the queues 1,056, against 2,816 in the
 16-entry queues that it replaces. The store's flip-flops are left out of the
 scan chains (section 5).
@@ -444,6 +462,12 @@ from their pins.
 
 The flow replaces every functional flip-flop by its scan equivalent after the
 floorplan and stitches chains by location after a first global placement.
+The entries of each partition's shared descriptor store (section 3.6), 8,400
+flip-flops behind 240 clock gates, are the exception. They form a register
+file that is written and read only through its ports, so they stay plain,
+as the SRAMs stay outside the chains. Its clock gates, head register,
+pointers and counts are in the chains, and only the functional tests reach
+the entries.
 Each chain holds at most 250 flip-flops of one clock domain and never ends on
 a synchronizer's first stage. Clock gates are ``ICGx1`` behind
 ``cwr_clock_gate``, with the test enable on ``scan_en``. Each partition
