@@ -704,12 +704,17 @@ signoff-inputs-cwr:
 # ------------------------------------------------------------------------------
 # Own simulation checks
 # ------------------------------------------------------------------------------
-.PHONY: latency-check reset-x-check check-cases
+.PHONY: latency-check reset-x-check reset-split-check check-cases
 latency-check:
 	scripts/latency.sh --out $(abspath $(BUILD))/checks/latency
 
 reset-x-check:
 	scripts/reset_x.sh
+
+# A core reset at an acknowledge edge, with the register port's flip-flops
+# taking the edge apart in every combination, must still end the access.
+reset-split-check:
+	scripts/reset_split.sh
 
 check-cases:
 	scripts/cases.sh
@@ -725,7 +730,7 @@ CI_SLOW_STEPS     := signoff-inputs-cwr
 CI_COVERAGE_STEPS := coverage-cwr_packer coverage-cwr
 CI_FAST_STEPS     := signoff-inputs-cwr_packer place-cwr_packer equivalence-cwr_packer \
                      early-cwr_packer early-cwr check-floorplan check-floorplan-case layer-report-case \
-                     latency-check reset-x-check check-cases
+                     latency-check reset-x-check reset-split-check check-cases
 
 .PHONY: ci
 ci:

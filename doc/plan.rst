@@ -344,9 +344,20 @@ its reset delayed by the same stages.
 A raw reset clears only the two stages of a synchronizer, which are listed
 below. The stretch counter, the reset pipeline and the port enables have no
 asynchronous clear. They are cleared synchronously while the last stage of
-their synchronizer is low. That stage falls at the assertion, and it gates the
-port enables, the partitions' resets and the top's second pipeline stage, so
-that these act before the next clock edge, as an asynchronous clear did.
+their synchronizer is low. That stage falls at the assertion, and it gates
+``sN_axis_tready``, ``cfg_ack``, the partitions' resets and the top's second
+pipeline stage, so that these act before the next clock edge, as an
+asynchronous clear did.
+
+A fall that reaches the D inputs of several flip-flops through logic can be
+taken at one edge by some of them and not by others. This is safe only where
+the same reset clears all of them at a later edge. The core reset clears the
+reset pipeline, each partition's reset register and the ingress registers
+behind ``tready`` by the third edge after the assertion, and the register
+reset clears the register port at the edge after ``cfg_sync2`` falls. The core
+reset does not clear the register port, so the port's state machine takes its
+enable from ``cfg_enable`` alone, one register of ``cfg_clk``, and the last
+stages gate only its ``cfg_ack`` output.
 
 ============================================= =========== ============= =====================================
 Synchronizer                                  Clock       Cleared by    Feeds
@@ -372,7 +383,9 @@ Reset         Effect
 ``rst_n``     The core registers, counters, FIFOs and buffers return to their
               reset state and traffic in flight is lost. The register port
               stays up, holds an access in flight and performs it after the
-              core leaves reset.
+              core leaves reset. Its state machine sees the reset one
+              ``cfg_clk`` edge late through ``cfg_enable``, so an acknowledge
+              due at that edge is dropped and the access is made again.
 ``cfg_rst_n`` The register port returns to idle and an access in flight is
               abandoned. The core and its traffic go on, and the core's side of
               the handshake returns to idle when it sees the request fall.

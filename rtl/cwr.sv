@@ -106,6 +106,7 @@ module cwr
   logic                core_check_enable;
   logic                cfg_logic_rst_n;
   logic                cfg_port_enable;
+  logic                cfg_ack_enable;
 
   cwr_reset_sync u_reset_sync (
     .clk               (clk),
@@ -118,7 +119,8 @@ module cwr
     .core_port_enable  (core_port_enable),
     .core_check_enable (core_check_enable),
     .cfg_logic_rst_n   (cfg_logic_rst_n),
-    .cfg_port_enable   (cfg_port_enable)
+    .cfg_port_enable   (cfg_port_enable),
+    .cfg_ack_enable    (cfg_ack_enable)
   );
 
   // ==========================================================================
@@ -358,6 +360,7 @@ module cwr
     .rst_n             (cfg_logic_rst_n),
     .scan_en           (scan_en),
     .port_enable       (cfg_port_enable),
+    .ack_enable        (cfg_ack_enable),
     .cfg_req           (cfg_req),
     .cfg_we            (cfg_we),
     .cfg_addr          (cfg_addr),

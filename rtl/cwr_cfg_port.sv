@@ -9,6 +9,7 @@ module cwr_cfg_port
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      port_enable,
+  input  logic                      ack_enable,
 
   // Register port
   input  logic                      cfg_req,
@@ -53,6 +54,10 @@ module cwr_cfg_port
   // The command is held in its own registers one cycle before the request
   // level rises and until the acknowledge returns, so the core domain samples
   // it stable. A new request waits for the last acknowledge to fall.
+  //
+  // port_enable must come from a register of cfg_clk. A raw reset's fall
+  // reaching these flip-flops through logic could leave WAIT_ACK with the
+  // request already low, which no acknowledge ever ends.
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -109,6 +114,7 @@ module cwr_cfg_port
     end
   end
 
-  assign cfg_ack = ack_pulse & port_enable;
+  // Forced low at once by either raw reset
+  assign cfg_ack = ack_pulse & ack_enable;
 
 endmodule

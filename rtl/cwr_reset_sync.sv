@@ -16,7 +16,8 @@ module cwr_reset_sync
   output logic                core_port_enable,
   output logic                core_check_enable,
   output logic                cfg_logic_rst_n,
-  output logic                cfg_port_enable
+  output logic                cfg_port_enable,
+  output logic                cfg_ack_enable
 );
 
   // Release count after the synchronizer; with the pipeline behind it the
@@ -124,13 +125,18 @@ module cwr_reset_sync
     end
   end
 
-  // The acknowledge opens once both domains are out of reset, and closes at
-  // once on either raw reset through the last stages of its synchronizers.
+  // The register port opens once both domains are out of reset. Its state
+  // takes the enable from this register alone, so that all of its flip-flops
+  // see one sample of a fall of either last stage.
   always_ff @(posedge cfg_clk) begin
     cfg_enable <= cfg_sync2 & core_enable_in_cfg;
   end
 
   assign cfg_logic_rst_n = test_mode ? cfg_rst_n : cfg_sync2;
-  assign cfg_port_enable = cfg_enable & cfg_sync2 & core_enable_in_cfg;
+  assign cfg_port_enable = cfg_enable;
+
+  // The acknowledge also closes at once on either raw reset, through the last
+  // stages of its synchronizers.
+  assign cfg_ack_enable = cfg_enable & cfg_sync2 & core_enable_in_cfg;
 
 endmodule
