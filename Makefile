@@ -635,8 +635,11 @@ latency-netlist-case: $(BUILD)/cwr/final/cwr.v $(BUILD)/cwr_packer/final/cwr_pac
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff-cwr_packer signoff-cwr signoff
+# SIGNOFF_ARGS passes --record or --release to both levels' runs.
+SIGNOFF_ARGS ?=
+
 signoff-cwr_packer: final-cwr_packer views-cwr_packer
-	signoff run signoff/cwr_packer.toml --out $(BUILD)/signoff/cwr_packer -j $(SIGNOFF_CORES)
+	signoff run signoff/cwr_packer.toml --out $(BUILD)/signoff/cwr_packer -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # The top's power sources are the bumps of its current outline, written by the
 # grid stage and copied into its configuration, which is then committed.
@@ -645,7 +648,7 @@ power-sources: $(TOP_POWER_STAGE) scripts/power_sources.py
 	python3 scripts/power_sources.py $(TOP_POWER_REPORTS)/power_sources.toml signoff/cwr.toml
 
 signoff-cwr: final-cwr power-sources
-	signoff run signoff/cwr.toml --out $(BUILD)/signoff/cwr -j $(SIGNOFF_CORES)
+	signoff run signoff/cwr.toml --out $(BUILD)/signoff/cwr -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # The partition is built first. Its sign-off run then goes beside the top's
 # build and sign-off, which need only its layout and views. Every step goes on
