@@ -251,7 +251,10 @@ the reader took the RTL, and traced the patched netlist of the working run
 (run record 25) with a script. Nothing was simulated for this reading. The
 write edge against a grant, the core and register resets, an access in
 flight at a reset, the register map, and the spare types against those
-placed were found consistent. The cases below were found.
+placed were found consistent. The cases below were found. The top is now
+built from its RTL, with ``CHANNEL_ENABLE`` synthesized with the rest, so
+E1 to E3 concern only the metal-only change that stays in the tree (README,
+Releases).
 
 ==== ======== ============================================ ============================================== ===========================================
 Id   Severity Failing case                                 Fix or reason for none                         Covered by
@@ -285,3 +288,48 @@ E6   low      With all six bits at 0, the text does not    Closed. Section 4.1 n
                                                            port's lookahead buffer. The parser discards
                                                            it without a grant.
 ==== ======== ============================================ ============================================== ===========================================
+
+9 Shared descriptor store
+=========================
+
+Plan section 3.6, with sections 3.1 and 5, was read against the
+requirements by a reader who had no part in the change and got only the
+requirements and the plan. The reader worked the cases through by hand and
+estimated areas from the kit's Liberty. One group taking a channel (223
+waiting descriptors, 249 places), two groups with long and then short
+codewords (about 217 against 257), the 12-byte case of section 3.5, markers
+while the store has room, back-pressure from the encoder in the descriptor
+path, and the absence of a deadlock were found to hold. The cases below
+were found.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix or reason for none                         Covered by
+==== ======== ============================================ ============================================== ===========================================
+S1   high     Three or four groups on one channel each     None. Holding about 450 descriptors takes      PROBE_S1
+              close a 1,784-byte codeword at about the     about 16,500 flip-flops and about 45,000
+              same time, then send 8-byte frames that      cells, past the partition's ceiling of
+              each close a codeword. The port is full      40,000, and no SRAM is free. Plan section 3.6
+              with the short codewords, so about 450       states the limit.
+              wait against 273 places, and the input
+              stalls about 300 cycles each time.
+S2   medium   The store passes entries in close order, so  None, for the same cell ceiling (a linked      PROBE_S2
+              a group whose queue is full holds back       list costs about 1,900 flip-flops). Plan
+              another group's entries, whose queue may     section 3.6 states it. With two groups the
+              then run empty while the port has room.      descriptors still fit.
+S3   medium   The plan gave no stall for a full buffer,    The RTL stops a beat when its group's buffer   ``backpressure`` run (every group fills its
+              so a group under encoder back-pressure       holds 252 words, above the 224 that an open    buffers with no encoder ready)
+              would seem to overwrite its bytes.           1,784-byte codeword spans. Plan section 3.6
+                                                           now says so.
+S4   medium   The outlines were not derived again for the  Derived: 53 x 69 units for the partition and   floorplan log; ``make check-floorplan``
+              new flops.                                   the L of plan section 6.2; the die area goals
+                                                           are pending.
+S5   medium   Section 5 still said that every flop is      Section 5 now states that the store's 8,400    none: only the functional tests reach the
+              scanned; the store's entries are not in a    entries stay plain, as a register file.        entries
+              chain and no other test covers them.
+S6   low      Whether a close judges "has entries in the   Plan section 3.6 now says both conditions      the RTL's ``spill_single`` and queue
+              store" before or after a move in the same    stand as at the start of the cycle.            overflow assertions in every bench run
+              cycle.
+S7   low      "A marker costs at most three cycles" holds  Plan section 3.6 now says "while the store     none
+              only while the store has room.               has room".
+==== ======== ============================================ ============================================== ===========================================
+
