@@ -305,31 +305,31 @@ were found.
 ==== ======== ============================================ ============================================== ===========================================
 Id   Severity Failing case                                 Fix or reason for none                         Covered by
 ==== ======== ============================================ ============================================== ===========================================
-S1   high     Three or four groups on one channel each     None. Holding about 450 descriptors takes      PROBE_S1
-              close a 1,784-byte codeword at about the     about 16,500 flip-flops and about 45,000
-              same time, then send 8-byte frames that      cells, past the partition's ceiling of
-              each close a codeword. The port is full      40,000, and no SRAM is free. Plan section 3.6
+D1   high     Three or four groups on one channel each     None. Holding about 450 descriptors takes      probe sets of the ``backtoback`` run,
+              close a 1,784-byte codeword at about the     about 16,500 flip-flops and about 45,000       outside CI (run record 26): 0.93 to 0.94
+              same time, then send 8-byte frames that      cells, past the partition's ceiling of         beats per cycle with four groups, 0.95 to
+              each close a codeword. The port is full      40,000, and no SRAM is free. Plan section 3.6  0.97 with three, 0.9998 with two
               with the short codewords, so about 450       states the limit.
               wait against 273 places, and the input
               stalls about 300 cycles each time.
-S2   medium   The store passes entries in close order, so  None, for the same cell ceiling (a linked      PROBE_S2
+D2   medium   The store passes entries in close order, so  None, for the same cell ceiling (a linked      the same probe: 0.9998 with two groups
               a group whose queue is full holds back       list costs about 1,900 flip-flops). Plan
               another group's entries, whose queue may     section 3.6 states it. With two groups the
               then run empty while the port has room.      descriptors still fit.
-S3   medium   The plan gave no stall for a full buffer,    The RTL stops a beat when its group's buffer   ``backpressure`` run (every group fills its
+D3   medium   The plan gave no stall for a full buffer,    The RTL stops a beat when its group's buffer   ``backpressure`` run (every group fills its
               so a group under encoder back-pressure       holds 252 words, above the 224 that an open    buffers with no encoder ready)
               would seem to overwrite its bytes.           1,784-byte codeword spans. Plan section 3.6
                                                            now says so.
-S4   medium   The outlines were not derived again for the  Derived: 53 x 69 units for the partition and   floorplan log; ``make check-floorplan``
+D4   medium   The outlines were not derived again for the  Derived: 53 x 69 units for the partition and   floorplan log; ``make check-floorplan``
               new flops.                                   the L of plan section 6.2; the die area goals
                                                            are pending.
-S5   medium   Section 5 still said that every flop is      Section 5 now states that the store's 8,400    none: only the functional tests reach the
+D5   medium   Section 5 still said that every flop is      Section 5 now states that the store's 8,400    none: only the functional tests reach the
               scanned; the store's entries are not in a    entries stay plain, as a register file.        entries
               chain and no other test covers them.
-S6   low      Whether a close judges "has entries in the   Plan section 3.6 now says both conditions      the RTL's ``spill_single`` and queue
+D6   low      Whether a close judges "has entries in the   Plan section 3.6 now says both conditions      the RTL's ``spill_single`` and queue
               store" before or after a move in the same    stand as at the start of the cycle.            overflow assertions in every bench run
               cycle.
-S7   low      "A marker costs at most three cycles" holds  Plan section 3.6 now says "while the store     none
+D7   low      "A marker costs at most three cycles" holds  Plan section 3.6 now says "while the store     none
               only while the store has room.               has room".
 ==== ======== ============================================ ============================================== ===========================================
 

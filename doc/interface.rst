@@ -352,6 +352,15 @@ high and enough capacity, the block accepts four beats per cycle. A channel
 sends up to one word per cycle. ``cwC_ready`` low stops the channel, which
 then stops taking beats once its ingress FIFO is full.
 
+A channel holds up to 273 closed codewords that wait to leave, of which one
+service group alone can hold 249. This covers every mix of codeword sizes
+from one group, and from two groups on one channel. When three or four
+groups on one channel each close a long codeword at about the same time and
+then send frames of 5 to 8 bytes that each close a codeword, more codewords
+wait than the channel holds, and its input pauses until the long codewords
+have left: with codewords of 1,784 and 64 bytes the channel then takes
+about 0.95 beats per cycle with three groups and 0.93 with four.
+
 6.3 Fetch offset
 ----------------
 

@@ -370,9 +370,10 @@ full and a backlog of words never drains. When four groups each close a
 1,784-byte codeword at about the same time and then send such frames, the
 896 words of the long codewords leave first and about 450 short codewords
 close behind them, against the 273 entries of the queues and the store.
-The input then waits for the long codewords, about 300 cycles each time,
-or about 0.90 beats per cycle where the pattern repeats; with three groups
-about 330 wait, and the loss is about 130 cycles. The store also passes
+The input then waits for the long codewords, up to about 320 cycles at a
+time. A probe of the bench (run record 26) measured 0.93 to 0.94 beats per
+cycle on the channel for four groups sending this pattern, 0.95 to 0.97
+for three and 0.9998 for two. The store also passes
 its entries in close order only, so a group whose queue is full holds back
 the entries of other groups behind its own. Holding 450 descriptors would
 take about 16,500 flip-flops and bring the partition to about 45,000
