@@ -15,9 +15,10 @@ M8 and M9. One track in four on M6 and M7 is left free over the whole block
 for chip routing. The encoder and modulator cluster sits in the notch at the
 block's north-west corner.
 
-The outlines and pin positions (sections 2.1 and 5) are those of release
-1.4. Other figures name the run that gave them, and most come from the
-layouts of commit ``40df82a`` (partition) and ``91319ca`` (top). Each table
+The outlines, pin positions, scan chains and bumps (sections 2.1, 5, 6 and
+8) are those of run record 26. Other figures name the run that gave them,
+and most come from the layouts of commit ``40df82a`` (partition) and
+``91319ca`` (top). Each table
 keeps its figures in one column so that it can be brought up to date from
 new runs.
 
@@ -52,12 +53,12 @@ File                           Content
 2.1 Reading the LEF
 -------------------
 
-The top's ``SIZE`` is its bounding box, 610.560 x 258.048 um. The block
+The top's ``SIZE`` is its bounding box, 594.432 x 364.032 um. The block
 itself is the L that the obstructions describe, and the notch (x 0 to
-322.560 um, y 135.936 to 258.048 um) belongs to the encoder and modulator
+297.216 um, y 182.016 to 364.032 um) belongs to the encoder and modulator
 cluster. The kit's technology LEF defines no OVERLAP layer, so the outline is
-given by the OBS rectangles on every layer, the long arm (0, 0 to 610.560,
-135.936) and the short arm (322.560, 135.936 to 610.560, 258.048). The same
+given by the OBS rectangles on every layer, the long arm (0, 0 to 594.432,
+182.016) and the short arm (297.216, 182.016 to 594.432, 364.032). The same
 two rectangles stand in comment lines above the ``MACRO`` statement. Placement
 and overlap checks must take the L from them, not the rectangle from
 ``SIZE``. On M6 and M7 the obstructions leave out a band of 0.096 um around
@@ -65,8 +66,8 @@ each reserved track, which fits one wire of minimum width with its spacing.
 The codeword pins and ``sym_strobe`` lie on the notch's edges and are reached
 from inside the notch.
 
-The partition's LEF is a rectangle of 122.112 x 112.896 um with its supply
-pins on M6.
+The partition's LEF is a rectangle of 122.112 x 158.976 um with its supply
+pins on M6, 68 of each net.
 
 2.2 Timing models
 -----------------
@@ -315,22 +316,22 @@ Index   Pin
 
 Each channel's group is centred on its third of the edge, between the core
 margins of 1.08 um, and starts on a track. The positions in the current
-outline (610.560 x 258.048 um, notch 322.560 x 122.112 um) are listed below.
-They are pin centres, along y = 135.936 um on the south edge and x =
-322.560 um on the east edge. Each group of 70 pins spans 13.248 um, within
-its third of 106.800 um on the south edge and of 39.984 um on the east edge. Pin *i* of a channel stands 0.192 *i* um past the
-channel's first pin.
+outline (594.432 x 364.032 um, notch 297.216 x 182.016 um) are listed below.
+They are pin centres, along y = 182.016 um on the south edge and x =
+297.216 um on the east edge. Each group of 70 pins spans 13.248 um, within
+its third of 98.352 um on the south edge and of 59.952 um on the east edge.
+Pin *i* of a channel stands 0.192 *i* um past the channel's first pin.
 
 ======== ===== ===== ================ ================
 Channel  Edge  Layer First pin (um)   Last pin (um)
 ======== ===== ===== ================ ================
-0        south M5    x 47.772         x 61.020
-1        south M5    x 154.572        x 167.820
-2        south M5    x 261.372        x 274.620
-strobe   south M5    x 320.556
-3        east  M4    y 150.300        y 163.548
-4        east  M4    y 190.284        y 203.532
-5        east  M4    y 230.268        y 243.516
+0        south M5    x 43.548         x 56.796
+1        south M5    x 141.900        x 155.148
+2        south M5    x 240.252        x 253.500
+strobe   south M5    x 295.212
+3        east  M4    y 206.364        y 219.612
+4        east  M4    y 266.316        y 279.564
+5        east  M4    y 326.268        y 339.516
 ======== ===== ===== ================ ================
 
 5.2 Other ports
@@ -346,12 +347,12 @@ to 191; the west ones are the top's own chains, those of ``u_packer0`` and
 =================== ===== ================================= ===== =====================
 Ports               Pins  Edge                              Layer Range (um)
 =================== ===== ================================= ===== =====================
-Scheduler           208   west, long arm                    M4    y 0 to 133.936
-Register            81    south, below the top logic        M5    x 0 to 71.424
-Test, west          162   south                             M5    x 71.424 to 314.560
-Test, east          224   south, below ``u_packer2`` to     M5    x 330.560 to 608.560
+Scheduler           208   west, long arm                    M4    y 0 to 180.016
+Register            81    south, below the top logic        M5    x 0 to 46.080
+Test, west          162   south                             M5    x 46.080 to 289.216
+Test, east          224   south, below ``u_packer2`` to     M5    x 305.216 to 592.432
                           ``u_packer5``
-``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 318.560 to 326.560
+``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 293.216 to 301.216
 =================== ===== ================================= ===== =====================
 
 6 Scan
@@ -367,16 +368,17 @@ lockup latch. The chains are listed below.
 ========================= ======== =========== ================================
 Chains                    Count    Flops       Run
 ========================= ======== =========== ================================
-Top, ``clk``              23       226 each    ``make handoff``, top layout
-                                               ``91319ca``
+Top, ``clk``              23       228, the    run record 26, top placement
+                                   last 224
 Top, ``cfg_clk``          1        81          same
-Partition, per instance   28       230, the    ``make handoff``, partition
-                                   last 211    layout ``40df82a``
+Partition, per instance   28       199, the    run record 26, partition
+                                   last 189    placement
 ========================= ======== =========== ================================
 
 The limit is 250 flops a chain. The 25 flops of the top's synchronizers are
-not scanned. Every scan flop has an inverted output only, so the value turns
-over at each flop. The chain order files give, for every flop, the polarity of
+not scanned, and neither are the 8,400 entry flops of each partition's
+descriptor store, which the functional tests alone reach. Every scan flop has
+an inverted output only, so the value turns over at each flop. The chain order files give, for every flop, the polarity of
 the shifted value at its scan input against the chain's ``scan_in``, and the
 polarity at ``scan_out``. Through a partition the top's file names the
 partition's chain, whose polarity is in the partition's file.
@@ -441,13 +443,15 @@ Only centres inside the L carry a bump. Every bump has a 16 um pad, which
 lands on the three M9 straps of its rail beneath it (at its centre and
 5.714 um to either side) and feeds each at five points, level with its
 centre and 3.2 and 6.4 um to either side along the strap. The other rail's
-two straps under the pad carry no via to it.
+two straps under the pad carry no via to it. The ``VSS`` bumps of the east
+column, at x = 591.08 um, land on two straps, and their pads reach 4.65 um
+past the block's east edge.
 
 ====== ========================== =====
 Rail   Bump centres (um)          Bumps
 ====== ========================== =====
-VDD    (11.08 + 40i, 11.08 + 40j)    66
-VSS    (31.08 + 40i, 31.08 + 40j)    66
+VDD    (11.08 + 40i, 11.08 + 40j)   103
+VSS    (31.08 + 40i, 31.08 + 40j)   100
 ====== ========================== =====
 
 The drops of the two levels add, so the static drop of 2% on each rail is
@@ -457,15 +461,15 @@ listed below.
 ========== ====== ============== ============== ===================================
 Level      Limit  VDD            VSS            Run
 ========== ====== ============== ============== ===================================
-Partition  0.5%   0.37% (2.6 mV) 0.36% (2.5 mV) partition sign-off, layout
-                                                ``40df82a``
+Partition  0.5%   0.38% (2.7 mV) 0.39% (2.7 mV) run record 26, partition
+                                                sign-off
 Top        1.5%   1.46% (10.2    1.38% (9.6     release 1.2, top sign-off, layout
                   mV)            mV)            ``7252ab0``
 Both       2%     0.63% (4.38    0.56% (3.95    release 1.2, ``make ir-flat``
 levels            mV)            mV)
 ========== ====== ============== ============== ===================================
 
-The partition's figure is taken from its 45 M6 supply pins of each net. The
+The partition's figure is taken from its 68 M6 supply pins of each net. The
 sign-off command enters each partition's current into the top grid at the
 middle of each supply pin, so the top's grid has a second wide strap of each
 rail in the three periods around each pin middle, and each bump's pad feeds

@@ -492,8 +492,10 @@ scan flip-flops, so that its 24 chains held 268 each and the floorplan check
 failed them; the partition now has 28 chains, the top keeps 24 of at most
 221, and the top has 192 scan inputs and outputs. The byte-stream buffer of
 section 3.1 brought the partition to 6,904 flip-flops, at most 247 a chain,
-and the ingress depth of 16 takes it to 6,514, at most 233 a chain. The top
-has 5,279 scan flip-flops, at most 226 a chain.
+and the ingress depth of 16 took it to 6,514, at most 233 a chain. With the
+store's entries left out, the partition now has 5,538 scan flip-flops and the
+top 5,285 (run record 26). Section 6.5 gives the chain lengths with the spare
+flip-flops.
 
 6 Floorplan
 ===========
@@ -837,18 +839,19 @@ shapes on reserved tracks, and the last two must be zero.
 -------------------------------
 
 The top level was planned at 16,000 cells of its own and each partition at
-20,000. The current synthesis gives 29,132 standard cells at the top and
-21,773 in each partition (section 6.1), so the block holds 159,770
+20,000. The current synthesis gives 29,210 standard cells at the top and
+35,536 in each partition (section 6.1), so the block holds 242,426
 synthesized cells, against the requirements' estimate of about 136,000. The
-plan therefore takes the top at 29,000 synthesized cells and about 45,000
-placed, each partition at 21,800 and about 25,500 placed, and the block at
-160,000 synthesized cells in all. The top is larger than estimated because
-of its allocator and register file (below), and the partition because of the
-byte-stream buffer of section 3.1, which the ingress depth of 16 offsets in
-part. The floorplans follow, since sections 6.1 and 6.2 size both outlines
-from the synthesized netlists themselves. The sign-off ceiling of 32,000 synthesized cells,
-twice the old plan, is kept, and the netlist of release 1.1 (30,275 cells)
-lies 5.4% under it.
+layout of run record 26 places 44,416 cells at the top and 41,443 in the
+partition. The plan therefore takes the top at 29,200 synthesized cells and
+about 44,400 placed, each partition at 35,500 and about 41,400 placed, and
+the block at 242,500 synthesized cells in all. The top is larger than
+estimated because of its allocator and register file (below), and the
+partition because of the byte-stream buffer of section 3.1 and the shared
+descriptor store of section 3.6. The floorplans follow, since sections 6.1
+and 6.2 size both outlines from the synthesized netlists themselves. The
+sign-off ceiling of 32,000 synthesized cells at the top, twice the old plan,
+is kept, and the current netlist lies 8.7% under it.
 
 The synthesized netlist is flat but for the six read-data merge stages, and
 only its registers keep the names of their units. The count by unit below therefore comes from a second synthesis
@@ -953,23 +956,24 @@ ten cells from the row nearest its point, is held through the incremental
 placement, and is legalized with the other cells. A cluster inside a placement
 region joins that region's group.
 
-The count is about 1% of each level's logic cell area. In the partition, 12
-clusters (40.2 um2, 348 cells) come to 1.0% of its 4,061 um2 of cells after
-the scan swap. They stand on a grid of four columns and three rows over the
+The count was set at about 1% of each level's logic cell area. In the
+partition, 12 clusters (40.2 um2, 348 cells) come to 0.6% of its 6,883.1 um2
+of cells after the scan swap, since the shared descriptor store brought no
+more clusters. They stand on a grid of four columns and three rows over the
 logic below the SRAM row, four of them in the ingress FIFO region. They count
-in the sizing sum of section 6.1, which is 4,672.7 um2 with them, and 49
-units then give 53.6% and still lie nearest the target, so the outline stays
-at 53 x 49 units. The chains hold 6,538 flops, at most 234 a chain.
+in the sizing sum of section 6.1. The chains hold 5,562 flops, 199 in each
+of the first 27 chains and 189 in the last (run record 26).
 
-At the top, 18 clusters (60.4 um2, 522 cells) come to 1.2% of its 4,976.8
+At the top, 18 clusters (60.4 um2, 522 cells) come to 1.2% of its 4,955.8
 um2 of padded cells. Twelve stand on a grid of three columns and four rows
 over the top logic west of the partitions, where the register file, the
 allocator and the crossbar's control lie. Six stand in the channel below each
 partition's crossbar pins, at the mean position of its ``xb_*`` pins and
 halfway across the channel, for a change on the crossbar's launch side. They
-count in the top logic width of section 6.2, 5,037.2 um2, which still needs
-27 units, so the box is unchanged. The top's own chains hold 5,315 flops, at
-most 228 a chain.
+count in the top logic width of section 6.2, 5,016.2 um2, which needs 20
+units. The top's own chains hold 5,321 flops. The 23 chains of ``clk`` hold
+228 each but the last, which holds 224, and the chain of ``cfg_clk`` holds 81
+(run record 26).
 
 6.6 Metal-only change of the top
 --------------------------------
@@ -1052,7 +1056,7 @@ M6     0.032      2.304      one horizontal ``VDD`` and one ``VSS`` strap in
 
 The SRAMs' M4 supply pins meet the grid only where the M5 straps cross them.
 The partition's M5 pitch is therefore half the top's, to hold the drop at the
-codeword buffers within the partition's share. The current outline has 49 M6
+codeword buffers within the partition's share. The current outline has 68 M6
 straps of each net.
 
 7.2 Top level
@@ -1122,10 +1126,12 @@ VIA89   0.4              5 x 3                 M8 with M9
 The top logic and channels draw 3 mA, so their M7 straps take 2 of the 27
 free tracks in each 2.304 um, as the first grid did. Over a partition the
 straps take 4, 8 in the three periods around each pin middle, and 12 in the
-middle period, and every reserved track stays usable. Global routing of the current netlist left no overflow with this
-grid. The current outline has 318 wide M7 straps of each net, 24 entry and
-middle straps of each net, 577 one-track M7 straps of each net, 56 ``VDD``
-and 55 ``VSS`` M8 straps, and 104 ``VDD`` and 105 ``VSS`` M9 straps.
+middle period, and every reserved track stays usable. Global routing of the
+current netlist left no overflow with this grid (run record 26). The current
+outline has 630 ``VDD`` and 624 ``VSS`` M7 landing straps over the
+partitions, 48 entry and middle straps of each net, 575 M7 straps of each
+net in the top logic and channels, 79 ``VDD`` and 78 ``VSS`` M8 straps, and
+103 ``VDD`` and 104 ``VSS`` M9 straps.
 
 7.3 Bumps
 ---------
@@ -1138,25 +1144,26 @@ outline from the grid stage's log.
 ====== ========================== =====
 Rail   Bump centres (um)          Bumps
 ====== ========================== =====
-VDD    (11.08 + 40i, 11.08 + 40j)    81
-VSS    (31.08 + 40i, 31.08 + 40j)    66
+VDD    (11.08 + 40i, 11.08 + 40j)   103
+VSS    (31.08 + 40i, 31.08 + 40j)   100
 ====== ========================== =====
 
-Both rails have 15 columns. The long arm is 135.936 um tall, so ``VDD`` has
-four rows there (up to y = 131.08 um) where ``VSS`` has three, and both rails
-have three rows of seven bumps in the short arm. Two rows of pads reach past
-the L: those of the long arm's top ``VDD`` row reach 3.14 um into the notch,
-and those of the short arm's top ``VDD`` row, at y = 251.08 um, 1.03 um past
-the north edge. Their source points, at most 6.4 um from the centre, lie
-inside the L.
+Both rails have 15 columns. The long arm is 182.016 um tall, so ``VDD`` has
+five rows there (up to y = 171.08 um) where ``VSS`` has four. In the short
+arm ``VDD`` has four rows of seven bumps and ``VSS`` five rows of eight. One
+column of pads reaches past the L: the ``VSS`` pads at x = 591.08 um reach
+4.65 um past the east edge. Their source points lie on the straps inside the
+L.
 
 A bump has a 16 um pad, which lands on every M9 strap of its rail whose width
 lies within the pad. These are the strap under its centre and the two 5.714 um
 to either side, and the other rail's two straps between them pass under the
 pad without a via. The pad feeds each of its three straps at five source
-points, level with its centre and 3.2 and 6.4 um to either side.
-The grid stage writes the points of both rails with each layout, and they are
-copied into the top's sign-off configuration as its power sources.
+points, level with its centre and 3.2 and 6.4 um to either side. The nine
+``VSS`` bumps of the east column land on two straps, because the third would
+lie past the core. The grid stage writes the points of both rails with each
+layout, 1,545 for ``VDD`` and 1,455 for ``VSS`` on the current outline, and
+they are copied into the top's sign-off configuration as its power sources.
 
 7.4 Static IR drop
 ------------------
@@ -1176,10 +1183,10 @@ Block      2.0%  the bumps to every cell and SRAM, on each rail
 The top's share is 10.5 mV at 0.7 V. In release 1.4 the block draws
 243.8 mW, or 348 mA on each rail, of which each partition takes 39.6 mW
 (56.5 mA) by its own sign-off run and the top's cells 6.4 mW (9.1 mA). The
-81 ``VDD`` bumps then carry 4.3 mA each and the 66 ``VSS`` bumps 5.3 mA. The
-grid was first sized for the figures of release 1.1, a block of 232 mW with
-partitions of 37.6 mW, on the first outline (53 x 46 units, 45 pins of each
-rail), and the estimates below are of that outline.
+81 ``VDD`` bumps of its outline then carry 4.3 mA each and its 66 ``VSS``
+bumps 5.3 mA. The grid was first sized for the figures of release 1.1, a
+block of 232 mW with partitions of 37.6 mW, on the first outline (53 x 46
+units, 45 pins of each rail), and the estimates below are of that outline.
 The sheet figures below use 0.38 ohm a square on M6, 0.40 on M7 to M9, and
 8.2, 8.2 and 6.3 ohm a cut on V6, V7 and V8.
 
@@ -1311,8 +1318,8 @@ Both changes stay inside the layers' rules and the reserve:
   past its rows either way, and no M7 run from a pin to an M8 strap of its
   rail exceeds one row.
 
-7.7 Strap pairs on the current outline
---------------------------------------
+7.7 Strap pairs on the outline of release 1.4
+---------------------------------------------
 
 The one-track strap pairs of section 7.2 keep the cuts of the wide straps,
 two on every pin at each landing, entry and middle group, and narrow the M7
@@ -1334,8 +1341,9 @@ Sign-off analysis                      8.10 mV       9.05 mV
 ====================================== ============= =============
 
 Release 1.3, with wide straps on the 53 x 46 unit outline, gave 1.17% and
-1.31% in the sign-off analysis. The partition's own drop on the 53 x 49 unit
-outline is 2.90 mV (0.41%) against its 0.5%.
+1.31% in the sign-off analysis. The partition's own drop on its current
+53 x 69 unit outline is 2.68 mV (0.38%) on ``VDD`` and 2.70 mV (0.39%) on
+``VSS`` against its 0.5% (run record 26).
 
 8 RTL freeze
 ============
@@ -1396,16 +1404,17 @@ outlines were derived again, because the specification's partitions start at
 53% utilization and the frozen outline no longer gave that for the byte-stream
 netlist (sections 3, 6.1 and 6.2). The depth bounds only the credits that the
 crossbar holds for each channel, and the credit round trip of 8 cycles stays
-within it, so no port, register map or cycle count at the ports changes. The
-current outlines are listed below.
+within it, so no port, register map or cycle count at the ports changes.
+The shared descriptor store of section 3.6 then grew the partition, and both
+outlines were derived again from its netlist. The current outlines are
+listed below.
 
 =============== ============================== ============ =========================
 Level           Outline (um)                   Area (um2)   Derived from
 =============== ============================== ============ =========================
-``cwr_packer``  122.112 x 112.896               13,786.0     53% starting utilization
-                                                             at a depth of 16,
+``cwr_packer``  122.112 x 158.976               19,412.9     53% starting utilization,
                                                              section 6.1
-``cwr``         L of 610.560 x 258.048, notch   118,165.3    six partitions and the
-                322.560 x 122.112                            top logic at 60%,
+``cwr``         L of 594.432 x 364.032, notch   162,294.2    six partitions and the
+                297.216 x 182.016                            top logic at 60%,
                                                              section 6.2
 =============== ============================== ============ =========================
