@@ -1887,6 +1887,14 @@ module cwr_tb;
       end
       while (!ports_idle()) @(posedge clk);
     end
+
+    // The last pairing leaves group 0 alone on channel 5, whose ingress FIFO
+    // no other step backs up, since ports take the lowest free channel. Two
+    // long frames fill the group's buffer while the encoder waits, so beats
+    // queue in the FIFO and must leave it in order.
+    ready_low_until[CHANNELS - 1] = cycle + 600;
+    for (int i = 0; i < 2; i++) source[0].queue.push_back(source[0].make(next_id, 1080, 0, 0));
+    while (!ports_idle()) @(posedge clk);
     finish_run();
   endtask
 
