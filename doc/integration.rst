@@ -497,16 +497,11 @@ that ends it, as the interface specification derives in section 6.3.
 10 Metal-only change
 ====================
 
-``CHANNEL_ENABLE`` (interface specification, sections 4.1 and 7.2) is added
-to the top as a change of wiring on release 1.5's routed top. It uses 66 of
-the top's spare cells, among them six spare flip-flops for the register, and
-rewires 161 nets on M1 to M7. The cells, their places, the fill, the clock
-tree, the pins, the pin order, the outline and the M8 and M9 supply mesh are
-those of release 1.5, and the partitions are unchanged. The register is 0x3F
-after a core reset, so start-up (section 9) needs no write of it. Release
-1.6, which carries the change, has no hand-off views yet: the LEF and pin
-order are those of release 1.5, which the change cannot move, and the
-timing views and the netlist will change (run record 25).
+The delivered top is built from its RTL. The build keeps a stage that adds
+a change to the top as wiring alone on a routed base's spare cells (plan,
+section 6.6). It ran at commit ``a0a2443`` to add ``CHANNEL_ENABLE`` to
+release 1.5's top, and that release, 1.6, was never signed off and has no
+hand-off views (run record 25).
 
 11 Open
 =======

@@ -979,10 +979,13 @@ units. The top's own chains hold 5,321 flops. The 23 chains of ``clk`` hold
 6.6 Metal-only change of the top
 --------------------------------
 
-``CHANNEL_ENABLE`` reaches the top as a change in the wiring alone, on the
-routed top of release 1.5. The build makes that base again from its commit,
-in a folder of its own, and derives the patch from the base's netlist and a
-synthesis of the changed RTL. Endpoints whose functions differ in a random
+The top is built from its RTL, ``CHANNEL_ENABLE`` included. The stage below
+stays in the build for a later change of the wiring alone, and runs only
+when ``TOP_BASE_COMMIT`` names a base's commit. At commit ``a0a2443`` it
+brought ``CHANNEL_ENABLE`` onto the routed top of release 1.5 (run record
+25), and the figures of this section are from that run. The build makes the
+base again from its commit, in a folder of its own, and derives the patch
+from the base's netlist and a synthesis of the changed RTL. Endpoints whose functions differ in a random
 simulation of both netlists are the changed ones. Twenty-four rectification
 points, the inverted outputs of the request registers, each become an OR with
 the inverted output of its channel's enable bit. The six new register bits
