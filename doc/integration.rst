@@ -215,15 +215,15 @@ partitions, with each level's parasitics.
 =========================================== ======== ======== ======== ===================================
 Figure                                      SS       TT       FF       Run
 =========================================== ======== ======== ======== ===================================
-``clk`` mean insertion, top registers       443.4 ps 328.8 ps 264.3 ps top sign-off, release 1.4
-``cfg_clk`` mean insertion, top registers   117.7 ps 83.7 ps  65.0 ps  top sign-off, release 1.4
-Skew, top registers                         26.0 ps                    top sign-off, release 1.4
-``clk`` largest insertion, hierarchy        477.7 ps          281.9 ps ``make hierarchy-clocks``, release
-                                                                       1.4
-``clk`` skew, hierarchy                     76.0 ps           72.9 ps  ``make hierarchy-clocks``, release
-                                                                       1.4
-Partition ``clk`` insertion at its pin      233.5 ps                   partition sign-off, release 1.4
-Partition ``clk`` skew                      28.1 ps                    partition sign-off, release 1.4
+``clk`` mean insertion, top registers       524.3 ps 383.2 ps 303.3 ps top sign-off, run record 26
+``cfg_clk`` mean insertion, top registers   184.1 ps 133.8 ps 105.3 ps top sign-off, run record 26
+Skew, top registers                         21.4 ps                    top sign-off, run record 26
+``clk`` largest insertion, hierarchy        558.9 ps          324.6 ps ``make hierarchy-clocks``, run
+                                                                       record 26
+``clk`` skew, hierarchy                     50.3 ps           42.5 ps  ``make hierarchy-clocks``, run
+                                                                       record 26
+Partition ``clk`` insertion at its pin      243.0 ps 173.7 ps 135.6 ps partition sign-off, run record 26
+Partition ``clk`` skew                      30.6 ps                    partition sign-off, run record 26
 =========================================== ======== ======== ======== ===================================
 
 The limits are 100 ps of skew and 600 ps of insertion delay through the
@@ -463,9 +463,8 @@ Level      Limit  VDD            VSS            Run
 ========== ====== ============== ============== ===================================
 Partition  0.5%   0.38% (2.7 mV) 0.39% (2.7 mV) run record 26, partition
                                                 sign-off
-Top        1.5%   1.46% (10.2    1.38% (9.6     release 1.2, top sign-off, layout
-                  mV)            mV)            ``7252ab0``
-Both       2%     0.63% (4.38    0.56% (3.95    release 1.2, ``make ir-flat``
+Top        1.5%   0.84% (5.9 mV) 0.96% (6.7 mV) run record 26, top sign-off
+Both       2%     0.54% (3.81    0.54% (3.78    run record 26, ``make ir-flat``
 levels            mV)            mV)
 ========== ====== ============== ============== ===================================
 
@@ -476,7 +475,7 @@ rail in the three periods around each pin middle, and each bump's pad feeds
 the three straps of its rail beneath it. The project's own check spreads each
 partition's current along its pins and adds the partition's own drop; it
 gives the figures of both levels together, against the block's 2%. The top
-draws 232.7 mW with its six partitions (release 1.2).
+draws 250.8 mW with its six partitions (run record 26).
 
 9 Start-up
 ==========
@@ -506,8 +505,9 @@ hand-off views (run record 25).
 11 Open
 =======
 
-Release 1.2 (commit ``7252ab0``) is signed off at both levels. The items
-below stay open.
+Release 1.7 (commit ``e59688a``) gives SIGNOFF OPEN at both levels, open
+only on the die area goals that its outlines moved (run record 26). The
+items below stay open.
 
 * In OpenSTA 3.1 the ``shift`` SDC files of both levels time no path from a
   ``clk`` input port, because their reference registers lose the rising clock

@@ -61,6 +61,11 @@ top, one-track pairs     whole run    +25.1    0        +10.6    0        0     
 partition, spare cells   whole run    +27.8    0        +6.0     0        0     25,574
 top, spare cells         whole run    +24.0    0        +6.0     0        0     47,801
 top, metal-only change   eco route    n/a      n/a      n/a      n/a      842   47,807
+partition, store, RVT    routed       +14.7    0        +9.1     0        0     41,752
+top, store, first L      route eco    +15.6    0        +9.0     0        0     47,872
+top, LVT partition tree  route eco    +16.6    0        +9.2     0        0     43,572
+partition, release 1.7   whole run    +28.0    0        +7.0     0        0     41,502
+top, release 1.7         whole run    +20.8    0        +8.4     0        0     44,456
 ======================== ============ ======== ======== ======== ======== ===== ==========
 
 The records in this folder give the cause and fix of each decisive run:
@@ -94,5 +99,8 @@ signed off at the partition and open at the top on its die area goal.
 Record 24 is release 1.5 (commit ``7316119``), which adds the spare cells;
 its top failed the record check and the project's layer report. Record 25
 is the metal-only change that adds ``CHANNEL_ENABLE`` on release 1.5's base.
+Record 26 is release 1.7 (commit ``e59688a``), which adds each partition's
+shared descriptor store and the register port's sampled enable and lays
+both levels out again; both are open only on their die area goals.
 Sign-off excerpts are in
 ``signoff/`` here, and ``signoff.csv`` holds the recorded figures.
