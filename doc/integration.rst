@@ -86,9 +86,11 @@ layouts of section 1).
 
 The kit gives the SRAM one timing view, at TT, 0.7 V and 25 C, which the
 partition's sessions read at every corner with a 10% derate on the SRAM's cell
-delays. No path between a partition's ports passes through an SRAM, so the
-arcs of both levels' views, at SS and FF as at TT, do not rest on it. The
-partition's own timing does, and its figures in section 2.4 are estimates.
+delays. No path between a partition's ports passes through an SRAM, but
+the partition's own timing rests on that view, and the top's timing and
+both levels' SS and FF views rest on the partition's abstract views. Every
+timing figure of this document is therefore an estimate, the 721 ps above
+included.
 
 The test controls are free in these constraints, so the views also hold the
 shift paths. For functional timing at the chip, ``scan_en`` and
@@ -159,7 +161,8 @@ listed below, in ps. The final stage reports setup at SS and hold at FF of
 ``func`` only, 21.001 and 8.968 ps in the partition and 8.999 and 10.091 ps at
 the top, which equal the writing session's. No read-back figure differs from
 its reference by 0.001 ps or more. The partition's figures rest on the SRAM's
-typical view (section 2.2) and are estimates.
+typical view and the top's on the partition's abstract views (section 2.2),
+so all are estimates.
 
 ========================== ============ ====== ========== ========== ========== ==========
 Level                      Mode         Corner Setup,     Setup,     Hold,      Hold,
@@ -169,14 +172,14 @@ Level                      Mode         Corner Setup,     Setup,     Hold,      
 ``cwr_packer``, estimate   ``func``     FF     198.170    198.170    8.968      8.968
 ``cwr_packer``, estimate   ``shift``    SS     3642.980   3642.980   29.139     29.139
 ``cwr_packer``, estimate   ``shift``    FF     3807.545   3807.545   8.968      8.968
-``cwr``                    ``func``     SS     8.999      8.999      26.039     26.039
-``cwr``                    ``func``     FF     262.707    262.707    10.091     10.091
-``cwr``                    ``func``,    SS     8.999      8.999      26.039     26.039
+``cwr``, estimate          ``func``     SS     8.999      8.999      26.039     26.039
+``cwr``, estimate          ``func``     FF     262.707    262.707    10.091     10.091
+``cwr``, estimate          ``func``,    SS     8.999      8.999      26.039     26.039
                            case
-``cwr``                    ``func``,    FF     262.707    262.707    10.091     10.091
+``cwr``, estimate          ``func``,    FF     262.707    262.707    10.091     10.091
                            case
-``cwr``                    ``shift``    SS     164.178    164.178    26.039     26.039
-``cwr``                    ``shift``    FF     313.519    313.519    10.091     10.091
+``cwr``, estimate          ``shift``    SS     164.178    164.178    26.039     26.039
+``cwr``, estimate          ``shift``    FF     313.519    313.519    10.091     10.091
 ========================== ============ ====== ========== ========== ========== ==========
 
 The check reads the files in the layout tool's timer only. OpenSTA 3.1

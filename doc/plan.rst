@@ -100,8 +100,9 @@ flat timing therefore derate the SRAM's cell delays by 10% (0.90 early, 1.10
 late), twice the 5% of the other cells. Every figure that rests on that view
 is an estimate and is marked so, which applies to the timing of the partition
 and of both levels flat. No path between a partition's ports passes through an
-SRAM, so the partition's timing views, and the top's timing that reads them,
-do not rest on it.
+SRAM, but the partition's timing views are abstract models, so the top's
+timing, which reads them, and the views' SS and FF figures are estimates
+too.
 
 3 Pipeline and latency
 ======================
