@@ -1267,12 +1267,13 @@ module cwr_tb;
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
-    // The command allows twelve runs, so the profile-change and channel-rate
-    // sets follow here
+    // The command allows twelve runs, so the profile-change, channel-rate
+    // and shared-store sets follow here
     strobe_auto = 0;
     run_profile_change();
     enable_window_probe();
     run_channel_rate();
+    run_shared_store();
     finish_run();
   endtask
 
@@ -2288,6 +2289,89 @@ module cwr_tb;
     channel_rate_set("1517_1500", '{1517, 1500}, '{0, 1});
     one_word_frames(24, lengths, profiles);
     channel_rate_set("one_word", lengths, profiles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shared store of closed codewords, channels 0 and 1
+  // --------------------------------------------------------------------------
+
+  // Frames of 5 bytes on profiles 0 and 1 in turn, so that each closes the
+  // codeword of the one before
+  task automatic short_frames(int port, int count);
+    for (int k = 0; k < count; k++) begin
+      source[port].queue.push_back(source[port].make(next_id, 5, k % 2, 0));
+    end
+  endtask
+
+  // Two groups on each of channels 0 and 1 close twice as many codewords as
+  // their queues hold while the encoders wait, so each has entries in the
+  // store when the strobe's markers come. The store takes one codeword a
+  // cycle, so each marker must close its two groups in turn. The enable
+  // steers each pair to its channel, and a marker closes the codewords of
+  // a disabled channel too.
+  localparam int SPILL_FRAMES = 16;
+
+  task automatic spilled_at_markers();
+    ready_low_until[0] = cycle + 1000000;
+    ready_low_until[1] = cycle + 1000000;
+    short_frames(0, SPILL_FRAMES);
+    short_frames(2, SPILL_FRAMES);
+    while (!ports_idle()) @(posedge clk);
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h02);
+    short_frames(1, SPILL_FRAMES);
+    short_frames(3, SPILL_FRAMES);
+    while (!ports_idle()) @(posedge clk);
+    strobe_now();
+    ready_low_until[0] = 0;
+    ready_low_until[1] = 0;
+    for (int idle = 0; idle < 64; idle++) begin
+      @(posedge clk);
+      if (!channels_idle()) idle = 0;
+    end
+  endtask
+
+  // One group alone on a channel fills its store while the encoder waits.
+  // One codeword then leaves every STEP_CYCLES, which reads one entry of the
+  // store, and the next close refills it. The store is so full at each of
+  // its 240 write positions in turn, for some cycles before the entry there
+  // is read.
+  localparam int FILL_CYCLES = 700;
+  localparam int STEP_CYCLES = 8;
+  localparam int FULL_STEPS  = 260;
+
+  task automatic full_store_sweep(int channel, int port);
+    int frames;
+
+    frames = 0;
+    ready_low_until[channel] = cycle + 1000000;
+    for (int k = 0; k < FILL_CYCLES + STEP_CYCLES * FULL_STEPS; k++) begin
+      @(negedge clk);
+      if (k >= FILL_CYCLES && (k - FILL_CYCLES) % STEP_CYCLES == 0) begin
+        ready_low_until[channel] = cycle + STEP_CYCLES - 2;
+      end
+      while (source[port].queue.size() < 2) begin
+        source[port].queue.push_back(source[port].make(next_id, 5, frames % 2, 0));
+        frames++;
+      end
+    end
+    ready_low_until[channel] = 0;
+    while (!ports_idle()) @(posedge clk);
+    for (int idle = 0; idle < 64; idle++) begin
+      @(posedge clk);
+      if (!channels_idle()) idle = 0;
+    end
+  endtask
+
+  // Every group spilled at a marker, then a full store at every write
+  // position on channel 1, the one left enabled
+  task automatic run_shared_store();
+    strobe_auto = 0;
+    for (int idle = 0; idle < 64; idle++) begin
+      @(posedge clk);
+      if (!channels_idle()) idle = 0;
+    end
+    spilled_at_markers();
+    full_store_sweep(1, 1);
   endtask
 
 endmodule
