@@ -154,3 +154,25 @@ Not run or not checked
 probe of several groups per channel is outside CI and not committed. The
 hand-off views were written again by the release run in its own build; no
 comparison with release 1.5's LEF was made, since the outline changed.
+
+Mutants after the release run
+-----------------------------
+
+The release run's partition draw left survivors 1 and 30 (a marker that
+finds two groups needing the store) and 109 (the clock-gate enable of store
+entry 234), besides 12, argued equivalent before; no bench run had filled a
+store (largest fill 214 of 240) or met a marker with two spilled groups. Two
+sets of the ``backtoback`` run now do both, on 5-byte frames that each close
+a codeword. Each mutation applied by hand to a copy of the RTL fails the run
+through the model alone::
+
+   1:   frame 13594 (port 0) accepted at cycle 102654 was never delivered
+   30:  frame 14166 (port 1) never delivered, channel 1 group 1 NCP mismatch
+   109: channel 1 group 0 codeword 0: 1 data words for length 0
+
+A partition mutant run (``--only bench,mutants``) with the new sets leaves
+survivor 12 alone. At the top, survivor 0 (channel 5's ingress FIFO write
+pointer, a FIFO that no run had filled) is killed by a set of the
+``partial`` run, and survivor 13 (one store entry's gate on the inverted
+clock) loads the same value half a cycle early, which no port can see in
+zero-delay simulation.

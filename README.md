@@ -69,7 +69,7 @@ Every figure is from the release 1.7 run at commit `e59688a` (record 26 in
 | Top utilization | | 15.1% of the L's free core | `make utilization` |
 | Scan chains | at most 250 flops | 28 chains of at most 199 a partition, 24 of at most 228 at the top; 192 chains, 38,693 flops, all pass; the 8,400 entries of each partition's descriptor store are not scanned (plan, section 5) | `make scan-shift-cwr_packer scan-shift-cwr` |
 | Coverage | 90% lines and branches | 100.0% and 99.1% partition, 99.7% and 99.0% top | whole sign-off runs |
-| Mutants | the limits' bars | pass at both levels (90% of all, 95% of control); survivors listed under Open | whole sign-off runs |
+| Mutants | the limits' bars | pass at both levels (90% of all, 95% of control); survivors and the tests added after the run listed under Open | whole sign-off runs |
 | Bench time | 40 s | the runs take about 75 s in all, which the command notes as slow for gate-level simulation and mutants | whole sign-off runs |
 | Layer report | zero unpadded cells and reserved-track shapes, clock trunks on the clock layers | pass at both levels | `make layer-report-cwr_packer layer-report-cwr` |
 | Hand-off SDC read back, both levels and modes | worst setup and hold at SS and FF within 0.1 ps of the final timing, no unconstrained endpoint | under 0.001 ps apart, none (53 of 53 lines) | `make handoff-sdc-check` |
@@ -143,17 +143,21 @@ moved (record 26). The items below are open.
   nets touch a stage where 64 would do. Keeping the stages' cells from
   repair left their gates unsized and lost 160.8 ps at placement, so it was
   not taken (records 16 and 18). The mouth routes without a detour.
-- Mutants: the release run's partition draw leaves survivors 1 and 30
+- Mutants: the release run's partition draw left survivors 1 and 30
   (`cwr_packer_cw.sv`, a symbol marker that finds two groups needing the
   descriptor store), 109 (`cwr_packer_spill.sv`, the clock-gate enable of
   one store entry) and 12 (`cwr_packer_egress.sv`, the offer of a non-last
-  data word, argued equivalent before). The top's draw leaves
-  `u_reset_sync.cfg_enable` stuck at 1, survivor 90 (`cwr_packer_buf.sv:83`,
-  whose condition a probe found in no cycle of the twelve runs, record 22)
-  and survivor 13 (one store entry's gate on the inverted clock, which
-  loads the same value half a cycle early and is equivalent in zero-delay
-  simulation). Survivor 0 of that draw (the ingress FIFO's write pointer in
-  channel 5) is now killed by the `partial` run, which fills that FIFO.
+  data word, argued equivalent before). Two sets of the `backtoback` run,
+  added after the release run, now kill 1, 30 and 109: a marker that finds
+  two spilled groups, and a store held full at each write position; a
+  partition mutant run with them leaves survivor 12 alone (record 26). The
+  top's draw leaves `u_reset_sync.cfg_enable` stuck at 1, survivor 90
+  (`cwr_packer_buf.sv:83`, whose condition a probe found in no cycle of the
+  twelve runs, record 22) and survivor 13 (one store entry's gate on the
+  inverted clock, which loads the same value half a cycle early and is
+  equivalent in zero-delay simulation). Survivor 0 of that draw (the
+  ingress FIFO's write pointer in channel 5) is now killed by the `partial`
+  run, which fills that FIFO.
 - Size: the command's count of logic cells over both levels is 242,226,
   against the requirements' "about 136,000". Every level's own cell limit
   holds (plan, section 6.4).
