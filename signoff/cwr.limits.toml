@@ -90,8 +90,8 @@ output_ns = [0.0, 5.0]
 figure = "bench_ingress_beats_per_cycle"
 min    = 4.0
 
-# the smallest L around six 53 x 49 unit partitions: a 610.560 x 258.048 um
-# box, 265 x 112 grid units, notch a quarter of it
+# the smallest L around six 53 x 69 unit partitions: a 594.432 x 364.032 um
+# box, 258 x 158 grid units, notch a quarter of it
 [[goal]]
 figure = "die_area_um2"
-max    = 157554
+max    = 216393

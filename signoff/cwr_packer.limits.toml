@@ -29,9 +29,9 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at 53% starting utilization for the byte-stream netlist with a
-# 16-entry ingress FIFO, SRAM halos counted inside the core only:
-# 122.112 x 112.896 um, 53 x 49 grid units
+# outline at 53% starting utilization for the netlist with a 16-entry
+# ingress FIFO and the shared descriptor store, SRAM halos counted inside
+# the core only: 122.112 x 158.976 um, 53 x 69 grid units
 [[goal]]
 figure = "die_area_um2"
-max    = 13786
+max    = 19413
