@@ -111,6 +111,8 @@ module cwr_packer #(
   logic [3:0][3:0]  descriptor_symbol;
   logic [3:0]       descriptor_shortened;
   logic [3:0]       descriptor_pop;
+  logic [3:0][7:0]  closed_words;
+  logic [3:0]       closed_symbol;
 
   logic             write_cycle;
   logic [3:0][11:0] committed;
@@ -209,7 +211,9 @@ module cwr_packer #(
     .descriptor_tgroup    (descriptor_tgroup),
     .descriptor_symbol    (descriptor_symbol),
     .descriptor_shortened (descriptor_shortened),
-    .descriptor_pop       (descriptor_pop)
+    .descriptor_pop       (descriptor_pop),
+    .closed_words         (closed_words),
+    .closed_symbol        (closed_symbol)
   );
 
   cwr_packer_align u_align (
@@ -268,6 +272,8 @@ module cwr_packer #(
     .descriptor_symbol    (descriptor_symbol),
     .descriptor_shortened (descriptor_shortened),
     .descriptor_pop       (descriptor_pop),
+    .closed_words         (closed_words),
+    .closed_symbol        (closed_symbol),
     .write_cycle          (write_cycle),
     .committed            (committed),
     .allocation_end       (allocation_end),

@@ -48,7 +48,11 @@ module cwr_packer_cw (
   output logic [3:0][1:0]   descriptor_tgroup,
   output logic [3:0][3:0]   descriptor_symbol,
   output logic [3:0]        descriptor_shortened,
-  input  logic [3:0]        descriptor_pop
+  input  logic [3:0]        descriptor_pop,
+
+  // Words of the codewords closed in the cycle before, NCP words included
+  output logic [3:0][7:0]   closed_words,
+  output logic [3:0]        closed_symbol
 );
 
   import cwr_pkg::*;
@@ -298,6 +302,42 @@ module cwr_packer_cw (
   end
 
   // ==========================================================================
+  // Words closed
+  // ==========================================================================
+
+  // Closes in one cycle share a symbol, since a marker closes every open
+  // codeword of its symbol
+  logic [3:0] symbol_now;
+
+  always_comb begin
+    symbol_now = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (close[g]) begin
+        symbol_now = closing[g][4:1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed_words <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        closed_words[g] <= close[g] ? 8'd1 + 8'((closing[g][32:22] + 11'd7) >> 3) : 8'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closed_symbol <= symbol_now;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_close_symbol
+    close_symbols : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+      ~close[g] | (closing[g][4:1] == symbol_now));
+  end
+
+  // ==========================================================================
   // Shared store
   // ==========================================================================
 
@@ -321,7 +361,6 @@ module cwr_packer_cw (
   end
 
   cwr_packer_spill #(
-    .WIDTH (SPILL_WIDTH),
     .DEPTH (SPILL_DEPTH)
   ) u_spill (
     .clk          (clk),

@@ -18,6 +18,8 @@ module cwr_packer_egress (
   input  logic [3:0][3:0]   descriptor_symbol,
   input  logic [3:0]        descriptor_shortened,
   output logic [3:0]        descriptor_pop,
+  input  logic [3:0][7:0]   closed_words,
+  input  logic [3:0]        closed_symbol,
 
   // Buffers
   input  logic              write_cycle,
@@ -199,17 +201,62 @@ module cwr_packer_egress (
     end
   end
 
+  // ==========================================================================
+  // Nearly full group of a newer symbol
+  // ==========================================================================
+
+  // Rule 1 holds a group whose next codeword is newer than another group's.
+  // One such group with at most 64 free words may still send one word in
+  // each read cycle, ahead of the others, while the older words are few
+  // enough to leave within the fetch offset at one word every second cycle.
+  logic       relief;
+  logic [3:0] blocked_now;
+  logic [3:0] candidate_now;
+  logic [3:0] override_now;
+  logic [3:0] pair_now;
+  logic [3:0] override;
+  logic [3:0] pair_allowed;
+
+  always_comb begin
+    logic [3:0] free_to_send;
+    logic [3:0] beside;
+    for (int h = 0; h < GROUPS; h++) begin
+      blocked_now[h] = 1'b0;
+      for (int j = 0; j < GROUPS; j++) begin
+        blocked_now[h] = blocked_now[h] | (descriptor_valid[j] & older[j][h]);
+      end
+      candidate_now[h] = offer_one_now[h] & blocked_now[h] & relief
+                       & (occupancy[h] >= 9'(URGENT_WORDS));
+    end
+    free_to_send = offer_one_now & ~blocked_now;
+    for (int h = 0; h < GROUPS; h++) begin
+      beside = '0;
+      for (int j = 0; j < GROUPS; j++) begin
+        if (j != h) begin
+          beside[j] = candidate_now[j]
+                    & ((occupancy[j] > occupancy[h]) | ((occupancy[j] == occupancy[h]) & (j < h)));
+        end
+      end
+      override_now[h] = candidate_now[h] & (beside == '0);
+      pair_now[h] = ~override_now[h] | (free_to_send == '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ready <= '0;
       offer_one <= '0;
       offer_two <= '0;
       fetch <= '0;
+      override <= '0;
+      pair_allowed <= '1;
     end else begin
       head_ready <= descriptor_valid;
       offer_one <= offer_one_now;
       offer_two <= offer_two_now;
       fetch <= fetch_now;
+      override <= override_now;
+      pair_allowed <= pair_now;
     end
   end
 
@@ -221,6 +268,8 @@ module cwr_packer_egress (
         older_head[i][j] <= older[i][j];
         if (i == j) begin
           precedes[i][j] <= 1'b0;
+        end else if (override_now[i] | override_now[j]) begin
+          precedes[i][j] <= override_now[i];
         end else if (occupancy[i] != occupancy[j]) begin
           precedes[i][j] <= occupancy[i] > occupancy[j];
         end else begin
@@ -251,7 +300,7 @@ module cwr_packer_egress (
       for (int j = 0; j < GROUPS; j++) begin
         blocked = blocked | (head_ready[j] & older_head[j][h]);
       end
-      eligible[h] = offer_one[h] & ~blocked;
+      eligible[h] = (offer_one[h] & ~blocked) | override[h];
     end
     for (int h = 0; h < GROUPS; h++) begin
       logic [2:0] ahead;
@@ -263,12 +312,78 @@ module cwr_packer_egress (
       second[h] = eligible[h] & (ahead == 3'd1);
     end
     // The first group sends two words when it can
-    first_both = |(first & offer_two);
+    first_both = |(first & offer_two & pair_allowed);
     for (int h = 0; h < GROUPS; h++) begin
       take_one[h] = issue & (first[h] | (second[h] & ~first_both));
-      take_two[h] = issue & first[h] & offer_two[h];
+      take_two[h] = issue & first[h] & offer_two[h] & pair_allowed[h];
     end
   end
+
+  // ==========================================================================
+  // Words waiting of older symbols
+  // ==========================================================================
+
+  // The words of closed codewords that wait on the channel, in all and of
+  // the newest symbol closed. Their difference bounds the words of the
+  // older symbols, which decides whether a nearly full group of a newer
+  // symbol may send beside them.
+  logic [9:0]  closed_total;
+  logic [3:0]  closed_total_symbol;
+  logic        closed_total_valid;
+  logic [11:0] waiting_words;
+  logic [11:0] newest_words;
+  logic [3:0]  newest_symbol;
+  logic        newest_valid;
+  logic [11:0] older_words;
+
+  assign closed_total = 10'(closed_words[0]) + 10'(closed_words[1])
+                      + 10'(closed_words[2]) + 10'(closed_words[3]);
+  assign closed_total_valid = closed_words != '0;
+  assign closed_total_symbol = closed_symbol;
+
+  logic [2:0] sent_total;
+  logic [2:0] sent_newest;
+  logic       closed_newer;
+  logic       closed_newest;
+
+  always_comb begin
+    logic [3:0] distance;
+    sent_total = '0;
+    sent_newest = '0;
+    for (int h = 0; h < GROUPS; h++) begin
+      sent_total = sent_total + 3'(take_one[h]) + 3'(take_two[h]);
+      if (descriptor_symbol[h] == newest_symbol) begin
+        sent_newest = sent_newest + 3'(take_one[h]) + 3'(take_two[h]);
+      end
+    end
+    distance = closed_total_symbol - newest_symbol;
+    closed_newer = closed_total_valid & (~newest_valid | ((distance != '0) & ~distance[3]));
+    closed_newest = closed_total_valid & newest_valid & (distance == '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_words <= '0;
+      newest_words <= '0;
+      newest_symbol <= '0;
+      newest_valid <= 1'b0;
+      relief <= 1'b0;
+    end else begin
+      waiting_words <= waiting_words + (closed_total_valid ? 12'(closed_total) : 12'd0)
+                     - 12'(sent_total);
+      if (closed_newer) begin
+        newest_symbol <= closed_total_symbol;
+        newest_valid <= 1'b1;
+        newest_words <= 12'(closed_total);
+      end else begin
+        newest_words <= newest_words + (closed_newest ? 12'(closed_total) : 12'd0)
+                      - (newest_valid ? 12'(sent_newest) : 12'd0);
+      end
+      relief <= older_words <= 12'(OLD_WORDS_LIMIT);
+    end
+  end
+
+  assign older_words = waiting_words - newest_words;
 
   // ==========================================================================
   // Read-out state update
@@ -591,6 +706,12 @@ module cwr_packer_egress (
   // ==========================================================================
   // Hazards
   // ==========================================================================
+
+  waiting_words_sent : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    12'(sent_total) <= waiting_words + (closed_total_valid ? 12'(closed_total) : 12'd0));
+
+  newest_words_within : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    newest_words <= waiting_words);
 
   word_queue_overflow : assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     (5'(fill) + 5'(pushes)) <= 5'(DEPTH));

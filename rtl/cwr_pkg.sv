@@ -47,12 +47,18 @@ package cwr_pkg;
   // ==========================================================================
 
   // Closed codewords: a queue for each group and a store that the four
-  // share. A codeword leaves only once closed, so a group's read-out can
-  // trail its writes by a whole codeword of 1,784 bytes, 446 cycles, and a
-  // close comes at most every second cycle. 248 entries hold every close of
-  // that lag with the egress pipeline and one marker's closes on top.
+  // share, in slots. A short codeword takes one slot and any other two
+  // (plan, section 3.6). Four groups that each close a codeword of 1,784
+  // bytes at a marker and then send one-word codewords have about 450
+  // closes waiting once the long codewords have left.
   localparam int DESCRIPTOR_DEPTH   = 8;
-  localparam int SPILL_DEPTH        = 240;
+  localparam int SPILL_DEPTH        = 448;
+
+  // Order between symbols (interface specification, section 6.1): a group
+  // with a newer codeword and at most 64 free words may send beside the
+  // older codewords while at most 511 words of them wait
+  localparam int URGENT_WORDS       = 192;
+  localparam int OLD_WORDS_LIMIT    = 511;
 
   // Finished words per group: one from each beat, behind a partial word
   localparam int WRITE_QUEUE_DEPTH  = 3;
