@@ -38,7 +38,7 @@ set west_pin_patterns    {cw_*}
 # The shared store of closed codewords is a register file behind a clock gate
 # for each entry, written and read through its ports only. Its flops stay
 # plain, as the SRAMs stay outside the chains, and the gates stay in them.
-set scan_excluded    {u_cw.u_spill.g_entry*}
+set scan_excluded    {u_cw.u_spill.g_bank*}
 set scan_chain_limit 250
 
 # ------------------------------------------------------------------------------
