@@ -22,7 +22,7 @@ module cwr_packer_spill #(
   input  logic        pop
 );
 
-  localparam int SLOT_WIDTH = 19;
+  localparam int SLOT_WIDTH = 18;
   localparam int HALF = DEPTH / 2;
   localparam int INDEX_WIDTH = $clog2(HALF);
   localparam int FILL_WIDTH = $clog2(DEPTH + 1);
@@ -33,11 +33,12 @@ module cwr_packer_spill #(
   // Slot formats
   // ==========================================================================
 
-  // A shortened codeword below 32 bytes of the symbol of the entry stored
-  // before it takes one slot: {0, group, profile, tgroup, length, start},
-  // with start 31 for none. Any other takes two: {1, entry[34:17]} and then
-  // entry[16:0]. Only codewords of one data word can fill the store, since
-  // each waiting codeword holds an NCP word and its data words.
+  // A shortened codeword below 32 bytes, with its frame start below 15 or
+  // none, of the symbol of the entry stored before it takes one slot:
+  // {0, group, profile, tgroup, length, start}, with start 15 for none. Any
+  // other takes two: {1, entry[34:18]} and then entry[17:0]. Only codewords
+  // of one data word can fill the store, since each waiting codeword holds
+  // an NCP word and its data words.
   logic [3:0] last_symbol;
   logic       last_valid;
   logic [3:0] read_symbol;
@@ -54,18 +55,18 @@ module cwr_packer_spill #(
     logic [1:0]  tgroup;
     logic [3:0]  symbol;
     logic        shortened;
-    logic [4:0]  start_code;
+    logic [3:0]  start_code;
 
     {group, length, start, profile, tgroup, symbol, shortened} = write_entry;
-    start_code = (start == NO_START) ? 5'd31 : start[4:0];
+    start_code = (start == NO_START) ? 4'd15 : start[3:0];
     one_slot = shortened & (length[10:5] == '0) & last_valid & (symbol == last_symbol)
-          & ((start == NO_START) | ((start[10:5] == '0) & (start[4:0] != 5'd31)));
+          & ((start == NO_START) | ((start[10:4] == '0) & (start[3:0] != 4'd15)));
     if (one_slot) begin
       first_write = {1'b0, group, profile, tgroup, length[4:0], start_code};
     end else begin
-      first_write = {1'b1, write_entry[34:17]};
+      first_write = {1'b1, write_entry[34:18]};
     end
-    second_write = SLOT_WIDTH'(write_entry[16:0]);
+    second_write = write_entry[17:0];
   end
 
   // ==========================================================================
@@ -155,13 +156,13 @@ module cwr_packer_spill #(
     logic [3:0] profile;
     logic [1:0] tgroup;
     logic [4:0] length;
-    logic [4:0] start_code;
+    logic [3:0] start_code;
     logic [10:0] start;
 
     {group, profile, tgroup, length, start_code} = first_read[SLOT_WIDTH-2:0];
-    start = (start_code == 5'd31) ? NO_START : {6'd0, start_code};
+    start = (start_code == 4'd15) ? NO_START : {7'd0, start_code};
     if (fetch_big) begin
-      read_entry = {first_read[17:0], second_read[16:0]};
+      read_entry = {first_read[16:0], second_read};
     end else begin
       read_entry = {group, {6'd0, length}, start, profile, tgroup, read_symbol, 1'b1};
     end

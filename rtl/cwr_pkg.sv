@@ -51,7 +51,7 @@ package cwr_pkg;
   // (plan, section 3.6). Four groups that each close a codeword of 1,784
   // bytes at a marker and then send one-word codewords have about 450
   // closes waiting once the long codewords have left.
-  localparam int DESCRIPTOR_DEPTH   = 8;
+  localparam int DESCRIPTOR_DEPTH   = 4;
   localparam int SPILL_DEPTH        = 448;
 
   // Order between symbols (interface specification, section 6.1): a group
