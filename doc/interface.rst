@@ -337,6 +337,16 @@ Rule 1 compares the next closed codeword of every group, whether or not that
 group has a word ready, so a group whose codeword is of a newer symbol waits.
 Rules 2 and 3 rank the groups that have a word ready in that cycle.
 
+One group whose next codeword is of a newer symbol is exempt from rule 1
+while its buffer holds 192 words or more (at most 64 free) and at most 511
+words of older symbols wait on the channel, NCP words included. Older means
+older than the newest symbol of the channel's closed codewords. Of two such
+groups the one with less free space is exempt. It then sends one word in
+every two cycles, ahead of the others, and the older codewords take the
+other cycle. Without the exemption a group that takes the channel's input
+after a marker would fill its buffer behind the codewords that the marker
+closed in the other groups.
+
 Rule 1 holds while the codewords waiting on a channel are at most 7 symbol
 counts apart, which is the case unless ``cwC_ready`` is held low for about 7
 symbols or more. Beyond that the order between groups is free, and each
@@ -352,14 +362,16 @@ high and enough capacity, the block accepts four beats per cycle. A channel
 sends up to one word per cycle. ``cwC_ready`` low stops the channel, which
 then stops taking beats once its ingress FIFO is full.
 
-A channel holds up to 273 closed codewords that wait to leave, of which one
-service group alone can hold 249. This covers every mix of codeword sizes
-from one group, and from two groups on one channel. When three or four
-groups on one channel each close a long codeword at about the same time and
-then send frames of 5 to 8 bytes that each close a codeword, more codewords
-wait than the channel holds, and its input pauses until the long codewords
-have left: with codewords of 1,784 and 64 bytes the channel then takes
-about 0.95 beats per cycle with three groups and 0.93 with four.
+A channel holds up to 465 closed codewords that wait to leave: four in a
+queue for each group and 448 slots that the groups share, with one more in
+the egress. A shortened codeword below 32 bytes whose first frame starts in
+its first 15 bytes, or that starts no frame, takes one slot when it has
+the symbol of the codeword stored before it, and any other takes two. When four groups each close a codeword of 1,784 bytes at
+once and then send frames of 5 to 8 bytes that each close a codeword, the
+port is exactly full with the short codewords, so their backlog of about
+450 codewords never drains while they go on, and the channel still takes
+one beat per cycle. Words that exceed the port's rate for longer than the
+buffers and these places hold pause the input until they have left.
 
 6.3 Fetch offset
 ----------------
@@ -377,14 +389,17 @@ Strobe pin to the last grant of the old symbol             3
 Longest frame, 2047 bytes in 512 beats                     512
 Ingress to codeword buffer write                           13
 Marker behind the last frame, and codeword close           4
-Worst egress wait: four full buffers of 256 data words,    2,048
-each data word at most one NCP word
+Worst egress wait for the old symbol's words, below        2,000
 Egress pipeline                                            9
 Total, rounded up                                          2,600
 ========================================================== ========
 
-The worst wait holds because a channel serves the oldest symbol first. Data
-of the new symbol can't hold back a closed codeword of the old one.
+At the strobe a channel holds at most 1,489 words of the old symbol: four
+full buffers of 256 data words and an NCP word for each of the 465 codewords
+that it can hold. While more than 511 of them wait, only the old symbol
+sends, at one word per cycle. The last 511 take at most 1,022 cycles, since
+a group exempt under section 6.1 takes at most one cycle in two. The wait is
+so at most 978 + 1,022 = 2,000 cycles.
 
 7 Registers
 ===========

@@ -344,17 +344,40 @@ bytes that closes a codeword.
 
 A descriptor holds 33 bits: length (11), frame start (11), profile (4),
 transmission group (2), symbol (4) and the shortened flag. Each group has
-a queue of ``DESCRIPTOR_DEPTH`` (8) descriptors, whose first two entries feed
-the egress. The four queues share a store of ``SPILL_DEPTH`` (240)
-descriptors with a 2-bit group tag and a head register, one clock gate an
-entry, written one close a cycle. A close goes to the store while its
-group's queue is full or while the group has entries in the store, both as
-they stand at the start of the cycle, so each group keeps its order. The
-store's head moves into its group's queue when that has room, one entry a
-cycle, and the store is a single queue in the order of the closes. One
-group can so hold 8 + 240 + 1 = 249 descriptors, against the 223 of the
-lag, up to four of the egress pipeline and three that a symbol marker
-closes in the other groups.
+a queue of ``DESCRIPTOR_DEPTH`` (4) descriptors, whose first two entries feed
+the egress. The four queues share a store of ``SPILL_DEPTH`` (448) slots of
+18 bits with a head register, one clock gate a slot, written one close a
+cycle. The slots are kept in two banks, even and odd, so that both slots of
+an entry are written and read in the same cycle. A close goes to the store
+while its group's queue is full or while the group has entries in the
+store, both as they stand at the start of the cycle, so each group keeps
+its order. The store's head moves into its group's queue when that has
+room, one entry a cycle, and the store is a single queue in the order of
+the closes.
+
+An entry takes one slot or two. One slot holds a format bit, the group
+tag, profile, transmission group, a 5-bit length and a 4-bit frame start
+(15 for none), and takes the symbol of the entry stored before it. It
+serves a shortened codeword below 32 bytes whose frame start is below 15
+or none and whose symbol equals that of the previous entry in the store.
+Any other entry takes two slots, which hold the format bit and the whole
+35-bit descriptor with its tag. The store is full when fewer than two
+slots are free.
+
+Each waiting codeword holds its NCP word and at least one data word, so
+one-word codewords fill the store fastest, at a slot for two port words.
+A codeword of 32 bytes or more needs at least five port words for its two
+slots, and one that starts a frame past its 15th byte follows a full
+codeword of at least 64 bytes. The worst case is four groups that each
+close a codeword of 1,784 bytes at a marker and then send frames of 5 to 8
+bytes, each closing a codeword of one data word. Such codewords need two
+port words for two beats, so they keep the port exactly full, and the 896
+words of the long codewords become a backlog that never drains while the
+short frames go on. About 450 short codewords close behind them. A probe of
+the bench measured a peak of 430 slots in use with four groups and 323
+with three, at ingress depths 16 and 32, against 448 slots and 16 queue
+places. One group alone holds 4 + 448 + 1 = 453 descriptors against the
+223 of the lag above.
 
 A symbol marker closes every open codeword at once. When it would send the
 closes of two or more groups to the store, it waits, and in each of those
@@ -364,27 +387,48 @@ group must use the store and the store is full, and, as before, when its
 group's buffer holds 252 words (``BUFFER_MARGIN`` of 4), which is above the
 224 words that an open codeword of 1,784 bytes can span.
 
-The sizing holds for one group taking a channel's input. Several groups on
-one channel share its port, and a short codeword of one data word needs two
-port words for its two beats, so a stream of them keeps the port exactly
-full and a backlog of words never drains. When four groups each close a
-1,784-byte codeword at about the same time and then send such frames, the
-896 words of the long codewords leave first and about 450 short codewords
-close behind them, against the 273 entries of the queues and the store.
-The input then waits for the long codewords, up to about 320 cycles at a
-time. A probe of the bench (run record 26) measured 0.93 to 0.94 beats per
-cycle on the channel for four groups sending this pattern, 0.95 to 0.97
-for three and 0.9998 for two. The store also passes
-its entries in close order only, so a group whose queue is full holds back
-the entries of other groups behind its own. Holding 450 descriptors would
-take about 16,500 flip-flops and bring the partition to about 45,000
-cells, past its ceiling of 40,000, and no SRAM is free, so the store is
-sized for one group and these mixes stay below one beat per cycle.
+The store passes its entries in close order only, so a group whose queue
+is full holds back the entries of other groups behind its own. In the
+four-group case the groups' closes alternate in the store, and the probe
+measured one beat per cycle with queues of four.
 
-Per-group queues of 256 entries would hold one group's lag in 33,792 flops.
-The shared store needs 8,435 and the queues 1,056, against 2,816 in the
-16-entry queues that it replaces. The store's flip-flops are left out of the
-scan chains (section 5).
+The store takes 8,064 flip-flops and 448 clock gates, and the queues 528
+flip-flops. Synthesis counts 34,858 cells for the partition, against the
+ceiling of 40,000. The store's flip-flops are left out of the scan chains
+(section 5).
+
+3.7 Order between symbols
+-------------------------
+
+The interface specification, section 6.1, sends the oldest symbol first
+and exempts one nearly full group of a newer symbol. Rule 1 alone stops
+the input when one group takes a channel's input after a marker that
+closed long codewords in the other groups. With three codewords of 223
+words closed by the marker, they take about 670 cycles to leave at one
+word per cycle, while the new group's buffer gains half a word a cycle and
+reaches its 252-word stop after about 510 cycles.
+
+The egress keeps two counts of words, NCP words included, of closed
+codewords that wait on the channel: all of them, and those of the newest
+symbol closed. A close adds its words a cycle after it, which is before
+its descriptor can be chosen, and each word chosen is taken off both
+counts when its codeword is of the newest symbol, or off the first alone.
+A close of a newer symbol restarts the second count. The difference is the
+number of older words. While it is at most 511 (``OLD_WORDS_LIMIT``), a
+group that rule 1 holds and that has 192 words or more in its buffer
+(``URGENT_WORDS``) may be chosen, and of two such groups the one with more
+words. It is then ranked first and sends one word in that read cycle, not
+two, whenever another group may send under rule 1, which then sends the
+second word. The choice is worked out in the read cycle and registered,
+like the other offers, so it adds one gate to the selection path.
+
+The new group needs half a word a cycle to hold its level, which is its
+input rate, and gets it. At the threshold of 192 words it still has 60
+words before the stop, 120 cycles of input. The older words keep at least
+one word in every read cycle, so the last 511 of them leave within 1,022
+cycles, and the fetch offset's egress wait stays within the 2,000 cycles
+derived in the interface specification, section 6.3. The bench checks the
+offset on every codeword.
 
 4 Clocks, resets and modes
 ==========================
@@ -477,8 +521,8 @@ from their pins.
 
 The flow replaces every functional flip-flop by its scan equivalent after the
 floorplan and stitches chains by location after a first global placement.
-The entries of each partition's shared descriptor store (section 3.6), 8,400
-flip-flops behind 240 clock gates, are the exception. They form a register
+The slots of each partition's shared descriptor store (section 3.6), 8,064
+flip-flops behind 448 clock gates, are the exception. They form a register
 file that is written and read only through its ports, so they stay plain,
 as the SRAMs stay outside the chains. Its clock gates, head register,
 pointers and counts are in the chains, and only the functional tests reach
