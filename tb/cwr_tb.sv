@@ -2330,28 +2330,31 @@ module cwr_tb;
     end
   endtask
 
-  // One group alone on a channel fills its store while the encoder waits.
-  // One codeword then leaves every STEP_CYCLES, which reads one entry of the
-  // store, and the next close refills it. The store is so full at each of
-  // its 240 write positions in turn, for some cycles before the entry there
-  // is read.
-  localparam int FILL_CYCLES = 700;
+  // Two groups on a channel fill its store while the encoder waits, since
+  // one group's buffer holds only about 400 codewords of 5 bytes. One
+  // codeword then leaves every STEP_CYCLES, which reads one or two slots of
+  // the store, and the next closes refill them. The store so stands full
+  // at most of its 448 write positions, in both banks, for some cycles
+  // before the slot there is read (283 positions in a probe of the run).
+  localparam int FILL_CYCLES = 1100;
   localparam int STEP_CYCLES = 8;
-  localparam int FULL_STEPS  = 260;
+  localparam int FULL_STEPS  = 470;
 
-  task automatic full_store_sweep(int channel, int port);
-    int frames;
+  task automatic full_store_sweep(int channel, int ports [$]);
+    int frames [GROUPS];
 
-    frames = 0;
+    frames = '{default: 0};
     ready_low_until[channel] = cycle + 1000000;
     for (int k = 0; k < FILL_CYCLES + STEP_CYCLES * FULL_STEPS; k++) begin
       @(negedge clk);
       if (k >= FILL_CYCLES && (k - FILL_CYCLES) % STEP_CYCLES == 0) begin
         ready_low_until[channel] = cycle + STEP_CYCLES - 2;
       end
-      while (source[port].queue.size() < 2) begin
-        source[port].queue.push_back(source[port].make(next_id, 5, frames % 2, 0));
-        frames++;
+      foreach (ports[i]) begin
+        while (source[ports[i]].queue.size() < 2) begin
+          source[ports[i]].queue.push_back(source[ports[i]].make(next_id, 5, frames[ports[i]] % 2, 0));
+          frames[ports[i]]++;
+        end
       end
     end
     ready_low_until[channel] = 0;
@@ -2371,7 +2374,7 @@ module cwr_tb;
       if (!channels_idle()) idle = 0;
     end
     spilled_at_markers();
-    full_store_sweep(1, 1);
+    full_store_sweep(1, '{1, 3});
   endtask
 
 endmodule
