@@ -113,6 +113,7 @@ module cwr_packer #(
   logic [3:0]       descriptor_pop;
   logic [3:0][7:0]  closed_words;
   logic [3:0]       closed_symbol;
+  logic             closed_marker;
 
   logic             write_cycle;
   logic [3:0][11:0] committed;
@@ -213,7 +214,8 @@ module cwr_packer #(
     .descriptor_shortened (descriptor_shortened),
     .descriptor_pop       (descriptor_pop),
     .closed_words         (closed_words),
-    .closed_symbol        (closed_symbol)
+    .closed_symbol        (closed_symbol),
+    .closed_marker        (closed_marker)
   );
 
   cwr_packer_align u_align (
@@ -274,6 +276,7 @@ module cwr_packer #(
     .descriptor_pop       (descriptor_pop),
     .closed_words         (closed_words),
     .closed_symbol        (closed_symbol),
+    .closed_marker        (closed_marker),
     .write_cycle          (write_cycle),
     .committed            (committed),
     .allocation_end       (allocation_end),

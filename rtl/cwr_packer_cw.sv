@@ -52,7 +52,8 @@ module cwr_packer_cw (
 
   // Words of the codewords closed in the cycle before, NCP words included
   output logic [3:0][7:0]   closed_words,
-  output logic [3:0]        closed_symbol
+  output logic [3:0]        closed_symbol,
+  output logic              closed_marker
 );
 
   import cwr_pkg::*;
@@ -321,7 +322,9 @@ module cwr_packer_cw (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       closed_words <= '0;
+      closed_marker <= 1'b0;
     end else begin
+      closed_marker <= marker & accept;
       for (int g = 0; g < GROUPS; g++) begin
         closed_words[g] <= close[g] ? 8'd1 + 8'((closing[g][32:22] + 11'd7) >> 3) : 8'd0;
       end

@@ -20,6 +20,7 @@ module cwr_packer_egress (
   output logic [3:0]        descriptor_pop,
   input  logic [3:0][7:0]   closed_words,
   input  logic [3:0]        closed_symbol,
+  input  logic              closed_marker,
 
   // Buffers
   input  logic              write_cycle,
@@ -325,8 +326,9 @@ module cwr_packer_egress (
 
   // The words of closed codewords that wait on the channel, in all and of
   // the newest symbol closed. Their difference bounds the words of the
-  // older symbols, which decides whether a nearly full group of a newer
-  // symbol may send beside them.
+  // older symbols. A nearly full group of a newer symbol may send beside
+  // them while, at one word every second cycle, they would still leave by
+  // the deadline counted from the last marker.
   logic [9:0]  closed_total;
   logic [3:0]  closed_total_symbol;
   logic        closed_total_valid;
@@ -335,6 +337,7 @@ module cwr_packer_egress (
   logic [3:0]  newest_symbol;
   logic        newest_valid;
   logic [11:0] older_words;
+  logic [10:0] since_marker;
 
   assign closed_total = 10'(closed_words[0]) + 10'(closed_words[1])
                       + 10'(closed_words[2]) + 10'(closed_words[3]);
@@ -368,7 +371,13 @@ module cwr_packer_egress (
       newest_symbol <= '0;
       newest_valid <= 1'b0;
       relief <= 1'b0;
+      since_marker <= '1;
     end else begin
+      if (closed_marker) begin
+        since_marker <= '0;
+      end else if (since_marker != '1) begin
+        since_marker <= since_marker + 1'b1;
+      end
       waiting_words <= waiting_words + (closed_total_valid ? 12'(closed_total) : 12'd0)
                      - 12'(sent_total);
       if (closed_newer) begin
@@ -379,7 +388,7 @@ module cwr_packer_egress (
         newest_words <= newest_words + (closed_newest ? 12'(closed_total) : 12'd0)
                       - (newest_valid ? 12'(sent_newest) : 12'd0);
       end
-      relief <= older_words <= 12'(OLD_WORDS_LIMIT);
+      relief <= (14'(since_marker) + {1'b0, older_words, 1'b0}) <= 14'(OLDER_DEADLINE);
     end
   end
 

@@ -56,9 +56,10 @@ package cwr_pkg;
 
   // Order between symbols (interface specification, section 6.1): a group
   // with a newer codeword and at most 64 free words may send beside the
-  // older codewords while at most 511 words of them wait
+  // older codewords while these can still leave, at one word every second
+  // cycle, within the egress wait of the fetch offset after the marker
   localparam int URGENT_WORDS       = 192;
-  localparam int OLD_WORDS_LIMIT    = 511;
+  localparam int OLDER_DEADLINE     = 1936;
 
   // Finished words per group: one from each beat, behind a partial word
   localparam int WRITE_QUEUE_DEPTH  = 3;
