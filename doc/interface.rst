@@ -335,17 +335,22 @@ A channel chooses the next word as follows.
 
 Rule 1 compares the next closed codeword of every group, whether or not that
 group has a word ready, so a group whose codeword is of a newer symbol waits.
-Rules 2 and 3 rank the groups that have a word ready in that cycle.
+A group's next closed codeword is the one it is sending, from its NCP word to
+its last data word, and otherwise the next one to start. Rules 2 and 3 rank
+the groups that have a word ready in that cycle.
 
 One group whose next codeword is of a newer symbol is exempt from rule 1
-while its buffer holds 192 words or more (at most 64 free) and at most 511
-words of older symbols wait on the channel, NCP words included. Older means
-older than the newest symbol of the channel's closed codewords. Of two such
-groups the one with less free space is exempt. It then sends one word in
-every two cycles, ahead of the others, and the older codewords take the
-other cycle. Without the exemption a group that takes the channel's input
-after a marker would fill its buffer behind the codewords that the marker
-closed in the other groups.
+while its buffer holds 192 words or more (at most 64 free) and the older
+words can still leave in time. Older words are the words, NCP words
+included, of codewords whose symbol is older than the newest symbol of the
+channel's closed codewords. They can leave in time while the cycles since
+the channel's last symbol marker plus two for each older word that waits are
+at most 1,936. Of several such groups the one with the least free space is
+exempt, and among equal ones the choice is free. While an older group has a
+word ready, the exempt group sends at most every second word on the
+port, and the older groups send the others. Without the exemption a group
+that takes the channel's input after a marker would fill its buffer behind
+the codewords that the marker closed in the other groups.
 
 Rule 1 holds while the codewords waiting on a channel are at most 7 symbol
 counts apart, which is the case unless ``cwC_ready`` is held low for about 7
@@ -362,16 +367,26 @@ high and enough capacity, the block accepts four beats per cycle. A channel
 sends up to one word per cycle. ``cwC_ready`` low stops the channel, which
 then stops taking beats once its ingress FIFO is full.
 
-A channel holds up to 465 closed codewords that wait to leave: four in a
-queue for each group and 448 slots that the groups share, with one more in
-the egress. A shortened codeword below 32 bytes whose first frame starts in
-its first 15 bytes, or that starts no frame, takes one slot when it has
-the symbol of the codeword stored before it, and any other takes two. When four groups each close a codeword of 1,784 bytes at
-once and then send frames of 5 to 8 bytes that each close a codeword, the
-port is exactly full with the short codewords, so their backlog of about
-450 codewords never drains while they go on, and the channel still takes
-one beat per cycle. Words that exceed the port's rate for longer than the
-buffers and these places hold pause the input until they have left.
+A channel holds up to 464 closed codewords that wait to leave: four in a
+queue for each group, 447 slots of a store that the groups share and its
+head register. A shortened codeword below 32 bytes whose first frame starts
+in its first 15 bytes, or that starts no frame, takes one slot when it has
+the symbol of the codeword stored before it, and any other takes two. A beat
+or a symbol marker that would close a codeword into a full store waits until
+a codeword leaves.
+
+When four groups each close a codeword of 1,784 bytes at once and then send
+frames of 5 to 8 bytes that each close a codeword, the port is exactly full
+with the short codewords, so their backlog of about 450 codewords never
+drains while they go on. The channel still takes one beat per cycle, since
+the store holds them and the four buffers share their data. When such short
+frames come from one group alone, that group's buffer would have to hold the
+data of the whole backlog, about 450 words. Its input then pauses until the
+long codewords have left (0.79 beats per cycle over the 1,800 cycles after
+the strobe, in a probe of the testbench), since sending the short codewords
+first would hold back the old symbol past the fetch offset. In general the
+input pauses when words exceed the port's rate for longer than the buffers
+and the store can hold them.
 
 6.3 Fetch offset
 ----------------
@@ -389,17 +404,20 @@ Strobe pin to the last grant of the old symbol             3
 Longest frame, 2047 bytes in 512 beats                     512
 Ingress to codeword buffer write                           13
 Marker behind the last frame, and codeword close           4
-Worst egress wait for the old symbol's words, below        2,000
+Worst egress wait for the old symbol's words, below        1,936
 Egress pipeline                                            9
 Total, rounded up                                          2,600
 ========================================================== ========
 
-At the strobe a channel holds at most 1,489 words of the old symbol: four
-full buffers of 256 data words and an NCP word for each of the 465 codewords
-that it can hold. While more than 511 of them wait, only the old symbol
-sends, at one word per cycle. The last 511 take at most 1,022 cycles, since
-a group exempt under section 6.1 takes at most one cycle in two. The wait is
-so at most 978 + 1,022 = 2,000 cycles.
+A channel holds at most 1,936 words of the old symbol. Its four buffers stop
+at 252 words, 1,008 in all, and it holds at most 464 codewords. Codewords
+that follow one another share at most one buffer word, so their data words
+exceed the buffer words by at most one a codeword, and each has its NCP
+word. Without the exemption of section 6.1 they leave at one word
+per cycle once the marker has closed them. With it they still leave within
+1,936 cycles of the marker, since the exempt group takes at most every
+second word and the exemption ends once the cycles since the marker plus
+two for each older word exceed 1,936.
 
 7 Registers
 ===========

@@ -282,7 +282,8 @@ again after a partial write. The port sends one word a cycle, and a codeword of
 beats, which is never more from *P* = 5 up.
 
 The fetch offset of the interface specification, section 6.3, takes one more
-egress cycle (9), and its total of 2,589 cycles still rounds to 2,600.
+egress cycle (9). With the egress wait derived again for section 3.7 its
+total is 2,477 cycles, rounded up to 2,600.
 
 3.5 Case: 12-byte frames each closing a codeword
 ------------------------------------------------
@@ -414,21 +415,28 @@ symbol closed. A close adds its words a cycle after it, which is before
 its descriptor can be chosen, and each word chosen is taken off both
 counts when its codeword is of the newest symbol, or off the first alone.
 A close of a newer symbol restarts the second count. The difference is the
-number of older words. While it is at most 511 (``OLD_WORDS_LIMIT``), a
-group that rule 1 holds and that has 192 words or more in its buffer
-(``URGENT_WORDS``) may be chosen, and of two such groups the one with more
-words. It is then ranked first and sends one word in that read cycle, not
-two, whenever another group may send under rule 1, which then sends the
-second word. The choice is worked out in the read cycle and registered,
-like the other offers, so it adds one gate to the selection path.
+number of older words. A third count holds the cycles since the last symbol
+marker left the ingress FIFO, and stops at 2,047.
 
-The new group needs half a word a cycle to hold its level, which is its
-input rate, and gets it. At the threshold of 192 words it still has 60
-words before the stop, 120 cycles of input. The older words keep at least
-one word in every read cycle, so the last 511 of them leave within 1,022
-cycles, and the fetch offset's egress wait stays within the 2,000 cycles
-derived in the interface specification, section 6.3. The bench checks the
-offset on every codeword.
+A group that rule 1 holds and that has 192 words or more in its buffer
+(``URGENT_WORDS``) may be chosen while the cycles since the marker plus two
+for each older word are at most 1,936 (``OLDER_DEADLINE``). Of two such
+groups the one with more words is chosen. It is then ranked first and sends
+one word in that read cycle, not two, whenever another group may send under
+rule 1, which then sends the second word. The older words so keep at least
+one word in every read cycle and leave by the deadline, which is the egress
+wait of the fetch offset (interface specification, section 6.3). The choice
+is worked out in the read cycle and registered, like the other offers, so it
+adds one gate to the selection path.
+
+A new group that sends frames of 9 bytes or more needs at most half a word a
+cycle to hold its level, which it gets. At the threshold of 192 words it
+still has 60 words before the stop, 120 cycles of input. In the case above
+the exemption starts about 380 cycles after the marker with about 300 older
+words, 980 against the deadline of 1,936. Frames of 5 to 8 bytes need a word
+for each beat, so a single group that sends them behind long codewords of
+other groups still stops (interface specification, section 6.2). The bench
+checks the fetch offset on every codeword.
 
 4 Clocks, resets and modes
 ==========================
