@@ -377,7 +377,7 @@ words of the long codewords become a backlog that never drains while the
 short frames go on. About 450 short codewords close behind them. A probe of
 the bench measured a peak of 430 slots in use with four groups and 323
 with three, at ingress depths 16 and 32, against 448 slots and 16 queue
-places. One group alone holds 4 + 448 + 1 = 453 descriptors against the
+places. One group alone holds 4 + 447 + 1 = 452 descriptors against the
 223 of the lag above.
 
 A symbol marker closes every open codeword at once. When it would send the
