@@ -1267,13 +1267,15 @@ module cwr_tb;
     sources_enable(0);
     while (!ports_idle()) @(posedge clk);
 
-    // The command allows twelve runs, so the profile-change, channel-rate
-    // and shared-store sets follow here
+    // The command allows twelve runs, so the profile-change, channel-rate,
+    // shared-store and marker sets follow here, past the default watchdog
     strobe_auto = 0;
+    watchdog_cycles = 240000;
     run_profile_change();
     enable_window_probe();
     run_channel_rate();
     run_shared_store();
+    run_marker_sets();
     finish_run();
   endtask
 
@@ -2372,6 +2374,275 @@ module cwr_tb;
     end
     spilled_at_markers();
     full_store_sweep(1, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Codewords closed by a marker ahead of the new symbol's, channel 0
+  // --------------------------------------------------------------------------
+
+  // Beats are counted from 10 to 1,810 cycles after the strobe of a set
+  localparam int MARKER_WINDOW_START = 10;
+  localparam int MARKER_WINDOW_END   = 1810;
+
+  // Longest run of cycles in which the watched ports offered beats and none
+  // was taken, and each watched port's longest wait
+  bit [GROUPS-1:0] stall_ports;
+  longint          stall_run;
+  longint          stall_longest;
+  longint          stall_longest_start;
+  longint          port_wait_run [GROUPS];
+  longint          port_wait_longest [GROUPS];
+
+  initial begin
+    stall_ports = '0;
+    stall_run = 0;
+    stall_longest = 0;
+    stall_longest_start = -1;
+  end
+
+  always @(posedge clk) begin
+    if (started && stall_ports != '0) begin
+      if ((s_tvalid & stall_ports) != '0 && (s_tvalid & s_tready & stall_ports) == '0) begin
+        stall_run++;
+        if (stall_run > stall_longest) begin
+          stall_longest = stall_run;
+          stall_longest_start = cycle - stall_run + 1;
+        end
+      end else begin
+        stall_run = 0;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (stall_ports[g] && s_tvalid[g] && !s_tready[g]) port_wait_run[g]++;
+        else port_wait_run[g] = 0;
+        if (port_wait_run[g] > port_wait_longest[g]) port_wait_longest[g] = port_wait_run[g];
+      end
+    end
+  end
+
+  task automatic watch_stalls(bit [GROUPS-1:0] ports);
+    stall_run = 0;
+    stall_longest = 0;
+    stall_longest_start = -1;
+    for (int g = 0; g < GROUPS; g++) begin
+      port_wait_run[g] = 0;
+      port_wait_longest[g] = 0;
+    end
+    stall_ports = ports;
+  endtask
+
+  // Steps at given cycles run at the falling edge, clear of the bench's
+  // rising-edge processes
+  task automatic wait_until(longint target);
+    do @(negedge clk); while (cycle < target);
+    if (cycle != target) fail($sformatf("bench: step for cycle %0d reached at cycle %0d", target, cycle));
+  endtask
+
+  // The pin rises in the cycle before, so the strobe is seen at the given cycle
+  task automatic strobe_at(longint target);
+    wait_until(target - 1);
+    strobe_request = 1;
+  endtask
+
+  function automatic void expect_taken(string set_name, cwr_frame frames [$]);
+    foreach (frames[i]) begin
+      if (!frames[i].complete) begin
+        fail($sformatf("set %s: %s not taken whole 10 cycles before the strobe", set_name,
+                       frames[i].text()));
+      end
+    end
+  endfunction
+
+  function automatic void marker_rate(string set_name, string counted, longint beats, longint cycles);
+    real    rate;
+    longint strobe_before;
+    rate = real'(beats) / real'(cycles);
+    $display("FIGURE %s_beats_per_cycle %0.4f", set_name, rate);
+    if (rate < MIN_CHANNEL_RATE) begin
+      strobe_before = 0;
+      foreach (model.strobes[k]) begin
+        if (model.strobes[k] <= stall_longest_start) strobe_before = model.strobes[k];
+      end
+      fail($sformatf("set %s: %s took %0d beats in %0d cycles (%0.4f a cycle) on channel 0 alone, expected at least %0.2f, since each channel takes one beat per cycle from the crossbar (interface specification, section 6.2); the input stopped for %0d cycles from cycle %0d, %0d after the strobe",
+                     set_name, counted, beats, cycles, rate, MIN_CHANNEL_RATE, stall_longest,
+                     stall_longest_start, stall_longest_start - strobe_before));
+    end
+  endfunction
+
+  // Every group and channel: profile 0 closes codewords of 1,784 bytes,
+  // profiles 1 and 2 of 64, and channel 0 alone is enabled
+  task automatic open_channel_zero_groups();
+    reload_all(20'hFFFFF);
+    rba_all(12'hFFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < 3; p++) cfg_write(ADDR_COST + 16 * c + p, COST_RESET);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      table_write(7, table_entry(g, 0, 0), 64'd1784);
+      table_write(7, table_entry(g, 1, 0), 64'd64);
+      table_write(7, table_entry(g, 2, 0), 64'd64);
+    end
+    cfg_write(ADDR_CHANNEL_ENABLE, 32'h01);
+  endtask
+
+  // Ports 1 to 3 each leave a codeword of 1,780 bytes open, which the marker
+  // closes, and port 0 then sends four 2,047-byte frames of the new symbol.
+  // Those leave 1,052 bytes open, so in the next round the marker closes
+  // port 0's own codeword as well.
+  task automatic new_symbol_behind_old(string set_name, longint strobe_cycle);
+    cwr_frame old_frames [$];
+    longint   beats_start;
+
+    wait_until(strobe_cycle - 1701);
+    for (int g = 1; g < GROUPS; g++) begin
+      old_frames.push_back(source[g].make(next_id, 1780, 0, 0));
+      source[g].queue.push_back(old_frames[$]);
+    end
+    wait_until(strobe_cycle - 10);
+    expect_taken(set_name, old_frames);
+    strobe_at(strobe_cycle);
+
+    wait_until(strobe_cycle + 1);
+    for (int k = 0; k < 4; k++) source[0].queue.push_back(source[0].make(next_id, 2047, 0, 0));
+    wait_until(strobe_cycle + MARKER_WINDOW_START);
+    beats_start = beats_accepted[0];
+    watch_stalls(4'b0001);
+    wait_until(strobe_cycle + MARKER_WINDOW_END);
+    stall_ports = '0;
+    marker_rate(set_name, "port 0", beats_accepted[0] - beats_start,
+                MARKER_WINDOW_END - MARKER_WINDOW_START);
+  endtask
+
+  // The first ports each close a codeword of 1,780 bytes at the marker, then
+  // send 8-byte frames on profiles 1 and 2 in turn, each closing a codeword
+  // of one data word
+  task automatic long_then_short(string set_name, longint strobe_cycle, int ports);
+    cwr_frame        old_frames [$];
+    bit [GROUPS-1:0] mask;
+    int              profile [GROUPS];
+    longint          beats_start;
+
+    mask = '0;
+    wait_until(strobe_cycle - 2201);
+    for (int g = 0; g < ports; g++) begin
+      old_frames.push_back(source[g].make(next_id, 1780, 0, 0));
+      source[g].queue.push_back(old_frames[$]);
+      mask[g] = 1'b1;
+      profile[g] = 1;
+    end
+    wait_until(strobe_cycle - 10);
+    expect_taken(set_name, old_frames);
+    strobe_at(strobe_cycle);
+
+    wait_until(strobe_cycle + 1);
+    beats_start = 0;
+    while (cycle < strobe_cycle + MARKER_WINDOW_END) begin
+      for (int g = 0; g < ports; g++) begin
+        while (source[g].queue.size() < 2) begin
+          source[g].queue.push_back(source[g].make(next_id, 8, profile[g], 0));
+          profile[g] = 3 - profile[g];
+        end
+      end
+      if (cycle == strobe_cycle + MARKER_WINDOW_START) begin
+        beats_start = total_beats();
+        watch_stalls(mask);
+      end
+      @(negedge clk);
+    end
+    stall_ports = '0;
+    marker_rate(set_name, $sformatf("ports 0 to %0d", ports - 1), total_beats() - beats_start,
+                MARKER_WINDOW_END - MARKER_WINDOW_START);
+  endtask
+
+  // Four ports send frames of 1,150 and 2,047 bytes back to back, and the
+  // strobes fall at other points of the frames in each symbol. Every port
+  // takes the same lengths in turn, so each marker closes four codewords of
+  // 1,413 or 1,676 bytes whichever port the channel serves first, and the
+  // figure does not depend on the round-robin state that the sets before
+  // leave.
+  // The channel serves the ports in turn, so a port may wait behind three
+  // grants to the others, up to about 1,816 cycles, which is allowed: the
+  // rate counted is the channel's.
+  localparam int SUSTAINED_START  = 2000;
+  localparam int SUSTAINED_WARMUP = 1000;
+  localparam int SUSTAINED_WINDOW = 12000;
+  localparam int SUSTAINED_LENGTHS [3] = '{1150, 2047, 2047};
+  localparam int SUSTAINED_GAPS [3]    = '{4768, 4535, 4646};
+
+  task automatic sustained_four_port(longint strobe_cycle);
+    int     frames [GROUPS];
+    int     gap;
+    int     longest_wait;
+    longint strobe_next;
+    longint window_start;
+    longint beats_start;
+
+    gap = 0;
+    strobe_next = strobe_cycle + SUSTAINED_GAPS[0];
+    window_start = strobe_cycle + SUSTAINED_START + SUSTAINED_WARMUP;
+    beats_start = 0;
+    for (int g = 0; g < GROUPS; g++) frames[g] = 0;
+    wait_until(strobe_cycle + SUSTAINED_START);
+    while (cycle < window_start + SUSTAINED_WINDOW) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (source[g].queue.size() == 0) begin
+          source[g].queue.push_back(source[g].make(next_id,
+              SUSTAINED_LENGTHS[frames[g] % $size(SUSTAINED_LENGTHS)], 0, 0));
+          frames[g]++;
+        end
+      end
+      if (cycle == window_start) begin
+        beats_start = total_beats();
+        watch_stalls('1);
+      end
+      if (cycle == strobe_next - 1) begin
+        strobe_request = 1;
+        gap++;
+        strobe_next = (gap < $size(SUSTAINED_GAPS)) ? strobe_next + SUSTAINED_GAPS[gap] : 0;
+      end
+      @(negedge clk);
+    end
+    stall_ports = '0;
+
+    // Frames not yet offered are dropped, so only those in progress finish
+    for (int g = 0; g < GROUPS; g++) source[g].queue.delete();
+    marker_rate("sustained_four_port", "ports 0 to 3", total_beats() - beats_start, SUSTAINED_WINDOW);
+    longest_wait = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (port_wait_longest[g] > longest_wait) longest_wait = int'(port_wait_longest[g]);
+    end
+    $display("set sustained_four_port: longest wait of a port %0d cycles", longest_wait);
+  endtask
+
+  // The strobes of the first two sets are 4,096 cycles apart. The extra one
+  // between them closes the codeword that port 0 leaves open, which would
+  // otherwise take the start of its next long frame.
+  task automatic run_marker_sets();
+    int     sent_before [CHANNELS];
+    longint base;
+
+    open_channel_zero_groups();
+    strobe_now();
+    base = last_strobe_seen;
+    for (int idle = 0; idle < 64; idle++) begin
+      @(posedge clk);
+      if (!channels_idle()) idle = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) sent_before[c] = model.codewords_sent[c];
+
+    new_symbol_behind_old("new_symbol_behind_old", base + 4096);
+    new_symbol_behind_old("new_symbol_behind_four_old", base + 2 * 4096);
+    strobe_at(base + 3 * 4096);
+    long_then_short("three_long_then_short", base + 4 * 4096, 3);
+    long_then_short("four_long_then_short", base + 5 * 4096, 4);
+    sustained_four_port(base + 5 * 4096);
+    while (!ports_idle()) @(posedge clk);
+
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (model.codewords_sent[c] != sent_before[c]) begin
+        fail($sformatf("marker sets: %0d codewords left channel %0d, expected channel 0 alone",
+                       model.codewords_sent[c] - sent_before[c], c));
+      end
+    end
   endtask
 
 endmodule
