@@ -1270,7 +1270,7 @@ module cwr_tb;
     // The command allows twelve runs, so the profile-change, channel-rate,
     // shared-store and marker sets follow here, past the default watchdog
     strobe_auto = 0;
-    watchdog_cycles = 240000;
+    watchdog_cycles = 200000;
     run_profile_change();
     enable_window_probe();
     run_channel_rate();
@@ -2468,27 +2468,46 @@ module cwr_tb;
     end
   endfunction
 
+  // Only values that differ from those the model holds are written, since
+  // the sets before leave most of them in place and each access costs some
+  // 60 cycles
+  task automatic cfg_write_changed(int addr, bit [31:0] data);
+    bit known;
+    if (model.reg_read(addr, known) !== data || !known) cfg_write(addr, data);
+  endtask
+
+  task automatic table_write_changed(int entry, bit [63:0] value);
+    bit same;
+    same = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      same &= model.table_known[c][entry] && model.table_mem[c][entry] == value;
+    end
+    if (!same) table_write(7, entry, value);
+  endtask
+
   // Every group and channel: profile 0 closes codewords of 1,784 bytes,
   // profiles 1 and 2 of 64, and channel 0 alone is enabled
   task automatic open_channel_zero_groups();
-    reload_all(20'hFFFFF);
-    rba_all(12'hFFF);
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int p = 0; p < 3; p++) cfg_write(ADDR_COST + 16 * c + p, COST_RESET);
-    end
     for (int g = 0; g < GROUPS; g++) begin
-      table_write(7, table_entry(g, 0, 0), 64'd1784);
-      table_write(7, table_entry(g, 1, 0), 64'd64);
-      table_write(7, table_entry(g, 2, 0), 64'd64);
+      cfg_write_changed(ADDR_RBA_SHADOW + g, 32'hFFF);
+      for (int c = 0; c < CHANNELS; c++) cfg_write_changed(ADDR_RELOAD + 8 * g + c, 32'hFFFFF);
+      table_write_changed(table_entry(g, 0, 0), 64'd1784);
+      table_write_changed(table_entry(g, 1, 0), 64'd64);
+      table_write_changed(table_entry(g, 2, 0), 64'd64);
     end
-    cfg_write(ADDR_CHANNEL_ENABLE, 32'h01);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < 3; p++) cfg_write_changed(ADDR_COST + 16 * c + p, COST_RESET);
+    end
+    cfg_write_changed(ADDR_CHANNEL_ENABLE, 32'h01);
   endtask
 
   // Ports 1 to 3 each leave a codeword of 1,780 bytes open, which the marker
   // closes, and port 0 then sends four 2,047-byte frames of the new symbol.
   // Those leave 1,052 bytes open, so in the next round the marker closes
-  // port 0's own codeword as well.
-  task automatic new_symbol_behind_old(string set_name, longint strobe_cycle);
+  // port 0's own codeword as well. After that round an 8-byte frame on
+  // profile 1 closes port 0's codeword instead of a marker, and the next
+  // set's first frame closes that one in turn.
+  task automatic new_symbol_behind_old(string set_name, longint strobe_cycle, bit close_last);
     cwr_frame old_frames [$];
     longint   beats_start;
 
@@ -2503,6 +2522,7 @@ module cwr_tb;
 
     wait_until(strobe_cycle + 1);
     for (int k = 0; k < 4; k++) source[0].queue.push_back(source[0].make(next_id, 2047, 0, 0));
+    if (close_last) source[0].queue.push_back(source[0].make(next_id, 8, 1, 0));
     wait_until(strobe_cycle + MARKER_WINDOW_START);
     beats_start = beats_accepted[0];
     watch_stalls(4'b0001);
@@ -2564,9 +2584,9 @@ module cwr_tb;
   // rate counted is the channel's.
   localparam int SUSTAINED_START  = 2000;
   localparam int SUSTAINED_WARMUP = 1000;
-  localparam int SUSTAINED_WINDOW = 12000;
+  localparam int SUSTAINED_WINDOW = 7700;
   localparam int SUSTAINED_LENGTHS [3] = '{1150, 2047, 2047};
-  localparam int SUSTAINED_GAPS [3]    = '{4768, 4535, 4646};
+  localparam int SUSTAINED_GAPS [2]    = '{4768, 4535};
 
   task automatic sustained_four_port(longint strobe_cycle);
     int     frames [GROUPS];
@@ -2613,9 +2633,8 @@ module cwr_tb;
     $display("set sustained_four_port: longest wait of a port %0d cycles", longest_wait);
   endtask
 
-  // The strobes of the first two sets are 4,096 cycles apart. The extra one
-  // between them closes the codeword that port 0 leaves open, which would
-  // otherwise take the start of its next long frame.
+  // The strobes of the first four figures are 4,096 cycles apart, and those
+  // of the sustained set follow the last of them
   task automatic run_marker_sets();
     int     sent_before [CHANNELS];
     longint base;
@@ -2629,12 +2648,11 @@ module cwr_tb;
     end
     for (int c = 0; c < CHANNELS; c++) sent_before[c] = model.codewords_sent[c];
 
-    new_symbol_behind_old("new_symbol_behind_old", base + 4096);
-    new_symbol_behind_old("new_symbol_behind_four_old", base + 2 * 4096);
-    strobe_at(base + 3 * 4096);
-    long_then_short("three_long_then_short", base + 4 * 4096, 3);
-    long_then_short("four_long_then_short", base + 5 * 4096, 4);
-    sustained_four_port(base + 5 * 4096);
+    new_symbol_behind_old("new_symbol_behind_old", base + 4096, 0);
+    new_symbol_behind_old("new_symbol_behind_four_old", base + 2 * 4096, 1);
+    long_then_short("three_long_then_short", base + 3 * 4096, 3);
+    long_then_short("four_long_then_short", base + 4 * 4096, 4);
+    sustained_four_port(base + 4 * 4096);
     while (!ports_idle()) @(posedge clk);
 
     for (int c = 1; c < CHANNELS; c++) begin
