@@ -305,17 +305,18 @@ were found.
 ==== ======== ============================================ ============================================== ===========================================
 Id   Severity Failing case                                 Fix or reason for none                         Covered by
 ==== ======== ============================================ ============================================== ===========================================
-D1   high     Three or four groups on one channel each     None. Holding about 450 descriptors takes      probe sets of the ``backtoback`` run,
-              close a 1,784-byte codeword at about the     about 16,500 flip-flops and about 45,000       outside CI (run record 26): 0.93 to 0.94
-              same time, then send 8-byte frames that      cells, past the partition's ceiling of         beats per cycle with four groups, 0.95 to
-              each close a codeword. The port is full      40,000, and no SRAM is free. Plan section 3.6  0.97 with three, 0.9998 with two
-              with the short codewords, so about 450       states the limit.
-              wait against 273 places, and the input
-              stalls about 300 cycles each time.
-D2   medium   The store passes entries in close order, so  None, for the same cell ceiling (a linked      the same probe: 0.9998 with two groups
-              a group whose queue is full holds back       list costs about 1,900 flip-flops). Plan
-              another group's entries, whose queue may     section 3.6 states it. With two groups the
-              then run empty while the port has room.      descriptors still fit.
+D1   high     Three or four groups on one channel each     Fixed after release 1.7: the store keeps 448   ``backtoback`` set of four groups closing
+              close a 1,784-byte codeword at about the     slots of 18 bits, and a short codeword takes   long codewords then sending one-word
+              same time, then send 8-byte frames that each one slot (plan, section 3.6). The queues hold  codewords; section 10
+              close a codeword. The port is full with the  four each. 464 codewords fit, and a probe of
+              short codewords, so about 450 wait against   the bench used at most 430 slots.
+              273 places, and the input stalls about 300
+              cycles each time.
+D2   medium   The store passes entries in close order, so  None. The closes of the groups alternate in    the same set
+              a group whose queue is full holds back       the store in the four-group case, and the
+              another group's entries, whose queue may     channel took one beat per cycle there with
+              then run empty while the port has room.      queues of four. Plan section 3.6 states the
+                                                           order.
 D3   medium   The plan gave no stall for a full buffer,    The RTL stops a beat when its group's buffer   ``backpressure`` run (every group fills its
               so a group under encoder back-pressure       holds 252 words, above the 224 that an open    buffers with no encoder ready)
               would seem to overwrite its bytes.           1,784-byte codeword spans. Plan section 3.6
@@ -333,3 +334,56 @@ D7   low      "A marker costs at most three cycles" holds  Plan section 3.6 now 
               only while the store has room.               has room".
 ==== ======== ============================================ ============================================== ===========================================
 
+10 Store slots and the symbol-order exemption
+=============================================
+
+Plan sections 3.6 and 3.7 and the interface specification, sections 6.1 to
+6.3, were read against the requirements by a reader who had no part in the
+change and got only the requirements, the plan's section 3 and those
+sections. The reader worked the cases by hand and with a small arithmetic
+model, and did not read the RTL or the bench or run a simulation. The
+widths and counts of the store, the absence of overflow and deadlock, the
+bound on the exempt group (at most one word in two, even with exempt groups
+in turn), a lone older group's rate, the four-group case (about 432 slots
+by hand against the probe's 430) and the case of plan section 3.7 were found
+to hold. The cases below were found.
+
+==== ======== ============================================ ============================================== ===========================================
+Id   Severity Failing case                                 Fix or reason for none                         Covered by
+==== ======== ============================================ ============================================== ===========================================
+O1   high     A first form of the exemption allowed it     The exemption ends by a deadline: the cycles   every bench run checks the fetch offset on
+              while at most 511 older words waited. The    since the marker plus two for each older word  each codeword (worst 2,445 cycles, run
+              older words then leave up to 511 cycles      must be at most 1,936, the most older words    ``egress_order``)
+              later than without it, and a channel can     that a channel holds (1,008 buffer words, one
+              hold more of them than the fetch offset      more for each of 464 codewords, and their NCP
+              counted, since realigned data words can      words). The egress wait of the interface
+              exceed buffer words (465 codewords of 17     specification, section 6.3, is derived again
+              bytes give about 1,860 words). With encoders as 1,936 cycles.
+              held back before the strobe the offset could
+              be missed by about 90 cycles.
+O2   medium   The table of section 6.3 counts one frame of None yet. While those frames come in, the      the bench's worst offset, 2,445 cycles,
+              512 beats after the strobe, but a frame      older words leave faster than the frames add   against 2,600
+              granted at the last grant can wait behind    words, so the sum in the table need not grow
+              the frame being sent (interface              by 512, but this is not derived. The item is
+              specification, section 4.1), so the marker   open.
+              can come up to 512 cycles later.
+O3   medium   Rule 1 seemed to compare the queue heads     A descriptor leaves its queue with the         none: a reading of the RTL
+              only, so a codeword already being sent would codeword's last word, so the codeword being
+              not count.                                   sent is the head. Section 6.1 now says so.
+O4   medium   The exemption could not be checked at the    Section 6.1 now states it as every second word none: the order between groups is not
+              ports as written (read cycles are internal), on the port while an older group has a word    checked by the bench
+              and ties between candidates were not given.  ready, and leaves ties free.
+O5   low      A group that sends frames of 5 to 8 bytes    None: holding the input would hold back the    none in CI
+              after a marker that closed long codewords in old symbol past the offset. Section 6.2 and
+              the other groups needs one port word for     plan section 3.7 state the limit; a probe of
+              each beat, so the exemption cannot hold its  the bench read 0.79 beats per cycle.
+              level.
+O6   low      The count of 465 places was one too many,    464: four a group, 447 slots and the store's   none
+              since the store is full with one slot free,  head register.
+              and the extra place was not named.
+O7   low      Whether a marker waits for a full store was  Section 6.2 now says that a beat or a marker   ``backtoback`` full-store sweep
+              not stated.                                  that would close into a full store waits.
+==== ======== ============================================ ============================================== ===========================================
+
+Stale figures that the reader listed in other sections (plan sections 3.4
+and 6.1, the README, the integration notes) were brought up to date.

@@ -599,43 +599,46 @@ The height follows from the area, as derived below.
 ========================================= ==========
 Term                                      Area (um2)
 ========================================= ==========
-Standard cells after the scan swap           6,883.1
-Padding, two 0.054 x 0.27 um sites a cell      517.5
+Standard cells after the scan swap           6,702.7
+Padding, two 0.054 x 0.27 um sites a cell      507.6
 Hold buffers, 375 SRAM inputs x 5             136.7
 Spare cells, 12 clusters (section 6.5)          40.2
-Cells counted                                7,577.5
-Cells at 53%                                14,297.2
+Cells counted                                7,387.2
+Cells at 53%                                13,938.1
 Five SRAMs with halos, 20.72 x 44.00 um      4,558.4
-Core area needed                            18,855.6
+Core area needed                            18,496.5
 ========================================= ==========
 
 The SRAM row stands against the north edge of the core, so the north halos
 lie outside the core and are not counted. Over the core width of 119.952 um
-the sum needs a core 157.19 um tall, or a die of 159.35 um. The grid heights
-on either side are 69 units (158.976 um, 53.2%) and 70 units (161.280 um,
-52.2%), and the script takes the one nearer 53%. The floorplan log gives
-53.3%. The shared descriptor store of section 3.6 brought the partition from
-49 units to 69: its 8,400 plain flip-flops, 240 clock gates and read
-multiplexer add 2,822 um2 to the standard cells.
+the sum needs a core 154.20 um tall, or a die of 156.36 um. The grid heights
+on either side are 67 units (154.368 um, 53.9%) and 68 units (156.672 um,
+52.9%), and the script takes the one nearer 53%. The floorplan log gives
+52.9%. The shared descriptor store of section 3.6 brought the partition from
+49 units to 68: its 8,064 plain flip-flops, 448 clock gates and read
+multiplexers. The first store, of 240 entries of 35 bits with queues of
+eight, took 69 units, and a store of 448 slots of 19 bits with queues of
+eight would have taken 71.
 
 The ingress depth is the partition's sizing parameter. The table below gives
 the synthesis at the two depths against the outline frozen at the first RTL
 freeze (53 x 46 units), which the byte-stream buffer of section 3.1 had
-filled to 62.9%, and the current netlist with the shared descriptor store.
+filled to 62.9%, and the current netlist with the shared descriptor store
+of 448 slots.
 At a depth of 16 the partition came nearest its planned 20,000 cells, and it
 is sized at that depth. The spare cells are not in the first three columns.
 
 ========================================= ============= ============= ============= =============
 Term                                      First freeze  Depth 24      Depth 16      Store
 ========================================= ============= ============= ============= =============
-Cells after synthesis, SRAMs included     17,948        22,302        21,778        35,541
-Flip-flops                                6,421         6,904         6,514         13,938
-Scan flip-flops                           6,421         6,904         6,514         5,538
-Clock gates                                             102           90            298
-Cells counted, padding and hold buffers   4,114.0 um2   4,821.6 um2   4,632.4 um2   7,577.5 um2
-Outline (grid units)                      53 x 46       53 x 46       53 x 49       53 x 69
+Cells after synthesis, SRAMs included     17,948        22,302        21,778        34,976
+Flip-flops                                6,421         6,904         6,514         13,180
+Scan flip-flops                           6,421         6,904         6,514         5,116
+Clock gates                                             102           90            490
+Cells counted, padding and hold buffers   4,114.0 um2   4,821.6 um2   4,632.4 um2   7,387.2 um2
+Outline (grid units)                      53 x 46       53 x 46       53 x 49       53 x 68
 Starting utilization, whole halos         53.6%         62.9%         54.4%
-Starting utilization, halos in the core                               53.1%         53.3%
+Starting utilization, halos in the core                               53.1%         52.9%
 ========================================= ============= ============= ============= =============
 
 The outline and the SRAM places are listed below.
@@ -643,9 +646,9 @@ The outline and the SRAM places are listed below.
 ========================================= ============================================
 Item                                      Place
 ========================================= ============================================
-Die                                       122.112 x 158.976 um, 53 x 69 grid units
-Core                                      x 1.080 to 121.014 um, y 1.080 to 157.860 um
-SRAM row                                  y 115.680 to 157.680 um
+Die                                       122.112 x 156.672 um, 53 x 68 grid units
+Core                                      x 1.080 to 121.014 um, y 1.080 to 155.520 um
+SRAM row                                  y 113.520 to 155.520 um
 ``u_table.u_table_ram.u_ram``             R0 at x 9.126 um, pins west
 ``u_buf.g_group[0].u_buffer_ram.u_ram``   MY at x 29.862 um, pins east
 ``u_buf.g_group[1].u_buffer_ram.u_ram``   R0 at x 54.648 um, pins west
@@ -667,13 +670,13 @@ Edge   Layer Range (um)          Pins
 south  M5    x 0 to 61.056       ``xb_*``, ``tbl_*``, ``clk``, ``rst_n``,
                                  ``scan_en``, ``test_mode``, ``scan_in``,
                                  ``scan_out`` (250 pins), on the west half
-west   M4    y 0 to 111.680      ``cw_*`` (70 pins), below the SRAM row and
+west   M4    y 0 to 109.520      ``cw_*`` (70 pins), below the SRAM row and
                                  its halo
 ====== ===== =================== =============================================
 
 The ingress FIFO sits at the south-west, next to the crossbar pins. Its cells
 (947 in the current run) are held in an inclusive region over the south-west
-quarter of the core, x 1.08 to 61.047 um and y 1.08 to 79.47 um. The rest of
+quarter of the core, x 1.08 to 61.047 um and y 1.08 to 78.30 um. The rest of
 the logic is placed freely below the SRAM row and in the pin channels.
 
 6.2 Top level
@@ -694,43 +697,45 @@ the top's netlist.
 ================================ ======= ==========================================
 Term                             Units   Derivation
 ================================ ======= ==========================================
-Partition                        53 x 69 122.112 x 158.976 um, rounded up
+Partition                        53 x 68 122.112 x 156.672 um, rounded up
 South and middle channels        5       11.52 um, the most whole units within 12 um
 Least channel                    2       4.608 um
 Partition pitch in the long arm  57      partition, least channel and 2 units, so
                                          that neighbours stand 9.216 um apart
-Long arm height                  79      5 + 69 + 5, or 182.016 um
-Top logic width                  20      5,016.2 um2 of top cells with padding,
+Long arm height                  78      5 + 68 + 5, or 179.712 um
+Top logic width                  21      5,017.2 um2 of top cells with padding,
                                          at 60% over the long arm's height,
-                                         needs 45.93 um (at least 36.864 um)
+                                         needs 46.53 um (at least 36.864 um)
 ================================ ======= ==========================================
 
 The script then searches the added logic width (0 to 24 units), the east margin
 (1 to 24) and the north margin (1 to 24). The box is logic + added + 3 x 57 +
-53 + east units wide and 79 + 69 + north units tall. The notch height is the
+53 + east units wide and 78 + 68 + north units tall. The notch height is the
 box height less the long arm, and the notch width, the box area over four times
 the notch height, must be a whole number of units. The channel between the
 notch and ``u_packer4``, logic + added + 114 units less the notch width, must
 be 2 to 5 units. The smallest box that passes is taken, and of equal boxes
 the one with the widest top logic, since the east margin holds no cells.
-The current synthesis gets no added units, an east margin of 14 and a north
-margin of 10. With the partition at 53 x 49 units the search needed at most
-12 units of each, but at 69 units no box passes within 12. A layout of the
-53 x 49 unit partition with the narrowest logic of its box, 28 units,
+The current synthesis gets 3 added units, an east margin of 11 and a north
+margin of 6. With the partition at 53 x 49 units the search needed at most
+12 units of each, but at 68 or 69 units no box passes within 12. A layout of
+the 53 x 49 unit partition with the narrowest logic of its box, 28 units,
 crowded the south-west corner of the top logic to 87 to 90% of its area
-after repair (run record 22). The 20 units of the current box lie over a
-long arm 46 um taller, and the layout routed with no overflow (run
-record 26).
+after repair (run record 22). The 24 units of the current box lie over a
+long arm 44 um taller. Global routing of the layout ends with 20 gcell edges
+over their adjusted capacity by one track each, all at the south channel's
+mouth and all with free tracks, and detailed routing leaves no marker (run
+record 27).
 
 ================================ ========== ===================================
 Item                             Units      Size (um)
 ================================ ========== ===================================
-Bounding box                     258 x 158  594.432 x 364.032
-Notch                            129 x 79   297.216 x 182.016
-Width                            258        20 logic + 3 x 57 + 53 + 14 east
-Height                           158        5 + 69 + 5 + 69 + 10 north
-Quarter                          10,191     129 x 79 x 4 = 258 x 158
-Area of the L                               162,294.2 um2
+Bounding box                     259 x 152  596.736 x 350.208
+Notch                            133 x 74   306.432 x 170.496
+Width                            259        24 logic + 3 x 57 + 53 + 11 east
+Height                           152        5 + 68 + 5 + 68 + 6 north
+Quarter                          9,842      133 x 74 x 4 = 259 x 152
+Area of the L                               156,736.3 um2
 ================================ ========== ===================================
 
 The partition origins are listed below.
@@ -738,12 +743,12 @@ The partition origins are listed below.
 ============== ========== ===================== =============================
 Instance       Channel    Origin (um)           Origin (units)
 ============== ========== ===================== =============================
-``u_packer0``  0          46.080, 11.520        20, 5
-``u_packer1``  1          177.408, 11.520       77, 5
-``u_packer2``  2          308.736, 11.520       134, 5
-``u_packer3``  3          440.064, 11.520       191, 5
-``u_packer4``  4          308.736, 182.016      134, 79
-``u_packer5``  5          440.064, 182.016      191, 79
+``u_packer0``  0          55.296, 11.520        24, 5
+``u_packer1``  1          186.624, 11.520       81, 5
+``u_packer2``  2          317.952, 11.520       138, 5
+``u_packer3``  3          449.280, 11.520       195, 5
+``u_packer4``  4          317.952, 179.712      138, 78
+``u_packer5``  5          449.280, 179.712      195, 78
 ============== ========== ===================== =============================
 
 The top logic's region is the west end of the long arm, west of
@@ -758,23 +763,23 @@ listed below. Every channel is at most 12 um wide.
 =============================== ======================= ======================= ==========
 Region                          x (um)                  y (um)                  Width (um)
 =============================== ======================= ======================= ==========
-Top logic                       0 to 46.080             0 to 182.016            46.080
-South channel                   46.080 to 594.432       0 to 11.520             11.520
-Middle channel                  46.080 to 594.432       170.496 to 182.016      11.520
-Long arm, between partitions    168.192 to 177.408,     11.520 to 170.496       9.216
-                                299.520 to 308.736,
-                                430.848 to 440.064
-Notch to ``u_packer4``          297.216 to 308.736      182.016 to 364.032      11.520
-``u_packer4`` to ``u_packer5``  430.848 to 440.064      182.016 to 340.992      9.216
-East margin                     562.176 to 594.432      0 to 364.032            32.256
-North margin                    297.216 to 594.432      340.992 to 364.032      23.040
+Top logic                       0 to 55.296             0 to 179.712            55.296
+South channel                   55.296 to 596.736       0 to 11.520             11.520
+Middle channel                  55.296 to 596.736       168.192 to 179.712      11.520
+Long arm, between partitions    177.408 to 186.624,     11.520 to 168.192       9.216
+                                308.736 to 317.952,
+                                440.064 to 449.280
+Notch to ``u_packer4``          306.432 to 317.952      179.712 to 350.208      11.520
+``u_packer4`` to ``u_packer5``  440.064 to 449.280      179.712 to 336.384      9.216
+East margin                     571.392 to 596.736      0 to 350.208            25.344
+North margin                    306.432 to 596.736      336.384 to 350.208      13.824
 =============================== ======================= ======================= ==========
 
 The south channel carries the crossbar buses and table links of ``u_packer0``
 to ``u_packer3``, and the middle channel those of ``u_packer4`` and
 ``u_packer5``.
 
-The south channel's mouth, where it leaves the top logic (x = 46.1 um), is
+The south channel's mouth, where it leaves the top logic (x = 55.3 um), is
 the most crowded cut of the top. The horizontal layers give 685 tracks in the
 channel's 11.52 um, of which global routing counts 440 once its adjustments,
 cells and supply straps are taken off. The tracks and the nets that cross the
