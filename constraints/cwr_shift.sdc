@@ -21,6 +21,11 @@ set_clock_uncertainty -hold  300 [get_clocks cfg_clk]
 # Shift holds the scan enable and test mode high for the whole pattern load.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
+# The core reset is held off through shift. The test-mode bypass takes rst_n
+# straight to the partitions' reset inputs, and where repair has merged the
+# bypass into a partition's reset gate, rst_n is that input's only path.
+set_case_analysis 1 [get_ports rst_n]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
