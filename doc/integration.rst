@@ -16,11 +16,10 @@ for chip routing. The encoder and modulator cluster sits in the notch at the
 block's north-west corner.
 
 The outlines, pin positions, scan chains and bumps (sections 2.1, 5, 6 and
-8) are those of run record 26. Other figures name the run that gave them,
-and most come from the layouts of commit ``40df82a`` (partition) and
-``91319ca`` (top). Each table
-keeps its figures in one column so that it can be brought up to date from
-new runs.
+8) are those of run record 27, the build of release 1.8. Other figures name
+the run that gave them, and most come from the layouts of commit ``40df82a``
+(partition) and ``91319ca`` (top). Each table keeps its figures in one column
+so that it can be brought up to date from new runs.
 
 2 Hand-off views
 ================
@@ -53,12 +52,12 @@ File                           Content
 2.1 Reading the LEF
 -------------------
 
-The top's ``SIZE`` is its bounding box, 594.432 x 364.032 um. The block
+The top's ``SIZE`` is its bounding box, 596.736 x 350.208 um. The block
 itself is the L that the obstructions describe, and the notch (x 0 to
-297.216 um, y 182.016 to 364.032 um) belongs to the encoder and modulator
+306.432 um, y 179.712 to 350.208 um) belongs to the encoder and modulator
 cluster. The kit's technology LEF defines no OVERLAP layer, so the outline is
-given by the OBS rectangles on every layer, the long arm (0, 0 to 594.432,
-182.016) and the short arm (297.216, 182.016 to 594.432, 364.032). The same
+given by the OBS rectangles on every layer, the long arm (0, 0 to 596.736,
+179.712) and the short arm (306.432, 179.712 to 596.736, 350.208). The same
 two rectangles stand in comment lines above the ``MACRO`` statement. Placement
 and overlap checks must take the L from them, not the rectangle from
 ``SIZE``. On M6 and M7 the obstructions leave out a band of 0.096 um around
@@ -66,8 +65,8 @@ each reserved track, which fits one wire of minimum width with its spacing.
 The codeword pins and ``sym_strobe`` lie on the notch's edges and are reached
 from inside the notch.
 
-The partition's LEF is a rectangle of 122.112 x 158.976 um with its supply
-pins on M6, 68 of each net.
+The partition's LEF is a rectangle of 122.112 x 156.672 um with its supply
+pins on M6, 67 of each net.
 
 2.2 Timing models
 -----------------
@@ -79,17 +78,18 @@ every ``set_driving_cell`` left out, the clock ports' included, because the
 model would otherwise add the driver's delay to every arc. The chip's own
 drivers are therefore counted once, by the chip. The top's session of each
 corner links the partition's view of the same corner, so the top's arcs carry
-the partitions' timing. For example, ``cw0_data[0]`` rises 721 ps after
-``clk`` at SS and the smallest load in the top's view, of which 345 ps is the
-partition's own ``clk`` to ``cw_data[0]`` (views of ``make handoff`` on the
-layouts of section 1).
+the partitions' timing. Each view gives two arcs from ``clk`` to every
+output, and a timer takes the later one for setup. For example, the later arc
+to ``cw0_data[0]`` rises 737 ps after ``clk`` at SS and the smallest load in
+the top's view, of which 379 ps is the later arc of the partition's own
+``clk`` to ``cw_data[0]`` (views of ``make handoff`` in run record 27).
 
 The kit gives the SRAM one timing view, at TT, 0.7 V and 25 C, which the
 partition's sessions read at every corner with a 10% derate on the SRAM's cell
 delays. No path between a partition's ports passes through an SRAM, but
 the partition's own timing rests on that view, and the top's timing and
 both levels' SS and FF views rest on the partition's abstract views. Every
-timing figure of this document is therefore an estimate, the 721 ps above
+timing figure of this document is therefore an estimate, the 737 ps above
 included.
 
 The test controls are free in these constraints, so the views also hold the
@@ -221,10 +221,10 @@ Figure                                      SS       TT       FF       Run
 ``clk`` mean insertion, top registers       524.3 ps 383.2 ps 303.3 ps top sign-off, run record 26
 ``cfg_clk`` mean insertion, top registers   184.1 ps 133.8 ps 105.3 ps top sign-off, run record 26
 Skew, top registers                         21.4 ps                    top sign-off, run record 26
-``clk`` largest insertion, hierarchy        558.9 ps          324.6 ps ``make hierarchy-clocks``, run
-                                                                       record 26
-``clk`` skew, hierarchy                     50.3 ps           42.5 ps  ``make hierarchy-clocks``, run
-                                                                       record 26
+``clk`` largest insertion, hierarchy        575.1 ps          343.6 ps ``make hierarchy-clocks``, run
+                                                                       record 27
+``clk`` skew, hierarchy                     88.0 ps           67.6 ps  ``make hierarchy-clocks``, run
+                                                                       record 27
 Partition ``clk`` insertion at its pin      243.0 ps 173.7 ps 135.6 ps partition sign-off, run record 26
 Partition ``clk`` skew                      30.6 ps                    partition sign-off, run record 26
 =========================================== ======== ======== ======== ===================================
@@ -319,22 +319,22 @@ Index   Pin
 
 Each channel's group is centred on its third of the edge, between the core
 margins of 1.08 um, and starts on a track. The positions in the current
-outline (594.432 x 364.032 um, notch 297.216 x 182.016 um) are listed below.
-They are pin centres, along y = 182.016 um on the south edge and x =
-297.216 um on the east edge. Each group of 70 pins spans 13.248 um, within
-its third of 98.352 um on the south edge and of 59.952 um on the east edge.
+outline (596.736 x 350.208 um, notch 306.432 x 170.496 um) are listed below.
+They are pin centres, along y = 179.712 um on the south edge and x =
+306.432 um on the east edge. Each group of 70 pins spans 13.248 um, within
+its third of 101.424 um on the south edge and of 56.112 um on the east edge.
 Pin *i* of a channel stands 0.192 *i* um past the channel's first pin.
 
 ======== ===== ===== ================ ================
 Channel  Edge  Layer First pin (um)   Last pin (um)
 ======== ===== ===== ================ ================
-0        south M5    x 43.548         x 56.796
-1        south M5    x 141.900        x 155.148
-2        south M5    x 240.252        x 253.500
-strobe   south M5    x 295.212
-3        east  M4    y 206.364        y 219.612
-4        east  M4    y 266.316        y 279.564
-5        east  M4    y 326.268        y 339.516
+0        south M5    x 45.084         x 58.332
+1        south M5    x 146.508        x 159.756
+2        south M5    x 247.932        x 261.180
+strobe   south M5    x 304.428
+3        east  M4    y 202.140        y 215.388
+4        east  M4    y 258.252        y 271.500
+5        east  M4    y 314.364        y 327.612
 ======== ===== ===== ================ ================
 
 5.2 Other ports
@@ -350,12 +350,12 @@ to 191; the west ones are the top's own chains, those of ``u_packer0`` and
 =================== ===== ================================= ===== =====================
 Ports               Pins  Edge                              Layer Range (um)
 =================== ===== ================================= ===== =====================
-Scheduler           208   west, long arm                    M4    y 0 to 180.016
-Register            81    south, below the top logic        M5    x 0 to 46.080
-Test, west          162   south                             M5    x 46.080 to 289.216
-Test, east          224   south, below ``u_packer2`` to     M5    x 305.216 to 592.432
+Scheduler           208   west, long arm                    M4    y 0 to 177.712
+Register            81    south, below the top logic        M5    x 0 to 55.296
+Test, west          162   south                             M5    x 55.296 to 298.432
+Test, east          224   south, below ``u_packer2`` to     M5    x 314.432 to 594.736
                           ``u_packer5``
-``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 293.216 to 301.216
+``clk``, ``rst_n``  2     south, below the notch's corner   M5    x 302.432 to 310.432
 =================== ===== ================================= ===== =====================
 
 6 Scan
@@ -371,20 +371,21 @@ lockup latch. The chains are listed below.
 ========================= ======== =========== ================================
 Chains                    Count    Flops       Run
 ========================= ======== =========== ================================
-Top, ``clk``              23       228, the    run record 26, top placement
+Top, ``clk``              23       228, the    run record 27, top placement
                                    last 224
 Top, ``cfg_clk``          1        81          same
-Partition, per instance   28       199, the    run record 26, partition
-                                   last 189    placement
+Partition, per instance   28       184, the    run record 27, partition
+                                   last 172    placement
 ========================= ======== =========== ================================
 
 The limit is 250 flops a chain. The 25 flops of the top's synchronizers are
-not scanned, and neither are the 8,400 entry flops of each partition's
-descriptor store, which the functional tests alone reach. Every scan flop has
-an inverted output only, so the value turns over at each flop. The chain order files give, for every flop, the polarity of
-the shifted value at its scan input against the chain's ``scan_in``, and the
-polarity at ``scan_out``. Through a partition the top's file names the
-partition's chain, whose polarity is in the partition's file.
+not scanned, and neither are the 8,064 flops of each partition's shared
+descriptor store (448 slots), which the functional tests alone reach. Every
+scan flop has an inverted output only, so the value turns over at each flop.
+The chain order files give, for every flop, the polarity of the shifted value
+at its scan input against the chain's ``scan_in``, and the polarity at
+``scan_out``. Through a partition the top's file names the partition's chain,
+whose polarity is in the partition's file.
 
 Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at up to
 100 MHz. In ``test_mode`` the top's synchronizers and reset pipeline are
@@ -446,16 +447,20 @@ Only centres inside the L carry a bump. Every bump has a 16 um pad, which
 lands on the three M9 straps of its rail beneath it (at its centre and
 5.714 um to either side) and feeds each at five points, level with its
 centre and 3.2 and 6.4 um to either side along the strap. The other rail's
-two straps under the pad carry no via to it. The ``VSS`` bumps of the east
-column, at x = 591.08 um, land on two straps, and their pads reach 4.65 um
-past the block's east edge.
+two straps under the pad carry no via to it. Two columns of ``VSS`` bumps
+land on two straps only. The eight of the east column, at x = 591.08 um, have
+pads that reach 2.34 um past the block's east edge. The four of the short arm
+at x = 311.08 um lose the strap west of them, which ends in the long arm, and
+their pads reach 3.35 um over the notch.
 
-====== ========================== =====
-Rail   Bump centres (um)          Bumps
-====== ========================== =====
-VDD    (11.08 + 40i, 11.08 + 40j)   103
-VSS    (31.08 + 40i, 31.08 + 40j)   100
-====== ========================== =====
+The bumps and their feed points are listed below.
+
+====== ========================== ===== ===========
+Rail   Bump centres (um)          Bumps Feed points
+====== ========================== ===== ===========
+VDD    (11.08 + 40i, 11.08 + 40j)   103       1,545
+VSS    (31.08 + 40i, 31.08 + 40j)    92       1,320
+====== ========================== ===== ===========
 
 The drops of the two levels add, so the static drop of 2% on each rail is
 shared between them, at 3.5 mW for each SRAM. The measured figures are
@@ -471,7 +476,7 @@ Both       2%     0.54% (3.81    0.54% (3.78    run record 26, ``make ir-flat``
 levels            mV)            mV)
 ========== ====== ============== ============== ===================================
 
-The partition's figure is taken from its 68 M6 supply pins of each net. The
+The partition's figure is taken from its M6 supply pins (section 2.1). The
 sign-off command enters each partition's current into the top grid at the
 middle of each supply pin, so the top's grid has a second wide strap of each
 rail in the three periods around each pin middle, and each bump's pad feeds
