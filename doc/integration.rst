@@ -115,6 +115,11 @@ and the script stops where one has no comment or is not written.
 ``cwr_func_case.sdc`` holds the case settings alone and is read after
 ``cwr_func.sdc``.
 
+The top's shift file also holds ``rst_n`` at 1 by case analysis, since the
+core reset is held off through shift. The test-mode bypass takes ``rst_n``
+straight to the partitions' reset inputs, and a reset input whose only path
+comes from that port would otherwise be unconstrained.
+
 The reference registers of the release 1.1 layout are listed below. Each
 clock has the same register in both modes.
 
@@ -146,8 +151,8 @@ final stage's report. The check also fails on a command that is not SDC, a
 variable, a nested command other than an object query, an object that is not
 found, a driver with a load but no parasitics and an unconstrained endpoint.
 The ports without input or output delay must be those of the writing
-session, which are ``rst_n`` and ``cfg_rst_n`` at the top, bounded by a
-maximum delay instead.
+session, which are ``rst_n`` and ``cfg_rst_n`` at the top in ``func`` and
+``cfg_rst_n`` alone in ``shift``, bounded by a maximum delay instead.
 
 ``make handoff-sdc-case`` runs the check on two spoiled copies of
 ``cwr_packer_func.sdc``, and it must fail on both. With the maximum input
@@ -287,7 +292,8 @@ Register port                             5 ns           5 ns            ``cfg_c
 ========================================= ============== =============== ==============
 
 Every input delay has a minimum of 0. Both resets are bounded only from their
-ports to the synchronizers' clear pins, at 500 ps.
+ports to the synchronizers' clear pins, at 500 ps. In ``shift``, ``rst_n`` is
+held at 1 (section 2.3).
 
 5 Port placement
 ================
