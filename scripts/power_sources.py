@@ -18,8 +18,8 @@ def layout_note(sources):
     return [
         "# Each rail's bumps stand 40 um apart in both directions. A bump's 16 um pad",
         "# lands on the three M9 straps of its rail beneath it and feeds each at five",
-        "# points 3.2 um apart. A VDD bump at the notch's edge lands on two, since the",
-        "# third strap stops below it.",
+        "# points 3.2 um apart. A bump at the notch's edge lands on fewer straps where",
+        "# a strap stops below it.",
         f"# {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS points.",
     ]
 
