@@ -74,7 +74,8 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 set routed_hold_margin 4
 
 # The routed top's own timing and the sign-off timing of the same layout
-# differed by -12 to +10 ps on reg-to-reg paths, so the last repair aims
-# for a setup slack above that spread.
-set routed_setup_margin 15
+# differed by -12 to +10 ps on reg-to-reg paths, and by -24 ps on a table
+# read path of 900 ps across the die, so the last repair aims for a setup
+# slack above that spread.
+set routed_setup_margin 35
 set fill_masters       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
