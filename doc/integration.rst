@@ -393,8 +393,8 @@ at its scan input against the chain's ``scan_in``, and the polarity at
 ``scan_out``. Through a partition the top's file names the partition's chain,
 whose polarity is in the partition's file.
 
-Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at up to
-100 MHz. In ``test_mode`` the top's synchronizers and reset pipeline are
+Shifting needs ``scan_en``, ``test_mode`` and ``rst_n`` at 1 and both
+clocks at up to 100 MHz, and the shift constraints hold ``rst_n`` at 1. In ``test_mode`` the top's synchronizers and reset pipeline are
 bypassed, so that the core, register and partition resets follow ``rst_n`` and
 ``cfg_rst_n`` directly and the tester controls them. Each partition still
 registers its reset once, in a scan flop of its own. Clock gates are
