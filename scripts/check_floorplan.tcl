@@ -479,7 +479,7 @@ proc loads_through_buffers {net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
         } else {
             lappend loads $iterm
