@@ -321,11 +321,12 @@ D3   medium   The plan gave no stall for a full buffer,    The RTL stops a beat 
               so a group under encoder back-pressure       holds 252 words, above the 224 that an open    buffers with no encoder ready)
               would seem to overwrite its bytes.           1,784-byte codeword spans. Plan section 3.6
                                                            now says so.
-D4   medium   The outlines were not derived again for the  Derived: 53 x 69 units for the partition and   floorplan log; ``make check-floorplan``
-              new flops.                                   the L of plan section 6.2; the die area goals
-                                                           are pending.
-D5   medium   Section 5 still said that every flop is      Section 5 now states that the store's 8,400    none: only the functional tests reach the
-              scanned; the store's entries are not in a    entries stay plain, as a register file.        entries
+D4   medium   The outlines were not derived again for the  Derived from each netlist by the rules of plan floorplan log; ``make check-floorplan``
+              new flops.                                   sections 6.1 and 6.2: now 53 x 68 units for
+                                                           the partition and an L of 259 x 152 units,
+                                                           within the locked die area goals.
+D5   medium   Section 5 still said that every flop is      Section 5 now states that the store's 8,064    none: only the functional tests reach the
+              scanned; the store's entries are not in a    flops stay plain, as a register file.          entries
               chain and no other test covers them.
 D6   low      Whether a close judges "has entries in the   Plan section 3.6 now says both conditions      the RTL's ``spill_single`` and queue
               store" before or after a move in the same    stand as at the start of the cycle.            overflow assertions in every bench run

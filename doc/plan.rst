@@ -898,19 +898,19 @@ shapes on reserved tracks, and the last two must be zero.
 -------------------------------
 
 The top level was planned at 16,000 cells of its own and each partition at
-20,000. The current synthesis gives 29,210 standard cells at the top and
-35,536 in each partition (section 6.1), so the block holds 242,426
+20,000. The current synthesis gives 29,261 standard cells at the top and
+34,971 in each partition (section 6.1), so the block holds 239,087
 synthesized cells, against the requirements' estimate of about 136,000. The
-layout of run record 26 places 44,416 cells at the top and 41,443 in the
-partition. The plan therefore takes the top at 29,200 synthesized cells and
-about 44,400 placed, each partition at 35,500 and about 41,400 placed, and
-the block at 242,500 synthesized cells in all. The top is larger than
+layout of run record 27 places 45,699 cells at the top and 39,203 in the
+partition. The plan therefore takes the top at 29,300 synthesized cells and
+about 45,700 placed, each partition at 35,000 and about 39,200 placed, and
+the block at 239,100 synthesized cells in all. The top is larger than
 estimated because of its allocator and register file (below), and the
 partition because of the byte-stream buffer of section 3.1 and the shared
 descriptor store of section 3.6. The floorplans follow, since sections 6.1
 and 6.2 size both outlines from the synthesized netlists themselves. The
 sign-off ceiling of 32,000 synthesized cells at the top, twice the old plan,
-is kept, and the current netlist lies 8.7% under it.
+is kept, and the current netlist lies 8.6% under it.
 
 The synthesized netlist is flat but for the six read-data merge stages, and
 only its registers keep the names of their units. The count by unit below therefore comes from a second synthesis
@@ -1404,8 +1404,8 @@ Sign-off analysis                      8.10 mV       9.05 mV
 
 Release 1.3, with wide straps on the 53 x 46 unit outline, gave 1.17% and
 1.31% in the sign-off analysis. The partition's own drop on its current
-53 x 69 unit outline is 2.68 mV (0.38%) on ``VDD`` and 2.70 mV (0.39%) on
-``VSS`` against its 0.5% (run record 26).
+53 x 68 unit outline is 2.51 mV (0.36%) on the worst rail against its 0.5%
+(run record 27).
 
 8 RTL freeze
 ============
@@ -1474,9 +1474,9 @@ listed below.
 =============== ============================== ============ =========================
 Level           Outline (um)                   Area (um2)   Derived from
 =============== ============================== ============ =========================
-``cwr_packer``  122.112 x 158.976               19,412.9     53% starting utilization,
+``cwr_packer``  122.112 x 156.672               19,131.5     53% starting utilization,
                                                              section 6.1
-``cwr``         L of 594.432 x 364.032, notch   162,294.2    six partitions and the
-                297.216 x 182.016                            top logic at 60%,
+``cwr``         L of 596.736 x 350.208, notch   156,736.3    six partitions and the
+                306.432 x 170.496                            top logic at 60%,
                                                              section 6.2
 =============== ============================== ============ =========================
