@@ -323,6 +323,7 @@ module cwr_tb;
         // Word taken at this edge
         if (cw_valid[c] && cw_ready[c]) begin
           model.observe_word(c, int'(cw_sg[c]), cw_sop[c], cw_eop[c], cw_data[c], cycle);
+          if (c == 0) order_watch();
           if (cw_sop[c]) begin
             sop_count[c]++;
             sop_cycle[c] = cycle;
@@ -2380,6 +2381,110 @@ module cwr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Older codeword ahead of each other group's newer one, channel 0
+  // --------------------------------------------------------------------------
+
+  // One group leaves a codeword of 1,780 bytes open for the marker, and each
+  // other group then sends a 64-byte frame on profile 1, a full codeword of
+  // the new symbol. Every group stays far below the 192 words of the
+  // exemption, so the older codeword must end before any newer NCP word
+  // (interface specification, section 6.1, rule 1). Rule 2 alone would let a
+  // newer group in ahead of the older codeword's last words, once fewer of
+  // them are left than the newer group holds.
+  localparam int ORDER_LEAD  = 1000;
+  localparam int ORDER_LIMIT = 1000;
+
+  bit              order_armed = 0;
+  int              order_old_group;
+  int              order_old_symbol;
+  bit              order_old_started;
+  bit              order_old_done;
+  longint          order_old_sop;
+  longint          order_strobe;
+  bit [GROUPS-1:0] order_newer_seen;
+  int              order_pairs = 0;
+
+  // Called for each word taken on channel 0. Adding a process of its own
+  // would shift the random seeds of the bench's other processes.
+  function automatic void order_watch();
+    int group;
+    int symbol;
+    if (order_armed) begin
+      group = int'(cw_sg[0]);
+      symbol = int'(cw_data[0][31:28]);
+      if (group == order_old_group) begin
+        if (cw_sop[0] && symbol == order_old_symbol && !order_old_started) begin
+          order_old_started = 1;
+          order_old_sop = cycle;
+        end
+        if (cw_eop[0] && order_old_started) order_old_done = 1;
+      end else if (cw_sop[0] && !order_newer_seen[group]
+                   && ((symbol - order_old_symbol) & 15) inside {[1:7]}) begin
+        order_newer_seen[group] = 1;
+        if (order_old_done) begin
+          order_pairs++;
+        end else begin
+          fail($sformatf("cycle %0d channel 0: older group j=%0d, newer group h=%0d: group %0d's codeword of symbol %0d started while group %0d's codeword of symbol %0d, closed at the strobe of cycle %0d, %s; codewords of the oldest symbol go first (interface specification, section 6.1)",
+                         cycle, order_old_group, group, group, symbol, order_old_group, order_old_symbol, order_strobe,
+                         order_old_started ? $sformatf("had sent words since cycle %0d but not its last", order_old_sop)
+                                           : "had not started"));
+        end
+      end
+    end
+  endfunction
+
+  task automatic order_arm(int older_group, longint strobe_cycle);
+    order_old_group = older_group;
+    order_old_symbol = model.symbol_count() % 16;
+    order_strobe = strobe_cycle;
+    order_old_started = 0;
+    order_old_done = 0;
+    order_newer_seen = '0;
+    order_armed = 1;
+  endtask
+
+  // Every pair must have been seen, or the set checked less than it claims
+  task automatic order_seen(string set_name, bit [GROUPS-1:0] newer_groups, longint limit);
+    while (cycle < limit && !(order_old_done && (order_newer_seen & newer_groups) == newer_groups)) begin
+      @(negedge clk);
+    end
+    order_armed = 0;
+    if (!order_old_done) begin
+      fail($sformatf("set %s: group %0d's codeword of symbol %0d %s by cycle %0d, after the strobe at cycle %0d",
+                     set_name, order_old_group, order_old_symbol,
+                     order_old_started ? "did not end" : "did not start", limit, order_strobe));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (newer_groups[g] && !order_newer_seen[g]) begin
+        fail($sformatf("set %s: no codeword of the new symbol left group %0d by cycle %0d, after the strobe at cycle %0d, so the pair j=%0d, h=%0d went unchecked",
+                       set_name, g, limit, order_strobe, order_old_group, g));
+      end
+    end
+  endtask
+
+  task automatic older_codeword_first(int older_group, longint strobe_cycle);
+    cwr_frame        old_frames [$];
+    bit [GROUPS-1:0] newer_groups;
+    string           set_name;
+
+    newer_groups = ~(GROUPS'(1) << older_group);
+    set_name = $sformatf("older_codeword_first_%0d", older_group);
+    wait_until(strobe_cycle - ORDER_LEAD);
+    order_arm(older_group, strobe_cycle);
+    old_frames.push_back(source[older_group].make(next_id, 1780, 0, 0));
+    source[older_group].queue.push_back(old_frames[$]);
+    wait_until(strobe_cycle - 10);
+    expect_taken(set_name, old_frames);
+    strobe_at(strobe_cycle);
+
+    wait_until(strobe_cycle + 1);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (newer_groups[g]) source[g].queue.push_back(source[g].make(next_id, 64, 1, 0));
+    end
+    order_seen(set_name, newer_groups, strobe_cycle + ORDER_LIMIT);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Codewords closed by a marker ahead of the new symbol's, channel 0
   // --------------------------------------------------------------------------
 
@@ -2636,26 +2741,30 @@ module cwr_tb;
     $display("set sustained_four_port: longest wait of a port %0d cycles", longest_wait);
   endtask
 
-  // The strobes of the first four figures are 4,096 cycles apart, and those
-  // of the sustained set follow the last of them
+  // The first strobe also closes what the sets before left open. The strobes
+  // of the order set and of the first four rate figures are 4,096 cycles
+  // apart, and those of the sustained set follow the last of them.
   task automatic run_marker_sets();
     int     sent_before [CHANNELS];
     longint base;
 
     open_channel_zero_groups();
-    strobe_now();
-    base = last_strobe_seen;
+    base = last_strobe_seen + 4098;
+    if (base < cycle + ORDER_LEAD + 10) base = cycle + ORDER_LEAD + 10;
+    older_codeword_first(0, base);
     for (int idle = 0; idle < 64; idle++) begin
       @(posedge clk);
       if (!channels_idle()) idle = 0;
     end
     for (int c = 0; c < CHANNELS; c++) sent_before[c] = model.codewords_sent[c];
 
-    new_symbol_behind_old("new_symbol_behind_old", base + 4096, 0);
-    new_symbol_behind_old("new_symbol_behind_four_old", base + 2 * 4096, 1);
-    long_then_short("three_long_then_short", base + 3 * 4096, 3);
-    long_then_short("four_long_then_short", base + 4 * 4096, 4);
-    sustained_four_port(base + 4 * 4096);
+    for (int g = 1; g < GROUPS; g++) older_codeword_first(g, base + g * 4096);
+    $display("FIGURE older_codeword_first_pairs %0d", order_pairs);
+    new_symbol_behind_old("new_symbol_behind_old", base + 4 * 4096, 0);
+    new_symbol_behind_old("new_symbol_behind_four_old", base + 5 * 4096, 1);
+    long_then_short("three_long_then_short", base + 6 * 4096, 3);
+    long_then_short("four_long_then_short", base + 7 * 4096, 4);
+    sustained_four_port(base + 7 * 4096);
     while (!ports_idle()) @(posedge clk);
 
     for (int c = 1; c < CHANNELS; c++) begin
