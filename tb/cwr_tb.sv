@@ -2395,14 +2395,19 @@ module cwr_tb;
   localparam int ORDER_LIMIT = 1000;
 
   bit              order_armed = 0;
+  bit              order_exempt;
   int              order_old_group;
   int              order_old_symbol;
   bit              order_old_started;
   bit              order_old_done;
   longint          order_old_sop;
+  longint          order_old_eop;
   longint          order_strobe;
   bit [GROUPS-1:0] order_newer_seen;
+  bit [GROUPS-1:0] order_newer_early;
+  longint          order_newer_sop [GROUPS];
   int              order_pairs = 0;
+  int              exempt_pairs = 0;
 
   // Called for each word taken on channel 0. Adding a process of its own
   // would shift the random seeds of the bench's other processes.
@@ -2417,13 +2422,16 @@ module cwr_tb;
           order_old_started = 1;
           order_old_sop = cycle;
         end
-        if (cw_eop[0] && order_old_started) order_old_done = 1;
+        if (cw_eop[0] && order_old_started && !order_old_done) begin
+          order_old_done = 1;
+          order_old_eop = cycle;
+        end
       end else if (cw_sop[0] && !order_newer_seen[group]
                    && ((symbol - order_old_symbol) & 15) inside {[1:7]}) begin
         order_newer_seen[group] = 1;
-        if (order_old_done) begin
-          order_pairs++;
-        end else begin
+        order_newer_early[group] = !order_old_done;
+        order_newer_sop[group] = cycle;
+        if (!order_exempt && !order_old_done) begin
           fail($sformatf("cycle %0d channel 0: older group j=%0d, newer group h=%0d: group %0d's codeword of symbol %0d started while group %0d's codeword of symbol %0d, closed at the strobe of cycle %0d, %s; codewords of the oldest symbol go first (interface specification, section 6.1)",
                          cycle, order_old_group, group, group, symbol, order_old_group, order_old_symbol, order_strobe,
                          order_old_started ? $sformatf("had sent words since cycle %0d but not its last", order_old_sop)
@@ -2433,13 +2441,16 @@ module cwr_tb;
     end
   endfunction
 
-  task automatic order_arm(int older_group, longint strobe_cycle);
+  task automatic order_arm(int older_group, longint strobe_cycle, bit exempt);
     order_old_group = older_group;
     order_old_symbol = model.symbol_count() % 16;
     order_strobe = strobe_cycle;
+    order_exempt = exempt;
     order_old_started = 0;
     order_old_done = 0;
     order_newer_seen = '0;
+    order_newer_early = '0;
+    for (int g = 0; g < GROUPS; g++) order_newer_sop[g] = -1;
     order_armed = 1;
   endtask
 
@@ -2470,7 +2481,7 @@ module cwr_tb;
     newer_groups = ~(GROUPS'(1) << older_group);
     set_name = $sformatf("older_codeword_first_%0d", older_group);
     wait_until(strobe_cycle - ORDER_LEAD);
-    order_arm(older_group, strobe_cycle);
+    order_arm(older_group, strobe_cycle, 0);
     old_frames.push_back(source[older_group].make(next_id, 1780, 0, 0));
     source[older_group].queue.push_back(old_frames[$]);
     wait_until(strobe_cycle - 10);
@@ -2482,6 +2493,89 @@ module cwr_tb;
       if (newer_groups[g]) source[g].queue.push_back(source[g].make(next_id, 64, 1, 0));
     end
     order_seen(set_name, newer_groups, strobe_cycle + ORDER_LIMIT);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (newer_groups[g] && order_newer_seen[g] && !order_newer_early[g]) order_pairs++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Exempt group ahead of the older codeword, channel 0
+  // --------------------------------------------------------------------------
+
+  // The encoder waits while one group's codeword of 800 bytes, closed by the
+  // marker, and 27, 26 and 25 full 64-byte codewords of the new symbol from
+  // the other groups are stored, and ready then rises. Each newer group holds
+  // 200 to 216 words, at least 192 and more than the older group's 100, and
+  // the older words can leave in time, so the exemption of section 6.1
+  // passes from one newer group to the next as each has the least free
+  // space. Every newer group must start before the older codeword ends.
+  localparam int EXEMPT_OLD_BYTES  = 800;
+  localparam int EXEMPT_FRAMES [3] = '{27, 26, 25};
+  localparam int EXEMPT_SETTLE     = 100;
+  localparam int EXEMPT_DEADLINE   = 1936;
+  localparam int EXEMPT_LIMIT      = 1500;
+
+  task automatic exempt_group_first(int older_group, longint strobe_cycle);
+    cwr_frame        old_frames [$];
+    bit [GROUPS-1:0] newer_groups;
+    int              words [GROUPS];
+    int              rank;
+    int              older_words;
+    longint          ready_rise;
+    string           set_name;
+
+    newer_groups = ~(GROUPS'(1) << older_group);
+    set_name = $sformatf("exempt_group_first_%0d", older_group);
+    wait_until(strobe_cycle - ORDER_LEAD);
+    order_arm(older_group, strobe_cycle, 1);
+    old_frames.push_back(source[older_group].make(next_id, EXEMPT_OLD_BYTES, 0, 0));
+    source[older_group].queue.push_back(old_frames[$]);
+    wait_until(strobe_cycle - 10);
+    expect_taken(set_name, old_frames);
+    ready_low_until[0] = cycle + 1000000;
+    strobe_at(strobe_cycle);
+
+    wait_until(strobe_cycle + 1);
+    rank = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      words[g] = 0;
+      if (newer_groups[g]) begin
+        for (int k = 0; k < EXEMPT_FRAMES[rank]; k++) begin
+          source[g].queue.push_back(source[g].make(next_id, 64, 1, 0));
+        end
+        words[g] = 8 * EXEMPT_FRAMES[rank];
+        rank++;
+      end
+    end
+    while (!ports_idle()) @(negedge clk);
+    wait_cycles(EXEMPT_SETTLE);
+
+    // The older words, NCP word included, must still fit the deadline
+    ready_rise = cycle;
+    older_words = (EXEMPT_OLD_BYTES + 7) / 8 + 1;
+    if (ready_rise - strobe_cycle + 2 * older_words > EXEMPT_DEADLINE) begin
+      fail($sformatf("set %s: ready rises at cycle %0d, too late for the exemption after the strobe at cycle %0d",
+                     set_name, ready_rise, strobe_cycle));
+    end
+    ready_low_until[0] = 0;
+    order_seen(set_name, newer_groups, ready_rise + EXEMPT_LIMIT);
+    if (debug) begin
+      $display("debug set %s: ready rose at cycle %0d, older codeword from %0d to %0d, newer groups started at %0d %0d %0d %0d",
+               set_name, ready_rise, order_old_sop, order_old_eop, order_newer_sop[0], order_newer_sop[1],
+               order_newer_sop[2], order_newer_sop[3]);
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      if (newer_groups[g] && order_newer_seen[g]) begin
+        if (order_newer_early[g]) begin
+          exempt_pairs++;
+        end else begin
+          fail($sformatf("set %s: older group j=%0d, newer group h=%0d: group %0d held %0d words from cycle %0d, at least 192 and more than group %0d's, yet its first word left at cycle %0d, after group %0d's codeword of symbol %0d ended at cycle %0d; a newer group with the least free space is exempt from rule 1 while the older words can leave in time (interface specification, section 6.1)",
+                         set_name, older_group, g, g, words[g], ready_rise, older_group,
+                         order_newer_sop[g], older_group, order_old_symbol, order_old_eop));
+        end
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2742,8 +2836,8 @@ module cwr_tb;
   endtask
 
   // The first strobe also closes what the sets before left open. The strobes
-  // of the order set and of the first four rate figures are 4,096 cycles
-  // apart, and those of the sustained set follow the last of them.
+  // of the order and exemption sets and of the first four rate figures are
+  // 4,096 cycles apart, and those of the sustained set follow the last of them.
   task automatic run_marker_sets();
     int     sent_before [CHANNELS];
     longint base;
@@ -2760,11 +2854,13 @@ module cwr_tb;
 
     for (int g = 1; g < GROUPS; g++) older_codeword_first(g, base + g * 4096);
     $display("FIGURE older_codeword_first_pairs %0d", order_pairs);
-    new_symbol_behind_old("new_symbol_behind_old", base + 4 * 4096, 0);
-    new_symbol_behind_old("new_symbol_behind_four_old", base + 5 * 4096, 1);
-    long_then_short("three_long_then_short", base + 6 * 4096, 3);
-    long_then_short("four_long_then_short", base + 7 * 4096, 4);
-    sustained_four_port(base + 7 * 4096);
+    for (int g = 0; g < GROUPS; g++) exempt_group_first(g, base + (g + 4) * 4096);
+    $display("FIGURE exempt_group_first_pairs %0d", exempt_pairs);
+    new_symbol_behind_old("new_symbol_behind_old", base + 8 * 4096, 0);
+    new_symbol_behind_old("new_symbol_behind_four_old", base + 9 * 4096, 1);
+    long_then_short("three_long_then_short", base + 10 * 4096, 3);
+    long_then_short("four_long_then_short", base + 11 * 4096, 4);
+    sustained_four_port(base + 11 * 4096);
     while (!ports_idle()) @(posedge clk);
 
     for (int c = 1; c < CHANNELS; c++) begin
