@@ -122,7 +122,7 @@ made on that build:
   A first release run, before the bench and endpoint figures were recorded,
   failed only its record check on the five new bench figures and the count
   of timed endpoints.
-- ``signoff run signoff/cwr.toml --release``: had passed every check it had reported, up to ``routing``, when this record was written; it had not ended.
+- ``signoff run signoff/cwr.toml --release``: had passed all 27 checks that it had reported when this record was written, mutants included; ``drc``, ``levels``, ``goals`` and ``record`` were still to come.
 - The project's checks of the top after its rebuild: layer reports, pictures,
   cell count, scan shift of both levels, hand-off views and SDC read-back
   (53 of 53 lines), hierarchy clocks, SLVT share, utilization, latency on the

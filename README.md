@@ -106,7 +106,7 @@ tools, their versions and which step each runs are in
 
 `signoff/pending` is empty. The items below are open.
 
-- The top's release run (`signoff run signoff/cwr.toml --release` on the release build) had not ended when this was landed; every check it had reported by then passed, up to `routing` (record 27).
+- The top's release run (`signoff run signoff/cwr.toml --release` on the release build) had not ended when this was landed; all 27 checks that it had reported by then passed, and `drc`, `levels`, `goals` and `record` were still to come (record 27).
 - One service group that sends frames of 5 to 8 bytes, each closing a
   codeword, behind long codewords that a marker closed in the other groups
   still pauses its channel's input: a probe of the bench, outside CI, read
