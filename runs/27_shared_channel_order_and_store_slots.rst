@@ -122,7 +122,7 @@ made on that build:
   A first release run, before the bench and endpoint figures were recorded,
   failed only its record check on the five new bench figures and the count
   of timed endpoints.
-- ``signoff run signoff/cwr.toml --release``: had passed all 27 checks that it had reported when this record was written, mutants included; ``drc``, ``levels``, ``goals`` and ``record`` were still to come.
+- ``signoff run signoff/cwr.toml --release``: ``SIGNOFF PASS cwr: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` (excerpt ``runs/signoff/cwr_release_1_8.txt``).
 - The project's checks of the top after its rebuild: layer reports, pictures,
   cell count, scan shift of both levels, hand-off views and SDC read-back
   (53 of 53 lines), hierarchy clocks, SLVT share, utilization, latency on the
@@ -154,14 +154,14 @@ Top cell area                      6,033.1 um2          6,174.7 um2
 Top setup, hold                    +20.8 ps, +8.4 ps    +18.5 ps, +9.3 ps
 Top drop (worst rail)              0.96%                0.98%
 Top power                          250.8 mW             258.3 mW
-Top skew (own registers)           21.4 ps              n/a
-Logic cells of both levels         242,226              n/a
+Top skew (own registers)           21.4 ps              57.0 ps
+Logic cells of both levels         242,226              238,887
 Flat timing ``func``               +15.4 ps, +7.3 ps    +24.4 ps, +9.1 ps
 Insertion, skew, hierarchy (SS)    558.9 ps, 50.3 ps    575.1 ps, 88.0 ps
 Flat drop                          0.54%, 0.54%         0.52%, 0.51%
 SLVT share, flat                   5.9%                 7.4%
 Scan flops, chains                 38,693, 192          36,161, 192
-Verdicts                           OPEN, OPEN           PASS, not ended
+Verdicts                           OPEN, OPEN           PASS, PASS
 ================================== ==================== ====================
 
 The skew through the hierarchy rose to 88.0 ps at SS, within 100, between
