@@ -337,7 +337,10 @@ Rule 1 compares the next closed codeword of every group, whether or not that
 group has a word ready, so a group whose codeword is of a newer symbol waits.
 A group's next closed codeword is the one it is sending, from its NCP word to
 its last data word, and otherwise the next one to start. Rules 2 and 3 rank
-the groups that have a word ready in that cycle.
+the groups that have a word ready in that cycle. A group has no word ready
+while its next closed codeword waits in the store of section 6.2 behind
+another group's, since the store passes its entries in the order of the
+closes.
 
 One group whose next codeword is of a newer symbol is exempt from rule 1
 while its buffer holds 192 words or more (at most 64 free) and the older
